@@ -25,6 +25,17 @@ header state and the synchronizers run on the free clock.
 
 ``core_busy`` (for the status register) is the OR of the four requests.
 
+SRAM wrappers
+-------------
+
+``sram_256x32``, ``sram_64x256`` and ``sram_2048x39`` have the ports ``clk``, ``ce``,
+``we``, ``addr``, ``wdata`` and ``rdata`` and hold the macro as ``u_macro``. A cycle
+with ``ce`` high and ``we`` low reads, and ``rdata`` is valid in the next cycle. A
+cycle with ``ce`` and ``we`` high writes the whole word. Wrapper instances are
+``u_feature_H_B`` (half H, bank B), ``u_gradient_H``, ``u_mask_H`` and ``u_kmap_H`` in
+``tile_buffers``, and ``u_partial_a_lo``, ``u_partial_a_hi``, ``u_partial_b_lo`` and
+``u_partial_b_hi`` in ``partial_unit``.
+
 Reset
 -----
 
@@ -72,6 +83,8 @@ the half are taken at a rising edge, and the data is valid in the following cycl
 (the macro's read latency). The feature port also takes ``feature_rbank``. The data
 of a read port is undefined in a cycle that follows no read.
 
+The tile-buffer macros are clocked by the free ``core_clk``, because both gated
+domains use them and an idle macro draws no read current with its enable low.
 ``tile_buffers`` only muxes: a macro takes the read port when that port reads its
 half, else the write port. The loader never writes a half whose ``tile_full`` is
 high, and the scanner and gather never read a half whose ``tile_full`` is low, so

@@ -216,8 +216,7 @@ module croaker_wge #(
   logic [31:0]  feature_rdata;
 
   tile_buffers u_buffers (
-    .loader_clk      (loader_gclk),
-    .front_clk       (front_gclk),
+    .clk             (core_clk),
     .feature_we      (feature_we),
     .feature_half    (feature_half),
     .feature_waddr   (feature_waddr),

@@ -1,0 +1,158 @@
+Croaker-WGE plan
+================
+
+Croaker-WGE is one of the 48 weight-gradient engines of the lidar-perception training
+accelerator. It takes tiles of 256 output voxels, presorted by Morton key, finds every
+valid pair of input and output voxel for each of the 27 kernel offsets, and sums the
+outer products of four FP8 input features and four FP8 output gradients into 27 x 4 x 4
+FP32 weight gradients. The block is hardened flat on ASAP7 and runs its datapath at
+800 MHz at the slow corner (SS, 0.63 V, 100 C). The port behaviour is in the interface
+specification, and the contracts between units are in the microarchitecture notes.
+
+Data flow
+---------
+
+The host streams a tile into the 128-bit fill port. The tile loader writes the half of
+each double-buffered SRAM that the front end is not reading, counts the bits of each
+offset's mask as it arrives, and keeps the offsets in population order with the
+kernel-map base of each. When the fill ends the half is handed to the front end.
+
+The mask scanner walks the offsets in ascending population, finds the lowest set bit
+of the current mask row each cycle, and issues the pair (offset k, output voxel j,
+rank i). The operand gather reads the kernel-map word and the gradient (S1), selects
+the halo index and reads the feature (S2), and registers the 64-bit operand (S3). The
+MAC array multiplies the 16 channel pairs at S4 and accumulates at S5 and S6 into two
+interleaved sums per cell, because the FP32 add takes two cycles. The merged 512-bit
+sum of each offset goes to the partial unit, which adds it into the partial SRAM of
+the open group and drains finished groups on the 128-bit drain port.
+
+======================= ======================= ================================
+stage                   unit                    work in the cycle
+======================= ======================= ================================
+S0                      mask scanner            find lowest set bit, clear, rank
+S1                      operand gather          kernel-map and gradient read
+S2                      operand gather          index select, feature read
+S3                      operand gather          operand register
+S4                      MAC array               16 FP8 products
+S5, S6                  MAC array               FP32 add (A for even ranks, B for odd)
+merge + 1 onwards       partial unit            read, 8 lanes of two adds, write back
+======================= ======================= ================================
+
+Sizing
+------
+
+Throughput is one pair per cycle, 16 MACs per cycle with ``COLUMNS`` = 4. A dense
+tile has 27 x 256 = 6,912 pairs, so the array needs 6,912 cycles plus one idle slot per
+non-empty offset (27) and a tile switch of up to four cycles. Its fill takes
+F = 311 + W cycles with W = ceil(6,912 / 4) = 1,728, or 2,039 cycles, so a dense tile is
+compute bound and a tile of fewer than about 1,650 pairs is fill bound. In both cases
+the overhead over max(work, F) is at most 27 + 4 + 2 = 33 cycles against the allowed 64.
+
+The kernel map holds at most W = 1,728 words of the 2,048 in each macro. The
+population count of an offset fits in 9 bits and a kernel-map base in 13 bits.
+
+Clocking
+--------
+
+======== ========== ================================================================
+clock    period     domain
+======== ========== ================================================================
+core_clk 1.25 ns    fill, loader, scanner, gather, array, partial unit, drain
+fabric   2.5 ns     AHB-Lite slave and registers, asynchronous to core_clk
+shift    10 ns      both clocks in scan shift
+======== ========== ================================================================
+
+Four first-row clock gates (ICGx4) sit next to the core_clk root, one each for the
+loader body, the front end, the MAC array and the partial unit. Yosys infers leaf gates
+on register enables below them. Each unit raises its own clock request one cycle
+ahead of any state change, so with no tile queued only the fill-port registers, the
+header logic and the synchronizers are clocked. The clock tree targets are an insertion
+delay of at most 350 ps and a skew of at most 80 ps at the core registers. A trunk on
+M6 and M7 runs from the south clock pin to the first-row gates near the die centre,
+and the tree below them is built by CTS. SRAM clock pins join the register tree.
+
+Crossings between the domains are few. The enable bit crosses to the core through a
+two-flop synchronizer, and the core's reset, busy flag and enable echo cross back the
+same way. Tile completions cross as events by a four-phase handshake, and the counters
+live in the fabric domain so that each reset alone gives a defined count.
+
+Port budgets
+------------
+
+The budgets count from the mean clock arrival at the registers.
+
+============================ ============ ======== =========================================
+path                         budget       left     note
+============================ ============ ======== =========================================
+fill and drain inputs        560 ps       655 ps   1,250 - 560 - 35 ps uncertainty
+fill and drain outputs       500 ps       715 ps   clock to output of the edge flops
+drain_ready to hold enable   560 ps       655 ps   one mux level into 130 output flops
+AHB-Lite inputs              1,250 ps     1,175 ps address decode to the read-data register
+AHB-Lite outputs             1,100 ps     1,325 ps
+============================ ============ ======== =========================================
+
+Every fill and drain port is registered at the west edge with no logic between pin and
+flop, except drain_ready, which must decide at the edge whether the current beat was
+taken.
+
+Floorplan
+---------
+
+The macros cover 18,218 um2: six 256x32 (351 um2 each), six 64x256 (1,556 um2) and two
+2048x39 (3,387 um2). At an average of 0.15 um2 per cell with scan flops and rule padding,
+50,000 cells need about 7,800 um2. At 53% starting utilisation the core is then about
+49,000 um2, some 271 x 181 um as a 1.5:1 rectangle. The outline is fixed at RTL freeze
+from the synthesised area.
+
+The 166.6 um kernel-map macros stand at the east edge, flush with one core edge, and
+leave about 14 um of height at the other end. The partial SRAMs form the north row as
+[A lo MY][lanes 0-3][B lo R0][A hi MY][lanes 4-7][B hi R0] with channels of at least
+20 um, so that each lane group has both of its macros' pins (all on the macro's left
+edge on M4) facing it. Mask A (MY) and mask B (R0) face the scanner between them, and
+the six 256x32 macros line the south side next to the gather. Over a macro M1 to M4 are
+blocked and M5 runs vertically, so a 256-bit bus can't cross one below M6. Facing every
+macro's pins to its own logic keeps the wide buses on M2 to M5 and leaves M6 and M7 to
+the clock trunk.
+
+Fill and drain pins are on the west edge, AHB-Lite, clock, reset, scan and test pins on
+the south edge. Signals use M1 to M7, power M8 and M9, and the block supply pins are on
+M9.
+
+Power grid
+----------
+
+M1 and M2 rails, M5 and M6 straps over the core and the macros (whose supply pins are
+on M4), M8 straps laid exactly over the M6 straps, and M9 straps carry the supply.
+Because M6 and M8 both run horizontally and every fourth M7 track is reserved, M8 reaches
+M6 through V6 and V7 stacks whose M7 pads sit only on free tracks. Static drop is held
+under 3% of the supply on each rail with the macros counted at 1.2 mW (256x32), 3 mW
+(64x256) and 4 mW (2048x39), 33.2 mW in all.
+
+Manufacturability rules
+-----------------------
+
+One script applies the three rules from the installed kit at build time and reports on
+the routed database:
+
+1. Clock trunks, from the root through the nets that drive clock-gate clock pins, are
+   routed on M6 and M7, with only vias and pin-access stubs below.
+2. Flops, clock gates and every cell with five or more signal pins get one site of
+   padding on each side.
+3. Every fourth M7 track, counted from the technology LEF's M7 offset and pitch, is
+   blocked across the block, and no wire of ours lies on it.
+
+Scan and test
+-------------
+
+Scan is full. Every flop is swapped for an SDFH after the floorplan and eight chains are
+stitched by location after global placement. Chain 0 holds the fabric domain and chains
+1 to 7 the core domain, so no chain crosses clocks. In shift both clocks run at 10 ns
+with scan_en and test_mode high. The first-row and leaf clock gates take scan_en on
+their test enable, and test_mode bypasses the core reset synchronizer.
+
+Vt mix and idle power
+---------------------
+
+Flops and clock buffers are LVT, other cells LVT or RVT, and SLVT is allowed where
+timing needs it up to 28% of cells. Idle standard-cell power must stay under 15% of the
+sustained workload's, and at least 90% of core flops must sit behind a clock gate.
