@@ -1,0 +1,1436 @@
+`timescale 1ns/1ps
+
+// Self-checking top-level testbench of croaker_wge
+module croaker_wge_tb;
+
+  localparam int BEATS_PER_GROUP = 108;
+  localparam int MAX_FILL_BEATS = 1 << 17;
+  localparam int MAX_DRAIN_BEATS = 1 << 15;
+  localparam int MAX_TILES = 4096;
+  localparam int ERROR_PRINT_LIMIT = 20;
+  localparam int STALL_LIMIT = 30000;
+
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_CONTROL = 12'h004;
+  localparam logic [11:0] ADDR_STATUS = 12'h008;
+  localparam logic [11:0] ADDR_ERROR = 12'h00C;
+  localparam logic [11:0] ADDR_TILES_DONE = 12'h010;
+  localparam logic [11:0] ADDR_GROUPS_DONE = 12'h014;
+  localparam logic [11:0] ADDR_LAST_PASS_CYCLES = 12'h018;
+  localparam logic [11:0] ADDR_LAST_TILE_TAG = 12'h01C;
+  localparam logic [31:0] ID_VALUE = 32'h5747_4501;
+
+  localparam logic [31:0] STATUS_IN_RESET = 4'b0001;
+  localparam logic [31:0] STATUS_BUSY = 4'b0010;
+  localparam logic [31:0] STATUS_IDLE = 4'b0100;
+  localparam logic [31:0] STATUS_ENABLE = 4'b1000;
+
+  localparam logic [1:0] TRANS_IDLE = 2'b00;
+  localparam logic [1:0] TRANS_NONSEQ = 2'b10;
+
+  localparam int DRAIN_ALWAYS = 0;
+  localparam int DRAIN_RANDOM = 1;
+  localparam int DRAIN_TOGGLE = 2;
+  localparam int DRAIN_HOLD = 3;
+
+  localparam int SHAPE_EMPTY = 0;
+  localparam int SHAPE_TINY = 1;
+  localparam int SHAPE_EDGE = 2;
+  localparam int SHAPE_SPARSE = 3;
+  localparam int SHAPE_MEDIUM = 4;
+  localparam int SHAPE_DENSE = 5;
+
+  // Clocks
+  real core_period = 1.25;
+  real fabric_period = 2.507;
+  logic core_clk = 1'b0;
+  logic fabric_clk = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  // The fabric period sits 0.3 % off 2.5 ns so that the phase between the clocks drifts
+  initial begin
+    #0.913;
+    forever begin
+      #(fabric_period / 2.0);
+      fabric_clk = ~fabric_clk;
+    end
+  end
+
+  // Device under test
+  logic         core_rst_n;
+  logic         fabric_rst_n;
+  logic         fill_valid;
+  logic         fill_ready;
+  logic [127:0] fill_data;
+  logic         drain_valid;
+  logic         drain_ready;
+  logic [127:0] drain_data;
+  logic         drain_last;
+  logic         ahb_hsel;
+  logic [11:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [31:0]  ahb_hwdata;
+  logic         ahb_hready;
+  logic         ahb_hreadyout;
+  logic         ahb_hresp;
+  logic [31:0]  ahb_hrdata;
+  logic         scan_en;
+  logic         test_mode;
+  logic [7:0]   scan_in;
+  logic [7:0]   scan_out;
+
+  // One slave on the bus, so HREADY is its own HREADYOUT
+  assign ahb_hready = ahb_hreadyout;
+
+  croaker_wge dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .fabric_clk    (fabric_clk),
+    .fabric_rst_n  (fabric_rst_n),
+    .fill_valid    (fill_valid),
+    .fill_ready    (fill_ready),
+    .fill_data     (fill_data),
+    .drain_valid   (drain_valid),
+    .drain_ready   (drain_ready),
+    .drain_data    (drain_data),
+    .drain_last    (drain_last),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_hrdata    (ahb_hrdata),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // Run state
+  string test_name;
+  int unsigned seed;
+  int errors;
+  bit checks_on;
+  longint core_cycle;
+  longint fabric_cycle;
+
+  // Fill and drain traffic
+  logic [127:0] fill_beats [$];
+  bit           fill_header [$];
+  logic [127:0] expect_beats [$];
+  int           fill_percent;
+  int           drain_mode;
+  int           drain_percent;
+  bit           fill_taken_last;
+  longint       header_cycles [$];
+  longint       fill_beats_taken;
+  longint       headers_taken;
+  longint       drain_beats_taken;
+  longint       groups_drained;
+  int           drain_group_beat;
+  longint       first_drain_valid_cycle;
+  bit           drain_previous_valid;
+  bit           drain_previous_taken;
+  logic [127:0] drain_previous_data;
+  bit           drain_previous_last;
+  int           stall_cycles;
+  bit           expect_idle_ports;
+
+  // Core reset tracking, counted in core_clk edges
+  int           reset_low_edges;
+  int           reset_high_edges;
+  bit           reset_acted;
+  int           core_flushes;
+
+  // Tiles queued so far
+  int           tile_pairs [$];
+  logic [15:0]  tile_tags [$];
+  bit           tile_ends [$];
+  real          model_sum [27][16];
+
+  // Register bus
+  typedef struct {
+    bit          write;
+    bit          sel;
+    logic [1:0]  trans;
+    logic [11:0] addr;
+    logic [2:0]  size;
+    logic [31:0] wdata;
+    logic [31:0] rdata;
+    bit          error;
+    bit          wait_seen;
+  } ahb_request_t;
+
+  ahb_request_t ahb_list [$];
+  logic         ahb_ready_sample;
+  logic         ahb_resp_sample;
+  logic [31:0]  ahb_rdata_sample;
+
+  // Case files
+  logic [127:0] case_fill [0:MAX_FILL_BEATS-1];
+  logic [127:0] case_drain [0:MAX_DRAIN_BEATS-1];
+  logic [63:0]  case_tiles [0:MAX_TILES-1];
+
+  // Reporting
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= ERROR_PRINT_LIMIT) begin
+      $display("ERROR %0t ns core cycle %0d: %s", $time, core_cycle, message);
+    end
+  endfunction
+
+  task automatic stop_now(string message);
+    $display("ERROR %0t ns core cycle %0d: %s", $time, core_cycle, message);
+    $display("BENCH FAIL %s: %0d errors", test_name, errors + 1);
+    $finish;
+  endtask
+
+  // Core port monitor
+  always @(posedge core_clk) begin
+    bit window;
+    bit fill_taken_now;
+    bit drain_taken_now;
+    core_cycle = core_cycle + 1;
+
+    // Ports while the core reset acts
+    if (!core_rst_n) begin
+      window = reset_low_edges >= 3;
+    end
+    else begin
+      window = reset_acted && reset_high_edges < 3;
+    end
+    if (checks_on && window) begin
+      if (fill_ready !== 1'b0) begin
+        fail("fill_ready high while the core is in reset");
+      end
+      if (drain_valid !== 1'b0) begin
+        fail("drain_valid high while the core is in reset");
+      end
+    end
+    if (checks_on && !window && core_rst_n && $isunknown({fill_ready, drain_valid})) begin
+      fail("fill_ready or drain_valid unknown");
+    end
+    if (checks_on && expect_idle_ports && (fill_ready !== 1'b1 || drain_valid !== 1'b0)) begin
+      fail($sformatf("idle ports: fill_ready %b drain_valid %b", fill_ready, drain_valid));
+    end
+
+    // Fill transfers
+    fill_taken_now = fill_valid && fill_ready;
+    if (fill_taken_now) begin
+      if (fill_beats.size() == 0) begin
+        fail("fill beat taken with none offered");
+      end
+      else begin
+        if (fill_header[0]) begin
+          header_cycles.push_back(core_cycle);
+          headers_taken++;
+        end
+        void'(fill_beats.pop_front());
+        void'(fill_header.pop_front());
+        fill_beats_taken++;
+      end
+    end
+    fill_taken_last = fill_taken_now;
+
+    // Drain handshake rules
+    drain_taken_now = drain_valid && drain_ready;
+    if (checks_on && core_rst_n && reset_high_edges >= 3 && drain_previous_valid && !drain_previous_taken) begin
+      if (drain_valid !== 1'b1) begin
+        fail("drain_valid fell without a transfer");
+      end
+      else if (drain_data !== drain_previous_data || drain_last !== drain_previous_last) begin
+        fail("drain_data or drain_last changed while stalled");
+      end
+    end
+    if (checks_on && drain_valid && $isunknown({drain_data, drain_last})) begin
+      fail("drain_data or drain_last unknown while drain_valid");
+    end
+    if (drain_valid && !drain_previous_valid && first_drain_valid_cycle < 0) begin
+      first_drain_valid_cycle = core_cycle;
+    end
+    drain_previous_valid = drain_valid;
+    drain_previous_taken = drain_taken_now;
+    drain_previous_data = drain_data;
+    drain_previous_last = drain_last;
+
+    // Drain scoreboard
+    if (drain_taken_now && checks_on) begin
+      if (expect_beats.size() == 0) begin
+        fail($sformatf("unexpected drain beat %h", drain_data));
+      end
+      else begin
+        if (drain_data !== expect_beats[0]) begin
+          report_drain_mismatch(drain_data, expect_beats[0]);
+        end
+        void'(expect_beats.pop_front());
+      end
+      if (drain_last !== (drain_group_beat == BEATS_PER_GROUP - 1)) begin
+        fail($sformatf("drain_last %b on beat %0d of a group", drain_last, drain_group_beat));
+      end
+      drain_group_beat = (drain_group_beat + 1) % BEATS_PER_GROUP;
+      drain_beats_taken++;
+      if (drain_group_beat == 0) begin
+        groups_drained++;
+      end
+    end
+
+    // Progress watchdog
+    if (fill_taken_now || drain_taken_now || (fill_beats.size() == 0 && expect_beats.size() == 0)) begin
+      stall_cycles = 0;
+    end
+    else begin
+      stall_cycles++;
+      if (stall_cycles > STALL_LIMIT) begin
+        stop_now($sformatf("no fill or drain transfer for %0d cycles with %0d fill beats and %0d drain beats pending",
+                           STALL_LIMIT, fill_beats.size(), expect_beats.size()));
+      end
+    end
+
+    // The engine is cleared at the third edge, so traffic still queued is dropped there
+    if (!core_rst_n) begin
+      if (reset_low_edges == 2) begin
+        fill_beats.delete();
+        fill_header.delete();
+        expect_beats.delete();
+        drain_group_beat = 0;
+        reset_acted = 1'b1;
+        core_flushes++;
+      end
+      reset_low_edges++;
+      reset_high_edges = 0;
+    end
+    else begin
+      reset_low_edges = 0;
+      if (reset_high_edges < 1000000) begin
+        reset_high_edges++;
+      end
+      if (reset_high_edges >= 3) begin
+        reset_acted = 1'b0;
+      end
+    end
+  end
+
+  function automatic void report_drain_mismatch(logic [127:0] seen, logic [127:0] expected);
+    int beat;
+    beat = drain_group_beat;
+    fail($sformatf("drain mismatch in group %0d beat %0d (offset %0d, quarter %0d)",
+                   groups_drained, beat, beat / 4, beat % 4));
+    for (int lane = 0; lane < 4; lane++) begin
+      int sum_index;
+      sum_index = 4 * (beat % 4) + lane;
+      if (seen[32*lane +: 32] !== expected[32*lane +: 32] && errors <= ERROR_PRINT_LIMIT) begin
+        $display("      input channel %0d output channel %0d: got %h expected %h",
+                 sum_index / 4, sum_index % 4, seen[32*lane +: 32], expected[32*lane +: 32]);
+      end
+    end
+  endfunction
+
+  // Fill source and drain sink, driven away from the rising edge
+  always @(negedge core_clk) begin
+    bit keep;
+    keep = fill_valid && !fill_taken_last;
+    if (fill_beats.size() == 0) begin
+      fill_valid = 1'b0;
+      fill_data = {$urandom, $urandom, $urandom, $urandom};
+    end
+    else begin
+      fill_data = fill_beats[0];
+      fill_valid = keep || ($urandom_range(99) < fill_percent);
+    end
+
+    case (drain_mode)
+      DRAIN_ALWAYS: drain_ready = 1'b1;
+      DRAIN_RANDOM: drain_ready = $urandom_range(99) < drain_percent;
+      DRAIN_TOGGLE: drain_ready = ~drain_ready;
+      default:      drain_ready = 1'b0;
+    endcase
+  end
+
+  // Register bus monitor
+  always @(posedge fabric_clk) begin
+    fabric_cycle = fabric_cycle + 1;
+    ahb_ready_sample <= ahb_hreadyout;
+    ahb_resp_sample <= ahb_hresp;
+    ahb_rdata_sample <= ahb_hrdata;
+    if (checks_on && !fabric_rst_n && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
+      fail("ahb_hreadyout low or ahb_hresp high during the fabric reset");
+    end
+    if (checks_on && $isunknown({ahb_hreadyout, ahb_hresp, ahb_hrdata})) begin
+      fail("AHB outputs unknown");
+    end
+  end
+
+  // Waiting
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(negedge core_clk);
+  endtask
+
+  task automatic wait_fabric(int cycles);
+    repeat (cycles) @(negedge fabric_clk);
+  endtask
+
+  task automatic wait_drained(int limit);
+    int waited;
+    waited = 0;
+    while (fill_beats.size() != 0 || expect_beats.size() != 0) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        stop_now($sformatf("traffic not finished after %0d cycles: %0d fill beats and %0d drain beats left",
+                           limit, fill_beats.size(), expect_beats.size()));
+      end
+    end
+  endtask
+
+  task automatic wait_fill_taken(longint beats, int limit);
+    int waited;
+    waited = 0;
+    while (fill_beats_taken < beats) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        stop_now($sformatf("fill beat %0d not taken after %0d cycles", beats, limit));
+      end
+    end
+  endtask
+
+  task automatic wait_drain_taken(longint beats, int limit);
+    int waited;
+    waited = 0;
+    while (drain_beats_taken < beats) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        stop_now($sformatf("drain beat %0d not taken after %0d cycles", beats, limit));
+      end
+    end
+  endtask
+
+  // Register bus master, one negative edge per bus cycle
+  function automatic ahb_request_t ahb_request(bit write, logic [11:0] addr, logic [31:0] wdata,
+                                               logic [2:0] size = 3'd2, bit sel = 1'b1,
+                                               logic [1:0] trans = TRANS_NONSEQ);
+    ahb_request_t request;
+    request.write = write;
+    request.sel = sel;
+    request.trans = trans;
+    request.addr = addr;
+    request.size = size;
+    request.wdata = wdata;
+    request.rdata = 32'h0;
+    request.error = 1'b0;
+    request.wait_seen = 1'b0;
+    return request;
+  endfunction
+
+  task automatic ahb_drive_address(int index);
+    if (index < ahb_list.size()) begin
+      ahb_hsel = ahb_list[index].sel;
+      ahb_htrans = ahb_list[index].trans;
+      ahb_haddr = ahb_list[index].addr;
+      ahb_hwrite = ahb_list[index].write;
+      ahb_hsize = ahb_list[index].size;
+    end
+    else begin
+      ahb_hsel = 1'b0;
+      ahb_htrans = TRANS_IDLE;
+      ahb_haddr = 12'($urandom);
+      ahb_hwrite = 1'($urandom);
+      ahb_hsize = 3'd2;
+    end
+  endtask
+
+  // Runs ahb_list back to back; aligned means the caller already stands on a falling edge
+  task automatic ahb_run(bit aligned = 1'b0);
+    int next;
+    int data;
+    int cycles;
+    next = 0;
+    data = -1;
+    cycles = 0;
+    if (!aligned) begin
+      @(negedge fabric_clk);
+    end
+    ahb_drive_address(next);
+    forever begin
+      @(negedge fabric_clk);
+      cycles++;
+      if (cycles > 200) begin
+        stop_now("AHB transfer does not finish");
+      end
+      if (ahb_ready_sample === 1'b1) begin
+        if (data >= 0) begin
+          ahb_list[data].rdata = ahb_rdata_sample;
+          ahb_list[data].error = ahb_resp_sample;
+          if (ahb_resp_sample && !ahb_list[data].wait_seen) begin
+            fail($sformatf("ERROR response to %h without its first cycle", ahb_list[data].addr));
+          end
+        end
+        if (next < ahb_list.size()) begin
+          data = next;
+          next++;
+        end
+        else begin
+          data = -1;
+        end
+        if (data >= 0 && ahb_list[data].write) begin
+          ahb_hwdata = ahb_list[data].wdata;
+        end
+        else begin
+          ahb_hwdata = $urandom;
+        end
+        ahb_drive_address(next);
+        if (data < 0) begin
+          break;
+        end
+      end
+      else if (data < 0) begin
+        fail("ahb_hreadyout low with no transfer in its data phase");
+      end
+      else if (ahb_resp_sample !== 1'b1) begin
+        fail($sformatf("wait state on the OKAY response to %h", ahb_list[data].addr));
+      end
+      else if (ahb_list[data].wait_seen) begin
+        fail($sformatf("ERROR response to %h longer than two cycles", ahb_list[data].addr));
+      end
+      else begin
+        ahb_list[data].wait_seen = 1'b1;
+      end
+    end
+  endtask
+
+  task automatic ahb_read(logic [11:0] addr, output logic [31:0] data);
+    ahb_list.delete();
+    ahb_list.push_back(ahb_request(1'b0, addr, 32'h0));
+    ahb_run();
+    if (ahb_list[0].error) begin
+      fail($sformatf("read of %h got ERROR", addr));
+    end
+    data = ahb_list[0].rdata;
+  endtask
+
+  task automatic ahb_write(logic [11:0] addr, logic [31:0] data);
+    ahb_list.delete();
+    ahb_list.push_back(ahb_request(1'b1, addr, data));
+    ahb_run();
+    if (ahb_list[0].error) begin
+      fail($sformatf("write of %h got ERROR", addr));
+    end
+  endtask
+
+  task automatic check_register(logic [11:0] addr, logic [31:0] expected, logic [31:0] mask, string name);
+    logic [31:0] value;
+    ahb_read(addr, value);
+    if ((value & mask) !== (expected & mask)) begin
+      fail($sformatf("%s reads %h, expected %h under mask %h", name, value, expected, mask));
+    end
+  endtask
+
+  // Checks one transfer that must get the two-cycle ERROR response
+  task automatic check_error_access(bit write, logic [11:0] addr, logic [2:0] size, logic [31:0] wdata);
+    ahb_list.delete();
+    ahb_list.push_back(ahb_request(write, addr, wdata, size));
+    ahb_run();
+    if (!ahb_list[0].error) begin
+      fail($sformatf("%s of %h with size %0d got OKAY, expected ERROR", write ? "write" : "read", addr, size));
+    end
+  endtask
+
+  task automatic poll_register(logic [11:0] addr, logic [31:0] expected, int limit, string name);
+    logic [31:0] value;
+    int tries;
+    tries = 0;
+    forever begin
+      ahb_read(addr, value);
+      if (value === expected) begin
+        break;
+      end
+      tries++;
+      if (tries > limit) begin
+        fail($sformatf("%s reads %h, expected %h", name, value, expected));
+        break;
+      end
+      wait_fabric(2);
+    end
+  endtask
+
+  // FP8 and FP32 helpers for the bench model
+  function automatic real e4m3_value(logic [7:0] code);
+    real magnitude;
+    if (code[6:3] == 4'd0) begin
+      magnitude = real'(code[2:0]) * (2.0 ** -9);
+    end
+    else begin
+      magnitude = real'(8 + code[2:0]) * (2.0 ** (int'(code[6:3]) - 10));
+    end
+    return code[7] ? -magnitude : magnitude;
+  endfunction
+
+  function automatic real e5m2_value(logic [7:0] code);
+    real magnitude;
+    if (code[6:2] == 5'd0) begin
+      magnitude = real'(code[1:0]) * (2.0 ** -16);
+    end
+    else begin
+      magnitude = real'(4 + code[1:0]) * (2.0 ** (int'(code[6:2]) - 17));
+    end
+    return code[7] ? -magnitude : magnitude;
+  endfunction
+
+  // Generated values keep every sum a multiple of 2^-7 below 2^17, so FP32 holds it exactly
+  // and the bench model needs no rounding.
+  function automatic logic [7:0] random_e4m3();
+    if ($urandom_range(99) < 12) begin
+      return {1'($urandom), 7'd0};
+    end
+    return {1'($urandom), 4'($urandom_range(8, 6)), 3'($urandom)};
+  endfunction
+
+  function automatic logic [7:0] random_e5m2();
+    if ($urandom_range(99) < 12) begin
+      return {1'($urandom), 7'd0};
+    end
+    return {1'($urandom), 5'($urandom_range(16, 14)), 2'($urandom)};
+  endfunction
+
+  function automatic logic [31:0] fp32_bits(real value);
+    logic [63:0] double_bits;
+    if (value == 0.0) begin
+      return 32'h0000_0000;
+    end
+    double_bits = $realtobits(value);
+    if (double_bits[28:0] != 0) begin
+      fail($sformatf("bench model sum %f is not exact in FP32", value));
+    end
+    return {double_bits[63], 8'(int'(double_bits[62:52]) - 1023 + 127), double_bits[51:29]};
+  endfunction
+
+  function automatic logic [255:0] random_mask(int shape);
+    logic [255:0] mask;
+    int count;
+    int density;
+    int choice;
+    mask = '0;
+    choice = $urandom_range(99);
+    count = 0;
+    density = 0;
+    case (shape)
+      SHAPE_TINY: count = (choice < 80) ? 0 : $urandom_range(3, 1);
+      SHAPE_EDGE: begin
+        if (choice < 25) count = 0;
+        else if (choice < 50) count = 1;
+        else if (choice < 75) count = 2;
+        else count = $urandom_range(8, 3);
+      end
+      SHAPE_SPARSE: begin
+        if (choice < 20) count = 0;
+        else if (choice < 35) count = $urandom_range(2, 1);
+        else density = $urandom_range(8, 1);
+      end
+      SHAPE_MEDIUM: density = (choice < 10) ? 0 : $urandom_range(40, 10);
+      SHAPE_DENSE: density = $urandom_range(100, 90);
+      default: count = 0;
+    endcase
+    if (density > 0) begin
+      for (int j = 0; j < 256; j++) begin
+        mask[j] = $urandom_range(99) < density;
+      end
+    end
+    while ($countones(mask) < count) begin
+      mask[$urandom_range(255)] = 1'b1;
+    end
+    return mask;
+  endfunction
+
+  task automatic push_fill(logic [127:0] beat, bit header);
+    fill_beats.push_back(beat);
+    fill_header.push_back(header);
+  endtask
+
+  task automatic clear_model();
+    for (int k = 0; k < 27; k++) begin
+      for (int lane = 0; lane < 16; lane++) begin
+        model_sum[k][lane] = 0.0;
+      end
+    end
+  endtask
+
+  // Expected drain of the open group, then a fresh group
+  task automatic queue_group_drain();
+    logic [511:0] word;
+    for (int k = 0; k < 27; k++) begin
+      for (int lane = 0; lane < 16; lane++) begin
+        word[32*lane +: 32] = fp32_bits(model_sum[k][lane]);
+      end
+      for (int quarter = 0; quarter < 4; quarter++) begin
+        expect_beats.push_back(word[128*quarter +: 128]);
+      end
+    end
+    clear_model();
+  endtask
+
+  // Builds one tile in the fill format, queues its beats and adds it to the bench model
+  task automatic queue_tile(int shape, bit group_end);
+    logic [31:0]  feature [512];
+    logic [31:0]  gradient [256];
+    logic [255:0] mask [27];
+    logic [8:0]   halo [$];
+    logic [38:0]  words [$];
+    logic [15:0]  tag;
+    int           pairs;
+    int           word_count;
+    int           pair;
+
+    for (int n = 0; n < 512; n++) begin
+      feature[n] = {random_e4m3(), random_e4m3(), random_e4m3(), random_e4m3()};
+    end
+    for (int j = 0; j < 256; j++) begin
+      gradient[j] = {random_e5m2(), random_e5m2(), random_e5m2(), random_e5m2()};
+    end
+    pairs = 0;
+    for (int k = 0; k < 27; k++) begin
+      mask[k] = random_mask(shape);
+      pairs += $countones(mask[k]);
+    end
+    for (int q = 0; q < pairs; q++) begin
+      halo.push_back(9'($urandom));
+    end
+    tag = 16'($urandom);
+
+    // Header, data and masks, with the ignored bits random
+    push_fill({$urandom, $urandom, $urandom, tag, 15'($urandom), group_end}, 1'b1);
+    for (int j = 0; j < 256; j++) begin
+      push_fill({$urandom, gradient[j], feature[2*j+1], feature[2*j]}, 1'b0);
+    end
+    for (int k = 0; k < 27; k++) begin
+      push_fill(mask[k][127:0], 1'b0);
+      push_fill(mask[k][255:128], 1'b0);
+    end
+
+    // Kernel map
+    word_count = (pairs + 3) / 4;
+    for (int w = 0; w < word_count; w++) begin
+      logic [38:0] word;
+      word = {3'($urandom), 36'({$urandom, $urandom})};
+      for (int lane = 0; lane < 4; lane++) begin
+        if (4 * w + lane < pairs) begin
+          word[9*lane +: 9] = halo[4*w+lane];
+        end
+      end
+      words.push_back(word);
+    end
+    for (int b = 0; b < (word_count + 2) / 3; b++) begin
+      logic [127:0] beat;
+      beat = {$urandom, $urandom, $urandom, $urandom};
+      for (int slot = 0; slot < 3; slot++) begin
+        if (3 * b + slot < word_count) begin
+          beat[39*slot +: 39] = words[3*b+slot];
+        end
+      end
+      push_fill(beat, 1'b0);
+    end
+
+    // Bench model, in offset order and ascending voxel order
+    pair = 0;
+    for (int k = 0; k < 27; k++) begin
+      for (int j = 0; j < 256; j++) begin
+        if (mask[k][j]) begin
+          logic [31:0] x;
+          logic [31:0] g;
+          x = feature[halo[pair]];
+          g = gradient[j];
+          for (int i = 0; i < 4; i++) begin
+            for (int o = 0; o < 4; o++) begin
+              model_sum[k][4*i+o] += e4m3_value(x[8*i +: 8]) * e5m2_value(g[8*o +: 8]);
+            end
+          end
+          pair++;
+        end
+      end
+    end
+    if (group_end) begin
+      queue_group_drain();
+    end
+
+    tile_pairs.push_back(pairs);
+    tile_tags.push_back(tag);
+    tile_ends.push_back(group_end);
+  endtask
+
+  // Loads a case of the reference model and queues all of it
+  task automatic queue_case(string name);
+    string directory;
+    int tiles;
+    int fill_count;
+    int group_count;
+    directory = {"tests/cases/", name, "/"};
+    for (int t = 0; t < MAX_TILES; t++) begin
+      case_tiles[t] = '0;
+    end
+    $readmemh({directory, "tiles.hex"}, case_tiles);
+    $readmemh({directory, "fill.hex"}, case_fill);
+    $readmemh({directory, "drain.hex"}, case_drain);
+
+    tiles = 0;
+    while (tiles < MAX_TILES && case_tiles[tiles][47:32] != 16'd0) begin
+      tiles++;
+    end
+    if (tiles == 0) begin
+      stop_now($sformatf("case %s has no tiles", name));
+    end
+
+    fill_count = 0;
+    group_count = 0;
+    for (int t = 0; t < tiles; t++) begin
+      int pairs;
+      int beats;
+      logic [127:0] header;
+      pairs = int'(case_tiles[t][63:48]);
+      if (int'(case_tiles[t][47:32]) != 311 + (pairs + 3) / 4) begin
+        fail($sformatf("case %s tile %0d: fill time %0d does not match %0d pairs", name, t,
+                       case_tiles[t][47:32], pairs));
+      end
+      beats = 1 + 256 + 54 + ((pairs + 3) / 4 + 2) / 3;
+      if (fill_count + beats > MAX_FILL_BEATS) begin
+        stop_now($sformatf("case %s is larger than the bench holds", name));
+      end
+      header = case_fill[fill_count];
+      if (header[31:16] !== case_tiles[t][15:0] || header[0] !== (case_tiles[t][23:16] != 8'd0)) begin
+        fail($sformatf("case %s tile %0d: header %h does not match tiles.hex", name, t, header[31:0]));
+      end
+      for (int b = 0; b < beats; b++) begin
+        push_fill(case_fill[fill_count + b], b == 0);
+      end
+      fill_count += beats;
+      tile_pairs.push_back(pairs);
+      tile_tags.push_back(case_tiles[t][15:0]);
+      tile_ends.push_back(case_tiles[t][23:16] != 8'd0);
+      if (case_tiles[t][23:16] != 8'd0) begin
+        group_count++;
+      end
+    end
+    if (group_count * BEATS_PER_GROUP > MAX_DRAIN_BEATS) begin
+      stop_now($sformatf("case %s drains more than the bench holds", name));
+    end
+    for (int b = 0; b < group_count * BEATS_PER_GROUP; b++) begin
+      expect_beats.push_back(case_drain[b]);
+    end
+    $display("case %s: %0d tiles, %0d fill beats, %0d groups", name, tiles, fill_count, group_count);
+  endtask
+
+  // Largest spacing of the headers of tiles t+1 and t+2 beyond max(P of t, F of t+1)
+  task automatic report_pass_overhead(int first_tile);
+    longint worst;
+    worst = -1000000;
+    for (int t = first_tile; t + 2 < first_tile + tile_pairs.size() && t + 2 < header_cycles.size(); t++) begin
+      longint spacing;
+      longint work;
+      longint fill_time;
+      spacing = header_cycles[t+2] - header_cycles[t+1];
+      work = tile_pairs[t];
+      fill_time = 311 + (tile_pairs[t+1] + 3) / 4;
+      if (spacing - ((work > fill_time) ? work : fill_time) > worst) begin
+        worst = spacing - ((work > fill_time) ? work : fill_time);
+      end
+    end
+    if (worst == -1000000) begin
+      fail("too few tiles to measure the pass overhead");
+    end
+    else begin
+      $display("FIGURE pass_overhead_cycles %0d", worst);
+      if (worst > 64) begin
+        fail($sformatf("pass overhead %0d cycles exceeds 64", worst));
+      end
+    end
+  endtask
+
+  // Resets
+  real core_reset_fall_time;
+
+  task automatic core_reset_assert();
+    #(core_period * real'($urandom_range(90, 10)) / 100.0);
+    core_rst_n = 1'b0;
+    core_reset_fall_time = $realtime;
+  endtask
+
+  // Releases the core reset exactly the given number of core periods after it fell
+  task automatic core_reset_release(int cycles);
+    real release_time;
+    release_time = core_reset_fall_time + core_period * real'(cycles);
+    if (release_time > $realtime) begin
+      #(release_time - $realtime);
+    end
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic fabric_reset_assert();
+    fabric_rst_n = 1'b0;
+  endtask
+
+  // Leaves the caller on the falling edge where the reset rises
+  task automatic fabric_reset_release(int cycles);
+    repeat (cycles) @(posedge fabric_clk);
+    @(negedge fabric_clk);
+    fabric_rst_n = 1'b1;
+  endtask
+
+  // Write CONTROL then read it back, the write in the first cycle of the caller's edge
+  task automatic enable_back_to_back(bit aligned);
+    ahb_list.delete();
+    ahb_list.push_back(ahb_request(1'b1, ADDR_CONTROL, 32'h1));
+    ahb_list.push_back(ahb_request(1'b0, ADDR_CONTROL, 32'h0));
+    ahb_run(aligned);
+    if (ahb_list[0].error || ahb_list[1].error) begin
+      fail("ERROR response to a CONTROL access");
+    end
+    if (ahb_list[1].rdata[0] !== 1'b1) begin
+      fail($sformatf("CONTROL read directly after the write returns %h", ahb_list[1].rdata));
+    end
+  endtask
+
+  task automatic start_up();
+    core_rst_n = 1'b0;
+    fabric_rst_n = 1'b0;
+    ahb_hsel = 1'b0;
+    ahb_htrans = TRANS_IDLE;
+    ahb_haddr = 12'h0;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    ahb_hwdata = 32'h0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = 8'h00;
+    fill_valid = 1'b0;
+    fill_data = '0;
+    drain_ready = 1'b0;
+    wait_core(10);
+    checks_on = 1'b1;
+    wait_core(10);
+    fabric_reset_release(1);
+    #(core_period * 0.37);
+    core_rst_n = 1'b1;
+    wait_core(6);
+  endtask
+
+  task automatic enable_engine();
+    ahb_write(ADDR_CONTROL, 32'h1);
+    wait_core(8);
+  endtask
+
+  task automatic check_counters(int tiles, int groups, logic [15:0] tag);
+    check_register(ADDR_TILES_DONE, tiles, 32'hFFFF_FFFF, "TILES_DONE");
+    check_register(ADDR_GROUPS_DONE, groups, 32'hFFFF_FFFF, "GROUPS_DONE");
+    check_register(ADDR_LAST_TILE_TAG, {16'h0, tag}, 32'hFFFF_FFFF, "LAST_TILE_TAG");
+  endtask
+
+  // Case runs
+  task automatic run_case(string name, bit measure);
+    int tiles;
+    int groups;
+    int limit;
+    logic [31:0] pass_cycles;
+    enable_engine();
+    queue_case(name);
+    tiles = tile_pairs.size();
+    groups = 0;
+    limit = 20000;
+    foreach (tile_pairs[t]) begin
+      limit += 4 * (tile_pairs[t] + 400);
+      if (tile_ends[t]) begin
+        groups++;
+      end
+    end
+    limit += groups * BEATS_PER_GROUP * 4;
+    wait_drained(limit);
+    wait_fabric(60);
+    check_counters(tiles, groups, tile_tags[tiles-1]);
+    ahb_read(ADDR_LAST_PASS_CYCLES, pass_cycles);
+    if (pass_cycles < tile_pairs[tiles-1] || (measure && pass_cycles > tile_pairs[tiles-1] + 64)) begin
+      fail($sformatf("LAST_PASS_CYCLES %0d for a last tile of %0d pairs", pass_cycles, tile_pairs[tiles-1]));
+    end
+    if (measure) begin
+      report_pass_overhead(0);
+    end
+  endtask
+
+  task automatic run_idle();
+    enable_engine();
+    wait_core(20);
+    expect_idle_ports = 1'b1;
+    check_register(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    wait_core(1500);
+    check_register(ADDR_STATUS, STATUS_IDLE | STATUS_ENABLE, 32'hF, "STATUS while idle");
+    wait_core(1500);
+    check_register(ADDR_CONTROL, 32'h1, 32'h3, "CONTROL");
+    expect_idle_ports = 1'b0;
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] value;
+    logic [31:0] tiles_before;
+    logic [31:0] tag_before;
+    logic [31:0] pass_before;
+    longint header_mark;
+    longint fill_mark;
+    int pairs;
+    logic [11:0] unmapped [5];
+
+    // Reset values
+    check_register(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    check_register(ADDR_CONTROL, 32'h0, 32'h3, "CONTROL after reset");
+    check_register(ADDR_STATUS, STATUS_IDLE, 32'hF, "STATUS after reset");
+    check_register(ADDR_ERROR, 32'h0, 32'h1, "ERROR after reset");
+    check_register(ADDR_TILES_DONE, 32'h0, 32'hFFFF_FFFF, "TILES_DONE after reset");
+    check_register(ADDR_GROUPS_DONE, 32'h0, 32'hFFFF_FFFF, "GROUPS_DONE after reset");
+    check_register(ADDR_LAST_PASS_CYCLES, 32'h0, 32'hFFFF_FFFF, "LAST_PASS_CYCLES after reset");
+    check_register(ADDR_LAST_TILE_TAG, 32'h0, 32'hFFFF_FFFF, "LAST_TILE_TAG after reset");
+
+    // Read-only and unmapped addresses
+    ahb_write(ADDR_ID, 32'h0);
+    ahb_write(ADDR_TILES_DONE, 32'hFFFF);
+    ahb_write(ADDR_STATUS, 32'hF);
+    check_register(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a write");
+    check_register(ADDR_TILES_DONE, 32'h0, 32'hFFFF_FFFF, "TILES_DONE after a write");
+    unmapped = '{12'h020, 12'h0FC, 12'h404, 12'h804, 12'hFFC};
+    foreach (unmapped[index]) begin
+      ahb_write(unmapped[index], 32'hFFFF_FFFF);
+      check_register(unmapped[index], 32'h0, 32'hFFFF_FFFF, $sformatf("unmapped %h", unmapped[index]));
+    end
+    check_register(ADDR_CONTROL, 32'h0, 32'h3, "CONTROL after unmapped writes");
+
+    // Deselected and idle transfers do nothing
+    ahb_list.delete();
+    ahb_list.push_back(ahb_request(1'b1, ADDR_CONTROL, 32'h1, 3'd2, 1'b0));
+    ahb_list.push_back(ahb_request(1'b1, ADDR_CONTROL, 32'h1, 3'd2, 1'b1, TRANS_IDLE));
+    ahb_run();
+    check_register(ADDR_CONTROL, 32'h0, 32'h3, "CONTROL after deselected and idle writes");
+
+    // ERROR responses have no effect
+    check_error_access(1'b0, ADDR_ID, 3'd0, 32'h0);
+    check_register(ADDR_ERROR, 32'h1, 32'h1, "ERROR after a byte read");
+    ahb_write(ADDR_ERROR, 32'h0);
+    check_register(ADDR_ERROR, 32'h1, 32'h1, "ERROR after writing 0");
+    ahb_write(ADDR_ERROR, 32'h1);
+    check_register(ADDR_ERROR, 32'h0, 32'h1, "ERROR after writing 1");
+    check_error_access(1'b1, ADDR_CONTROL, 3'd1, 32'h1);
+    check_error_access(1'b1, ADDR_CONTROL, 3'd0, 32'h1);
+    check_error_access(1'b1, ADDR_CONTROL + 12'd2, 3'd2, 32'h1);
+    check_error_access(1'b0, ADDR_ID + 12'd1, 3'd2, 32'h0);
+    check_error_access(1'b1, ADDR_CONTROL, 3'd3, 32'h1);
+    check_error_access(1'b0, 12'h021, 3'd2, 32'h0);
+    check_register(ADDR_CONTROL, 32'h0, 32'h3, "CONTROL after refused writes");
+    check_register(ADDR_ERROR, 32'h1, 32'h1, "ERROR after refused writes");
+
+    // An ERROR response followed directly by a read
+    ahb_list.delete();
+    ahb_list.push_back(ahb_request(1'b1, ADDR_ERROR, 32'h1));
+    ahb_list.push_back(ahb_request(1'b1, ADDR_CONTROL, 32'h1, 3'd1));
+    ahb_list.push_back(ahb_request(1'b0, ADDR_ID, 32'h0));
+    ahb_list.push_back(ahb_request(1'b0, ADDR_ERROR, 32'h0));
+    ahb_run();
+    if (ahb_list[0].error || !ahb_list[1].error || ahb_list[2].error || ahb_list[3].error) begin
+      fail("wrong responses in a sequence around an ERROR");
+    end
+    if (ahb_list[2].rdata !== ID_VALUE || ahb_list[3].rdata[0] !== 1'b1) begin
+      fail($sformatf("reads after an ERROR return %h and %h", ahb_list[2].rdata, ahb_list[3].rdata));
+    end
+    ahb_write(ADDR_ERROR, 32'h1);
+
+    // Writes then reads back to back
+    ahb_list.delete();
+    ahb_list.push_back(ahb_request(1'b1, ADDR_CONTROL, 32'h1));
+    ahb_list.push_back(ahb_request(1'b0, ADDR_CONTROL, 32'h0));
+    ahb_list.push_back(ahb_request(1'b1, ADDR_CONTROL, 32'h0));
+    ahb_list.push_back(ahb_request(1'b0, ADDR_CONTROL, 32'h0));
+    ahb_list.push_back(ahb_request(1'b1, ADDR_CONTROL, 32'h1));
+    ahb_list.push_back(ahb_request(1'b0, ADDR_CONTROL, 32'h0));
+    ahb_list.push_back(ahb_request(1'b0, ADDR_ID, 32'h0));
+    ahb_list.push_back(ahb_request(1'b0, ADDR_ERROR, 32'h0));
+    ahb_run();
+    if (ahb_list[1].rdata[1:0] !== 2'b01 || ahb_list[3].rdata[1:0] !== 2'b00 || ahb_list[5].rdata[1:0] !== 2'b01) begin
+      fail($sformatf("CONTROL read after write returns %h %h %h", ahb_list[1].rdata, ahb_list[3].rdata,
+                     ahb_list[5].rdata));
+    end
+    if (ahb_list[6].rdata !== ID_VALUE || ahb_list[7].rdata[0] !== 1'b0) begin
+      fail("reads after back-to-back writes");
+    end
+    wait_core(10);
+    check_register(ADDR_STATUS, STATUS_IDLE | STATUS_ENABLE, 32'hF, "STATUS enabled and idle");
+
+    // Counters and busy
+    queue_tile(SHAPE_MEDIUM, 1'b0);
+    queue_tile(SHAPE_SPARSE, 1'b0);
+    queue_tile(SHAPE_EDGE, 1'b1);
+    wait_fill_taken(400, 2000);
+    wait_core(400);
+    check_register(ADDR_STATUS, STATUS_BUSY | STATUS_ENABLE, 32'hF, "STATUS while busy");
+    wait_drained(40000);
+    wait_fabric(40);
+    check_counters(3, 1, tile_tags[2]);
+    ahb_read(ADDR_LAST_PASS_CYCLES, value);
+    if (value < tile_pairs[2] || value > tile_pairs[2] + 64) begin
+      fail($sformatf("LAST_PASS_CYCLES %0d for a tile of %0d pairs", value, tile_pairs[2]));
+    end
+    pass_before = value;
+
+    // Counter clear keeps enable, the tag and the pass cycles
+    ahb_write(ADDR_CONTROL, 32'h3);
+    wait_fabric(2);
+    check_register(ADDR_CONTROL, 32'h1, 32'h3, "CONTROL after a clear");
+    check_counters(0, 0, tile_tags[2]);
+    check_register(ADDR_LAST_PASS_CYCLES, pass_before, 32'hFFFF_FFFF, "LAST_PASS_CYCLES after a clear");
+
+    // Enable cleared in mid-tile: the tile completes, the next header waits
+    header_mark = headers_taken;
+    queue_tile(SHAPE_MEDIUM, 1'b1);
+    queue_tile(SHAPE_EDGE, 1'b1);
+    pairs = tile_pairs[3];
+    wait_fill_taken(fill_beats_taken + 60, 2000);
+    ahb_write(ADDR_CONTROL, 32'h0);
+    fill_mark = fill_beats_taken;
+    wait_core(pairs + 1200);
+    if (headers_taken != header_mark + 1) begin
+      fail($sformatf("%0d headers taken after enable was cleared", headers_taken - header_mark - 1));
+    end
+    if (fill_header.size() == 0 || !fill_header[0]) begin
+      fail("the tile in progress did not complete after enable was cleared");
+    end
+    if (expect_beats.size() != BEATS_PER_GROUP) begin
+      fail("the group of the last tile taken did not drain while disabled");
+    end
+    check_register(ADDR_STATUS, STATUS_IDLE, 32'hF, "STATUS disabled");
+    check_register(ADDR_TILES_DONE, 32'h1, 32'hFFFF_FFFF, "TILES_DONE while disabled");
+    ahb_write(ADDR_CONTROL, 32'h1);
+    wait_drained(20000);
+    wait_fabric(40);
+    check_counters(2, 2, tile_tags[4]);
+
+    // Register access while the core is in reset
+    ahb_read(ADDR_LAST_TILE_TAG, tag_before);
+    core_reset_assert();
+    wait_fabric(8);
+    check_register(ADDR_STATUS, STATUS_IN_RESET, 32'h7, "STATUS in core reset");
+    ahb_list.delete();
+    ahb_list.push_back(ahb_request(1'b1, ADDR_CONTROL, 32'h0));
+    ahb_list.push_back(ahb_request(1'b0, ADDR_CONTROL, 32'h0));
+    ahb_list.push_back(ahb_request(1'b1, ADDR_CONTROL, 32'h1));
+    ahb_list.push_back(ahb_request(1'b0, ADDR_CONTROL, 32'h0));
+    ahb_run();
+    if (ahb_list[1].rdata[0] !== 1'b0 || ahb_list[3].rdata[0] !== 1'b1) begin
+      fail("CONTROL access while the core is in reset");
+    end
+    check_counters(2, 2, tag_before[15:0]);
+    core_reset_release(40);
+    wait_fabric(10);
+    check_register(ADDR_STATUS, STATUS_IDLE | STATUS_ENABLE, 32'hF, "STATUS after core reset");
+    clear_model();
+    queue_tile(SHAPE_EDGE, 1'b1);
+    wait_drained(20000);
+    wait_fabric(40);
+    check_counters(3, 3, tile_tags[5]);
+  endtask
+
+  task automatic run_core_reset();
+    logic [31:0] tiles_value;
+
+    // Idle with a group open
+    enable_engine();
+    queue_tile(SHAPE_SPARSE, 1'b0);
+    queue_tile(SHAPE_EDGE, 1'b0);
+    wait_drained(20000);
+    wait_fabric(40);
+    check_counters(2, 0, tile_tags[1]);
+    core_reset_assert();
+    wait_core(5);
+    if (core_flushes == 0) begin
+      fail("core reset not seen");
+    end
+    clear_model();
+    fill_percent = 100;
+    queue_tile(SHAPE_EDGE, 1'b1);
+    core_reset_release(16);
+    wait_drained(20000);
+    wait_fabric(40);
+    check_counters(3, 1, tile_tags[2]);
+    check_register(ADDR_CONTROL, 32'h1, 32'h3, "CONTROL after core reset");
+
+    // Mid-traffic, with stalls on both ports
+    fill_percent = 85;
+    drain_mode = DRAIN_RANDOM;
+    drain_percent = 50;
+    queue_tile(SHAPE_SPARSE, 1'b1);
+    queue_tile(SHAPE_TINY, 1'b1);
+    queue_tile(SHAPE_SPARSE, 1'b0);
+    queue_tile(SHAPE_MEDIUM, 1'b1);
+    wait_drain_taken(drain_beats_taken + 20 + $urandom_range(60), 20000);
+    if (fill_beats.size() == 0) begin
+      fail("mid-traffic core reset came after the fill ended");
+    end
+    core_reset_assert();
+    wait_core(5);
+    clear_model();
+    queue_tile(SHAPE_EDGE, 1'b0);
+    queue_tile(SHAPE_SPARSE, 1'b1);
+    core_reset_release(16);
+    wait_drained(40000);
+    check_register(ADDR_CONTROL, 32'h1, 32'h3, "CONTROL after mid-traffic core reset");
+
+    // Mid-drain with the drain stalled, then release into full speed
+    drain_mode = DRAIN_HOLD;
+    queue_tile(SHAPE_TINY, 1'b1);
+    queue_tile(SHAPE_TINY, 1'b1);
+    wait_core(1200);
+    ahb_read(ADDR_TILES_DONE, tiles_value);
+    core_reset_assert();
+    wait_core(5);
+    clear_model();
+    fill_percent = 100;
+    drain_mode = DRAIN_ALWAYS;
+    queue_tile(SHAPE_TINY, 1'b1);
+    core_reset_release(16);
+    wait_drained(20000);
+    wait_fabric(40);
+    check_register(ADDR_TILES_DONE, tiles_value + 1, 32'hFFFF_FFFF, "TILES_DONE kept through the core reset");
+  endtask
+
+  task automatic run_fabric_reset();
+    logic [31:0] tiles_value;
+    longint header_mark;
+    int fabric_tiles;
+    longint reference_cycles;
+    longint start_cycle;
+
+    // Alone, mid-traffic: registers return to defaults and the engine stops at a tile boundary
+    enable_engine();
+    check_error_access(1'b0, ADDR_ID, 3'd0, 32'h0);
+    drain_mode = DRAIN_RANDOM;
+    drain_percent = 60;
+    queue_tile(SHAPE_SPARSE, 1'b1);
+    queue_tile(SHAPE_TINY, 1'b0);
+    queue_tile(SHAPE_SPARSE, 1'b1);
+    queue_tile(SHAPE_EDGE, 1'b1);
+    wait_fill_taken(311 + 150, 20000);
+    fabric_reset_assert();
+    fabric_reset_release(4);
+    check_register(ADDR_CONTROL, 32'h0, 32'h3, "CONTROL after fabric reset");
+    check_register(ADDR_ERROR, 32'h0, 32'h1, "ERROR after fabric reset");
+    check_register(ADDR_GROUPS_DONE, 32'h0, 32'hFFFF_FFFF, "GROUPS_DONE after fabric reset");
+    wait_core(20);
+    header_mark = headers_taken;
+    wait_core(3000);
+    if (headers_taken != header_mark) begin
+      fail("header taken while the fabric reset had cleared enable");
+    end
+    if (fill_header.size() == 0 || !fill_header[0]) begin
+      fail("fill stopped inside a tile after the fabric reset");
+    end
+    check_register(ADDR_STATUS, 32'h0, STATUS_ENABLE, "STATUS enable after fabric reset");
+    ahb_read(ADDR_TILES_DONE, tiles_value);
+    if (tiles_value > 2) begin
+      fail($sformatf("TILES_DONE %0d after fabric reset", tiles_value));
+    end
+    ahb_write(ADDR_CONTROL, 32'h1);
+    wait_drained(40000);
+
+    // Alone, with a write and a read in the first cycle after it
+    queue_tile(SHAPE_SPARSE, 1'b0);
+    queue_tile(SHAPE_EDGE, 1'b1);
+    queue_tile(SHAPE_TINY, 1'b1);
+    wait_fill_taken(fill_beats_taken + 200 + $urandom_range(200), 20000);
+    fabric_reset_assert();
+    fabric_reset_release(4);
+    enable_back_to_back(1'b1);
+    wait_drained(40000);
+
+    // Both together from a random point of the traffic
+    queue_tile(SHAPE_SPARSE, 1'b1);
+    queue_tile(SHAPE_EDGE, 1'b0);
+    queue_tile(SHAPE_MEDIUM, 1'b1);
+    wait_core($urandom_range(2500, 100));
+    fork
+      begin
+        core_reset_assert();
+        wait_core(5);
+        clear_model();
+        drain_mode = DRAIN_ALWAYS;
+        queue_tile(SHAPE_EDGE, 1'b1);
+        core_reset_release(16);
+      end
+      begin
+        fabric_reset_assert();
+        fabric_reset_release(4);
+        enable_back_to_back(1'b1);
+      end
+    join
+    wait_drained(20000);
+
+    // Sweep the fabric reset over the crossing of a tile's completion
+    first_drain_valid_cycle = -1;
+    queue_tile(SHAPE_TINY, 1'b1);
+    start_cycle = core_cycle;
+    wait_drained(20000);
+    reference_cycles = first_drain_valid_cycle - start_cycle;
+    for (int step = 0; step < 24; step++) begin
+      first_drain_valid_cycle = -1;
+      queue_tile(SHAPE_TINY, 1'b1);
+      wait_core(int'(reference_cycles) - 12 + step);
+      fabric_reset_assert();
+      fabric_reset_release(4);
+      enable_back_to_back(1'b1);
+      wait_drained(20000);
+    end
+
+    // The crossing still counts every tile afterwards
+    wait_fabric(40);
+    ahb_write(ADDR_CONTROL, 32'h3);
+    queue_tile(SHAPE_TINY, 1'b0);
+    queue_tile(SHAPE_EDGE, 1'b1);
+    queue_tile(SHAPE_TINY, 1'b1);
+    wait_drained(20000);
+    wait_fabric(40);
+    check_counters(3, 2, tile_tags[tile_tags.size()-1]);
+  endtask
+
+  task automatic run_group_stall();
+    longint fill_mark;
+
+    // Back-to-back group ends held in the drain for longer than a pass
+    enable_engine();
+    drain_mode = DRAIN_HOLD;
+    queue_tile(SHAPE_MEDIUM, 1'b1);
+    queue_tile(SHAPE_MEDIUM, 1'b1);
+    queue_tile(SHAPE_SPARSE, 1'b0);
+    queue_tile(SHAPE_MEDIUM, 1'b1);
+    queue_tile(SHAPE_EDGE, 1'b1);
+    wait_core(tile_pairs[0] + tile_pairs[1] + tile_pairs[3] / 4 + 2000);
+    fill_mark = fill_beats_taken;
+    wait_core(1500);
+    if (fill_beats_taken != fill_mark) begin
+      fail("fill still taken while both partial sets wait to drain");
+    end
+    if (drain_beats_taken != 0 || drain_valid !== 1'b1) begin
+      fail("drain not waiting while drain_ready is low");
+    end
+    drain_mode = DRAIN_ALWAYS;
+    wait_drained(60000);
+    wait_fabric(40);
+    check_counters(5, 4, tile_tags[4]);
+
+    // One-tile groups shorter than their own drain, with a slow sink
+    drain_mode = DRAIN_RANDOM;
+    drain_percent = 30;
+    for (int t = 0; t < 6; t++) begin
+      queue_tile((t % 2 == 0) ? SHAPE_TINY : SHAPE_EMPTY, 1'b1);
+    end
+    wait_drained(40000);
+  endtask
+
+  task automatic run_mixed();
+    enable_engine();
+    for (int t = 0; t < 10; t++) begin
+      queue_tile($urandom_range(SHAPE_MEDIUM, SHAPE_EMPTY), $urandom_range(99) < 40 || t == 9);
+    end
+    wait_drained(80000);
+  endtask
+
+  // Watchdog
+  initial begin
+    longint limit_us;
+    limit_us = 3000;
+    void'($value$plusargs("watchdog_us=%d", limit_us));
+    #(real'(limit_us) * 1000.0);
+    stop_now("watchdog expired");
+  end
+
+  // Test sequence
+  initial begin
+    errors = 0;
+    checks_on = 1'b0;
+    core_cycle = 0;
+    fabric_cycle = 0;
+    fill_percent = 100;
+    drain_mode = DRAIN_ALWAYS;
+    drain_percent = 100;
+    fill_taken_last = 1'b0;
+    fill_beats_taken = 0;
+    headers_taken = 0;
+    drain_beats_taken = 0;
+    groups_drained = 0;
+    drain_group_beat = 0;
+    first_drain_valid_cycle = -1;
+    drain_previous_valid = 1'b0;
+    drain_previous_taken = 1'b0;
+    drain_previous_data = '0;
+    drain_previous_last = 1'b0;
+    stall_cycles = 0;
+    expect_idle_ports = 1'b0;
+    reset_low_edges = 0;
+    reset_high_edges = 0;
+    reset_acted = 1'b0;
+    core_flushes = 0;
+    ahb_ready_sample = 1'b1;
+    ahb_resp_sample = 1'b0;
+    ahb_rdata_sample = '0;
+    clear_model();
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    seed = 1;
+    if ($value$plusargs("seed=%d", seed)) begin
+      fill_percent = 80;
+      drain_mode = DRAIN_RANDOM;
+      drain_percent = 60;
+    end
+    void'($urandom(seed));
+
+    start_up();
+
+    case (test_name)
+      "workload": run_case("workload", 1'b1);
+      "dense": run_case("dense", fill_percent == 100);
+      "sparse": run_case("sparse", fill_percent == 100);
+      "special": run_case("special", fill_percent == 100);
+      "short": run_case("short", fill_percent == 100);
+      "review": begin
+        drain_mode = DRAIN_TOGGLE;
+        run_case("review", 1'b0);
+      end
+      "idle": run_idle();
+      "registers": run_registers();
+      "core_reset": run_core_reset();
+      "fabric_reset": run_fabric_reset();
+      "group_stall": run_group_stall();
+      "mixed": run_mixed();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_core(20);
+    if (expect_beats.size() != 0) begin
+      fail($sformatf("%0d drain beats never came", expect_beats.size()));
+    end
+    $display("%s: %0d tiles queued, %0d fill beats and %0d drain beats taken, %0d core cycles",
+             test_name, tile_pairs.size(), fill_beats_taken, drain_beats_taken, core_cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end
+    else begin
+      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+    end
+    $finish;
+  end
+
+endmodule
