@@ -75,7 +75,8 @@ The kernel map lists one 9-bit halo index for every set mask bit, offset 0 first
 ascending voxel order within an offset. Four indices are packed to a 39-bit word,
 index q of the list in bits [9(q mod 4)+8 : 9(q mod 4)] of word floor(q / 4). Bits
 [38:36] of a word are ignored. For P set mask bits the map has W = ceil(P / 4) words,
-and in the last beat the words at W and above are ignored. A tile with P = 0 has no
+and in the last beat the words at W and above are ignored. Index slots at
+list positions P and above in word W - 1 are ignored as well. A tile with P = 0 has no
 kernel-map beat.
 
 With fill_valid always high, the loader takes the header, data and mask beats on

@@ -7,6 +7,8 @@ follow the arithmetic order of the interface specification, so no scheduler is
 needed: population order changes when an offset is issued, never its result.
 """
 
+import struct
+
 OFFSETS = 27
 VOXELS = 256
 HALO = 512
@@ -77,7 +79,6 @@ def fp32_pack_exact(sign, mantissa, exponent):
 
 
 def fp32_to_float(bits):
-    import struct
     return struct.unpack("<f", struct.pack("<I", bits))[0]
 
 

@@ -277,23 +277,25 @@ def case_review(rng):
     # Offset 7 first again, now in the next group, and offset 26 last
     tile = new_tile(0x4003, False)
     realistic_values(rng, tile)
-    fixed_populations(rng, tile, {7: 1, 24: 1, 25: 1, 26: 1})
+    fixed_populations(rng, tile, {7: 1, 26: 256}, [0] + list(range(2, 41)))
     tiles.append(tile)
 
-    # Offset 26 first across the tile switch, closed by an empty group-end tile
+    # Offset 26 first across the tile switch
     tile = new_tile(0x4004, False)
     realistic_values(rng, tile)
     fixed_populations(rng, tile, {26: 1, 0: 2, 13: 30})
     tiles.append(tile)
 
-    tile = new_tile(0x4005, True)
-    realistic_values(rng, tile)
-    tiles.append(tile)
+    # Empty tile mid-group, then the group closed by an empty tile
+    for tag, group_end in ((0x4005, False), (0x4006, True)):
+        tile = new_tile(tag, group_end)
+        realistic_values(rng, tile)
+        tiles.append(tile)
 
     # Group ends back to back, the last one a group with no pair at all
-    tiles.append(random_tile(rng, 0x4006, True, 12, empty_share=0.6))
-    tiles.append(random_tile(rng, 0x4007, True, 6, empty_share=0.6))
-    tile = new_tile(0x4008, True)
+    tiles.append(random_tile(rng, 0x4007, True, 12, empty_share=0.6))
+    tiles.append(random_tile(rng, 0x4008, True, 6, empty_share=0.6))
+    tile = new_tile(0x4009, True)
     realistic_values(rng, tile)
     tiles.append(tile)
     return tiles
@@ -442,10 +444,17 @@ def case_special(rng):
 
 
 def case_short(rng):
-    tile = new_tile(0x6000, True)
+    # One group of two small tiles, so a reset can land with the group open
+    tile = new_tile(0x6000, False)
     realistic_values(rng, tile)
     fixed_populations(rng, tile, {2: 3, 9: 7, 13: 12, 17: 1, 26: 20})
-    return [tile]
+    tiles = [tile]
+
+    tile = new_tile(0x6001, True)
+    realistic_values(rng, tile)
+    fixed_populations(rng, tile, {0: 2, 13: 9, 17: 1, 21: 5})
+    tiles.append(tile)
+    return tiles
 
 
 # Name: (builder, seed, ignored bits carry random values)
@@ -479,22 +488,47 @@ def write_lines(path, lines):
             handle.write(line + "\n")
 
 
+def case_summary(tiles, fill, drain):
+    groups = sum(1 for tile in tiles if tile["group_end"])
+    return [
+        "tiles %d" % len(tiles),
+        "groups %d" % groups,
+        "pairs %d" % sum(model.tile_pair_count(tile) for tile in tiles),
+        "fill_beats %d" % len(fill),
+        "drain_words %d" % (groups * model.OFFSETS),
+        "drain_beats %d" % len(drain),
+    ]
+
+
+def tile_lines(tiles):
+    lines = ["// tile, tag (hex), group end, P, W, F, non-empty offsets"]
+    for index, tile in enumerate(tiles):
+        lines.append("tile %d %04x %d %d %d %d %d" % (
+            index,
+            tile["tag"],
+            int(tile["group_end"]),
+            model.tile_pair_count(tile),
+            model.tile_kmap_words(tile),
+            model.tile_fill_cycles(tile),
+            model.tile_nonempty_offsets(tile),
+        ))
+    return lines
+
+
 def write_case(name, directory):
     tiles, fill, drain = build_case(name)
     os.makedirs(directory, exist_ok=True)
     write_lines(os.path.join(directory, "fill.hex"), ["%032x" % beat for beat in fill])
     write_lines(os.path.join(directory, "drain.hex"), ["%032x" % beat for beat in drain])
-    write_lines(os.path.join(directory, "tiles.hex"),
-                ["%016x" % model.tile_descriptor(tile) for tile in tiles])
-    info = [
-        "tiles %d" % len(tiles),
-        "groups %d" % sum(1 for tile in tiles if tile["group_end"]),
-        "fill_beats %d" % len(fill),
-        "drain_beats %d" % len(drain),
-        "pairs %d" % sum(model.tile_pair_count(tile) for tile in tiles),
-    ]
-    write_lines(os.path.join(directory, "info.txt"), info)
-    return info
+
+    # The bench reads the descriptor fields by bit position
+    descriptors = ["// P [63:48], F [47:32], non-empty offsets [31:24], group end [23:16], tag [15:0]"]
+    descriptors += ["%016x" % model.tile_descriptor(tile) for tile in tiles]
+    write_lines(os.path.join(directory, "tiles.hex"), descriptors)
+
+    summary = case_summary(tiles, fill, drain)
+    write_lines(os.path.join(directory, "info.txt"), summary + tile_lines(tiles))
+    return summary
 
 
 def main():

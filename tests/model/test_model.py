@@ -99,6 +99,49 @@ def test_e5m2_values():
     assert sum(np.isnan(value(code)) for code in range(256)) == 6
 
 
+def format_value(code, exponent_bits, mantissa_bits, bias):
+    """Value of an FP8 code from its field definition, None for codes that are not finite."""
+    sign = -1 if code & 0x80 else 1
+    exponent = (code >> mantissa_bits) & ((1 << exponent_bits) - 1)
+    mantissa = code & ((1 << mantissa_bits) - 1)
+    if exponent == 0:
+        return sign * Fraction(mantissa, 1 << mantissa_bits) * Fraction(2) ** (1 - bias)
+    return sign * (1 + Fraction(mantissa, 1 << mantissa_bits)) * Fraction(2) ** (exponent - bias)
+
+
+def decoded_value(field):
+    value = Fraction(field[2]) * Fraction(2) ** field[3]
+    return -value if field[1] else value
+
+
+def test_e4m3_table():
+    finite = 0
+    for code in range(256):
+        field = model.decode_e4m3(code)
+        assert field[1] == code >> 7
+        if code & 0x7F == 0x7F:
+            assert field[0] == "nan"
+            continue
+        assert field[0] == "num"
+        assert decoded_value(field) == format_value(code, 4, 3, 7), hex(code)
+        finite += 1
+    assert finite == 254
+
+
+def test_e5m2_table():
+    finite = 0
+    for code in range(256):
+        field = model.decode_e5m2(code)
+        assert field[1] == code >> 7
+        if code & 0x7C == 0x7C:
+            assert field[0] == ("inf" if code & 0x3 == 0 else "nan")
+            continue
+        assert field[0] == "num"
+        assert decoded_value(field) == format_value(code, 5, 2, 15), hex(code)
+        finite += 1
+    assert finite == 248
+
+
 # Products
 
 
@@ -136,10 +179,16 @@ def random_normal(rng, exponent_near=None):
     return (rng.getrandbits(1) << 31) | (exponent << 23) | rng.getrandbits(23)
 
 
+def flush_array(bits):
+    bits = np.asarray(bits, dtype=np.uint32)
+    return np.where((bits >> 23) & 0xFF == 0, bits & 0x80000000, bits).astype(np.uint32)
+
+
 def test_add_matches_numpy():
     rng = random.Random(7)
     specials = [0, 0x80000000, model.FP32_POS_INF, model.FP32_NEG_INF, 0x7F800001,
-                0xFFC00123, 0x7F7FFFFF, 0xFF7FFFFF, 0x00800000, 0x80800000]
+                0xFFC00123, 0x7F7FFFFF, 0xFF7FFFFF, 0x00800000, 0x80800000,
+                0x00000001, 0x807FFFFF, 0x00400000]
     operands = []
     for _ in range(50000):
         a = random_normal(rng)
@@ -148,20 +197,24 @@ def test_add_matches_numpy():
             b = a ^ 0x80000000 if rng.random() < 0.5 else b
         if rng.random() < 0.05:
             b = rng.choice(specials)
+        if rng.random() < 0.02:
+            a = (rng.getrandbits(1) << 31) | rng.getrandbits(23)
         operands.append((a, b))
-    a_values = np.array([a for a, _ in operands], dtype=np.uint32).view(np.float32)
-    b_values = np.array([b for _, b in operands], dtype=np.uint32).view(np.float32)
+
+    # Subnormal inputs and results are zeros of the same sign
+    a_values = flush_array([a for a, _ in operands]).view(np.float32)
+    b_values = flush_array([b for _, b in operands]).view(np.float32)
     with np.errstate(all="ignore"):
-        sums = (a_values + b_values).view(np.uint32)
-    checked = 0
-    for (a, b), total in zip(operands, sums.tolist()):
-        if model.is_nan(total):
-            total = model.FP32_NAN
-        elif (total & 0x7F800000) == 0 and (total & 0x7FFFFF):
-            continue
+        totals = a_values + b_values
+    expected = flush_array(totals.view(np.uint32))
+    expected = np.where(np.isnan(totals), model.FP32_NAN, expected).tolist()
+
+    underflows = 0
+    for (a, b), total, raw in zip(operands, expected, totals.view(np.uint32).tolist()):
         assert model.fp32_add(a, b) == total, (hex(a), hex(b))
-        checked += 1
-    assert checked > 45000
+        if (raw >> 23) & 0xFF == 0 and raw & 0x7FFFFF:
+            underflows += 1
+    assert underflows > 0
 
 
 def test_add_rules_of_the_specification():
@@ -205,6 +258,13 @@ def test_interleaved_sums():
     assert sums[5][1:] == [0] * 15
 
 
+def test_rank_parity():
+    # 2^23, 0.5, 0.5, 1.5: A = 2^23 + 0.5 rounds to 2^23 and B = 2, so S = 2^23 + 2.
+    # Pairing rank 3 with rank 0 instead would give 2^23 + 3
+    tile = order_tile([(0x78, 0x78), (0x38, 0x38), (0x38, 0x38), (0x38, 0x3E)])
+    assert model.tile_sums(tile)[5][0] == float_bits(2.0 ** 23 + 2)
+
+
 def test_negative_zero_start_and_single_pair():
     negative_zero = (0x80, 0x3C)
     tile = order_tile([negative_zero])
@@ -225,6 +285,16 @@ def test_group_partials_in_tile_order():
     assert beats[5 * 4] & 0xFFFFFFFF == float_bits(2.0 ** 23)
     assert beats[108 + 5 * 4] & 0xFFFFFFFF == float_bits(0.5)
     assert all(beat == 0 for index, beat in enumerate(beats[:108]) if index // 4 != 5)
+
+
+def test_tile_sum_added_as_one():
+    # 2^23, then a tile of two products 0.5: the tile's S is 1, so the partial is
+    # 2^23 + 1, where adding each product would round to 2^23 twice
+    first = order_tile([(0x78, 0x78)])
+    first["group_end"] = False
+    second = order_tile([(0x38, 0x38), (0x38, 0x38)])
+    beats = model.expected_drain([first, second])
+    assert beats[5 * 4] & 0xFFFFFFFF == float_bits(2.0 ** 23 + 1)
 
 
 def exact_drain(tiles):
@@ -324,40 +394,77 @@ def test_case_files_agree(name):
         assert (line >> 16) & 0xFF == int(tile["group_end"])
         assert line & 0xFFFF == tile["tag"]
     assert drain == model.expected_drain(tiles)
-    assert len(drain) == 108 * sum(tile["group_end"] for tile in tiles)
+    groups = sum(tile["group_end"] for tile in tiles)
+    assert len(drain) == 108 * groups
+
+    with open(os.path.join(folder, "info.txt")) as handle:
+        lines = handle.read().splitlines()
+    assert lines[0] == "// generated by model/make_cases.py"
+    totals = dict(line.split() for line in lines if line and not line.startswith(("//", "tile ")))
+    assert int(totals["tiles"]) == len(tiles)
+    assert int(totals["groups"]) == groups
+    assert int(totals["pairs"]) == sum(model.tile_pair_count(tile) for tile in tiles)
+    assert int(totals["fill_beats"]) == len(fill)
+    assert int(totals["drain_words"]) == 27 * groups
+    assert int(totals["drain_beats"]) == len(drain)
+    rows = [line.split()[1:] for line in lines if line.startswith("tile ")]
+    assert len(rows) == len(tiles)
+    for index, (row, tile) in enumerate(zip(rows, tiles)):
+        pairs = model.tile_pair_count(tile)
+        words = (pairs + 3) // 4
+        assert int(row[0]) == index
+        assert int(row[1], 16) == tile["tag"]
+        assert int(row[2]) == int(tile["group_end"])
+        assert [int(field) for field in row[3:]] == [
+            pairs, words, 311 + words, model.tile_nonempty_offsets(tile)]
+
+
+def last_products(tile, offset):
+    table = model.product_table()
+    _, voxel, halo = model.tile_pairs(tile, offset)[-1]
+    products = set()
+    for cell in range(16):
+        x = (tile["features"][halo] >> (8 * (cell // 4))) & 0xFF
+        g = (tile["gradients"][voxel] >> (8 * (cell % 4))) & 0xFF
+        products.add(table[x * 256 + g])
+    return products
 
 
 def test_review_case_covers_its_hazards():
     tiles, _, _ = make_cases.build_case("review")
     orders = [model.population_order(tile) for tile in tiles]
     ends = [tile["group_end"] for tile in tiles]
+    pairs = [model.tile_pair_count(tile) for tile in tiles]
+    assert ends == [False, False, True, False, False, False, True, True, True, True]
 
     # Same offset last, then first of the next tile, also across a group end
     assert orders[0][-1] == orders[1][0]
-    assert orders[2][-1] == orders[3][0] and ends[2]
-    assert orders[3][-1] == orders[4][0] and ends[3] is False
-    assert ends[:5] == [False, False, True, False, False]
+    assert orders[2][-1] == orders[3][0]
+    assert orders[3][-1] == orders[4][0]
 
     # Second offset of the next tile after a one-pair first offset
     assert orders[1][-1] == orders[2][1]
     assert bin(tiles[2]["masks"][orders[2][0]]).count("1") == 1
 
-    # Empty group-end tile and group ends back to back
-    assert model.tile_pair_count(tiles[5]) == 0 and ends[5]
-    assert ends[5:] == [True] * 4
+    # With the fill always valid, tile t+1 is full before tile t ends, so the switch
+    # between them is the shortest one
+    for t in range(4):
+        assert model.tile_fill_cycles(tiles[t + 1]) <= pairs[t]
+
+    # Empty tile mid-group, empty group-end tile, group ends back to back
+    assert pairs[5] == 0 and not ends[5]
+    assert pairs[6] == 0 and ends[6]
+    assert pairs[9] == 0
 
     # One- and two-pair offsets back to back, last products of both zero signs
+    # and of other values in each of the two runs
     first = tiles[0]
-    assert [bin(first["masks"][k]).count("1") for k in orders[0][:8]] == [1] * 4 + [2] * 4
-    table = model.product_table()
-    last_products = set()
-    for k in orders[0][:8]:
-        _, voxel, halo = model.tile_pairs(first, k)[-1]
-        for cell in range(16):
-            x = (first["features"][halo] >> (8 * (cell // 4))) & 0xFF
-            g = (first["gradients"][voxel] >> (8 * (cell % 4))) & 0xFF
-            last_products.add(table[x * 256 + g])
-    assert 0 in last_products and 0x80000000 in last_products
+    counts = [bin(first["masks"][k]).count("1") for k in orders[0]]
+    assert counts[:8] == [1] * 4 + [2] * 4 and counts[8] > 2
+    for run in (orders[0][:4], orders[0][4:8]):
+        products = set().union(*(last_products(first, k) for k in run))
+        assert 0 in products and 0x80000000 in products
+        assert products - {0, 0x80000000}
 
 
 def test_special_case_covers_special_values():
@@ -395,6 +502,13 @@ def test_special_case_covers_special_values():
         if {first[k][cell], second[k][cell]} == {model.FP32_POS_INF, model.FP32_NEG_INF}
     ]
     assert crossing
+
+
+def test_short_case():
+    tiles, _, drain = make_cases.build_case("short")
+    assert [tile["group_end"] for tile in tiles] == [False, True]
+    assert all(0 < model.tile_pair_count(tile) < 64 for tile in tiles)
+    assert len(drain) == 108
 
 
 def test_workload_size():
