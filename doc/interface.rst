@@ -161,7 +161,9 @@ of that point. The pass cycles of a tile count core cycles from the front end ta
 the tile to its last issue slot, saturating at 0xFFFF. STATUS bits 0, 1 and 3 cross
 from the core through synchronizers and lag it by up to three fabric cycles. idle is
 high when busy and core in reset are both low. Writing CONTROL with bit 1 set clears
-TILES_DONE and GROUPS_DONE; a tile added in within the same fabric cycle is lost.
+TILES_DONE and GROUPS_DONE; a tile added in within the same fabric cycle is lost. A
+read of either counter directly after that write still returns the count from before
+the clear.
 
 A read returns the register's value at the end of its address phase, except that a
 read directly after a write to the same register returns the written value.
@@ -209,7 +211,9 @@ core_rst_n     16 core_clk     clears the engine: both buffer halves, the pipeli
 fabric_rst_n   4 fabric_clk    returns the registers to their reset values. ahb_hreadyout is
                                high and ahb_hresp low while it is low. The engine sees enable
                                fall and stops at the next tile boundary. Tiles added in while
-                               the fabric is in reset are not counted.
+                               the fabric is in reset, or within four core_clk cycles after it rises, are not
+                               counted, because the core sees the release through its
+                               synchronizer.
 ============== =============== ================================================================
 
 Both may be applied together, from any state. After fabric_rst_n rises, a transfer in

@@ -40,7 +40,8 @@ Reset
 -----
 
 ``core_rst`` is active high and synchronous, from ``core_reset_sync``. Every core
-flop that holds state is reset by it, SRAM contents excepted. While ``core_rst`` is
+flop that holds control state (valid bits, counters, state machines, touched masks) is
+reset by it. Data registers are not reset, because only a reset valid bit selects them. While ``core_rst`` is
 high all gates are open. ``fabric_rst_n`` is used directly and synchronously by the
 register file.
 
@@ -148,7 +149,8 @@ and accumulates at S5 and S6. Ranks 0 and 1 load their product (a -0 product loa
 merge S = A + B uses the adder two cycles after the last pair's S5, which is the
 slot of the next offset's rank 0. The merged sums leave as ``sum_data`` with the
 sum of cell (i, o) at bits [32(4i+o)+31 : 32(4i+o)], with ``sum_offset`` and
-``sum_set``. ``sum_valid`` pulses at most every second cycle.
+``sum_set``. ``sum_valid`` pulses at most every second cycle, and ``sum_data`` is valid
+only in that cycle. Sums and tokens leave five cycles after their operand stage.
 
 A token leaves on ``token_*`` at least one cycle after the ``sum_valid`` of the last
 offset ahead of it, and never in the same cycle as a ``sum_valid``.

@@ -1,31 +1,34 @@
 // Behavioural model of the kit's fakeram7_2048x39 macro
 module fakeram7_2048x39 (
-  output reg [38:0] rd_out,
-  input      [10:0] addr_in,
-  input             we_in,
-  input      [38:0] wd_in,
-  input             clk,
-  input             ce_in
+  output reg [38:0]   rd_out,
+  input      [10:0]   addr_in,
+  input               we_in,
+  input      [38:0]   wd_in,
+  input               clk,
+  input               ce_in
 );
 
   reg [38:0] mem [0:2047];
   integer row;
 
-  // A write replaces the word and leaves rd_out unknown, as does a cycle
-  // without ce_in, so that a unit that uses data it did not read sees X.
+  // rd_out goes unknown after any cycle that is not a read, so that a unit that
+  // uses data it did not read in the previous cycle sees X.
   always @(posedge clk) begin
     if (ce_in === 1'b0) begin
       rd_out <= {39{1'bx}};
     end
-    else if (ce_in === 1'b1 && we_in === 1'b0 && ^addr_in !== 1'bx) begin
+    else if (ce_in === 1'b1 && we_in === 1'b0) begin
       rd_out <= mem[addr_in];
     end
     else if (ce_in === 1'b1 && we_in === 1'b1 && ^addr_in !== 1'bx) begin
       mem[addr_in] <= wd_in;
       rd_out <= {39{1'bx}};
     end
+    else if (ce_in !== 1'b1 && we_in === 1'b0) begin
+      rd_out <= {39{1'bx}};
+    end
     else begin
-      // Unknown control corrupts the whole array
+      // A possible write to an unknown row corrupts the whole array
       for (row = 0; row < 2048; row = row + 1) begin
         mem[row] <= {39{1'bx}};
       end

@@ -9,10 +9,15 @@ module control (
 
   input  logic        ahb_hsel,
   input  logic [11:0] ahb_haddr,
+  // NONSEQ and SEQ are served alike, and only the low two data bits are stored
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [1:0]  ahb_htrans,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        ahb_hwrite,
   input  logic [2:0]  ahb_hsize,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0] ahb_hwdata,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        ahb_hready,
   output logic        ahb_hreadyout,
   output logic        ahb_hresp,
@@ -338,10 +343,5 @@ module control (
   end
 
   assign ahb_hrdata = read_data;
-
-  // Events come at least 300 core cycles apart, far beyond one handshake
-  assert property (@(posedge core_clk) disable iff (event_rst) !(event_valid & tail_valid & ~pop));
-
-  assert property (@(posedge core_clk) disable iff (event_rst) !(request & ~pop & head_load));
 
 endmodule

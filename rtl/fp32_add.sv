@@ -38,16 +38,16 @@ module fp32_add (
 
   // Exponent difference and swap
   logic [8:0]  difference_ab;
-  logic [8:0]  difference_ba;
+  logic [7:0]  difference_ba;
   logic        a_exponent_ge;
   logic [7:0]  shift;
   logic [23:0] big_early;
   logic [23:0] small_early;
 
   assign difference_ab = {1'b0, a[30:23]} - {1'b0, b[30:23]};
-  assign difference_ba = {1'b0, b[30:23]} - {1'b0, a[30:23]};
+  assign difference_ba = b[30:23] - a[30:23];
   assign a_exponent_ge = ~difference_ab[8];
-  assign shift = a_exponent_ge ? difference_ab[7:0] : difference_ba[7:0];
+  assign shift = a_exponent_ge ? difference_ab[7:0] : difference_ba;
   assign big_early = a_exponent_ge ? significand_a : significand_b;
   assign small_early = a_exponent_ge ? significand_b : significand_a;
 
@@ -110,7 +110,10 @@ module fp32_add (
   logic        far_sticky;
   logic [9:0]  far_exponent_early;
   logic        round_up;
+  // Bit 23 is the hidden one
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [24:0] rounded;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [9:0]  far_exponent;
 
   always_comb begin
@@ -142,7 +145,7 @@ module fp32_add (
   logic [24:0] near_big;
   logic [24:0] near_small;
   logic [24:0] digit_nonzero;
-  logic [24:0] digit_negative;
+  logic [23:0] digit_negative;
   logic [24:0] indicator;
   logic [4:0]  anticipated;
   logic        near_nonzero;
@@ -150,8 +153,8 @@ module fp32_add (
   assign near_big = {big_q, 1'b0};
   assign near_small = small_q[26:2];
   assign digit_nonzero = near_big ^ near_small;
-  assign digit_negative = ~near_big & near_small;
-  assign indicator = digit_nonzero & ~{digit_negative[23:0], 1'b0};
+  assign digit_negative = ~near_big[23:0] & near_small[23:0];
+  assign indicator = digit_nonzero & ~{digit_negative, 1'b0};
 
   leading_zero_count #(
     .LEVELS (5)
@@ -163,12 +166,12 @@ module fp32_add (
 
   logic [24:0] near_shifted;
   logic        near_short;
-  logic [24:0] near_normalized;
+  logic [22:0] near_fraction;
   logic [9:0]  near_exponent;
 
   assign near_shifted = total[26:2] << anticipated;
   assign near_short = ~near_shifted[24];
-  assign near_normalized = near_short ? {near_shifted[23:0], 1'b0} : near_shifted;
+  assign near_fraction = near_short ? near_shifted[22:0] : near_shifted[23:1];
   assign near_exponent = {2'b00, exponent_q} - {5'd0, anticipated} - {9'd0, near_short};
 
   // Result select. A near-path difference that keeps its top bit is rounded on the
@@ -190,7 +193,7 @@ module fp32_add (
       if (near_exponent[9] | (near_exponent == 10'd0)) begin
         sum <= {sign_q, 31'd0};
       end else begin
-        sum <= {sign_q, near_exponent[7:0], near_normalized[23:1]};
+        sum <= {sign_q, near_exponent[7:0], near_fraction};
       end
     end else if (~far_exponent[9] & (far_exponent >= 10'd255)) begin
       sum <= {sign_q, 8'hff, 23'd0};

@@ -3,9 +3,10 @@
 
 module control_tb;
 
-  // Clocks near 2:1 with a random ratio and phase
+  // Clocks with a random phase, near 2:1 unless +ratio gives the fabric period in percent of the core period
   integer seed;
   integer start_seed;
+  integer ratio;
 
   function automatic logic [31:0] random_word();
     return $random(seed);
@@ -20,20 +21,26 @@ module control_tb;
       seed = 1;
     end
     start_seed = seed;
-    core_half   = 600 + random_word() % 51;
-    fabric_half = (core_half * (180 + random_word() % 41)) / 100;
+    core_half = 600 + $unsigned(random_word()) % 51;
+    if (!$value$plusargs("ratio=%d", ratio)) begin
+      ratio = 180 + $unsigned(random_word()) % 41;
+    end
+    else begin
+      ratio = ratio - 5 + $unsigned(random_word()) % 11;
+    end
+    fabric_half = (core_half * ratio) / 100;
     $display("seed %0d core period %0d ps fabric period %0d ps", start_seed, 2 * core_half, 2 * fabric_half);
   end
 
   initial begin
     #1;
-    #(random_word() % 1000);
+    #($unsigned(random_word()) % 1000);
     forever #(core_half) core_clk = ~core_clk;
   end
 
   initial begin
     #1;
-    #(random_word() % 2000);
+    #($unsigned(random_word()) % 2000);
     forever #(fabric_half) fabric_clk = ~fabric_clk;
   end
 
@@ -92,6 +99,69 @@ module control_tb;
 
   integer errors = 0;
 
+  // SRAM wrappers and the clock gate, on the core clock
+  logic         small_ce = 1'b0;
+  logic         small_we = 1'b0;
+  logic [7:0]   small_addr = 8'd0;
+  logic [31:0]  small_wdata = 32'd0;
+  logic [31:0]  small_rdata;
+  logic         wide_ce = 1'b0;
+  logic         wide_we = 1'b0;
+  logic [5:0]   wide_addr = 6'd0;
+  logic [255:0] wide_wdata = 256'd0;
+  logic [255:0] wide_rdata;
+  logic         deep_ce = 1'b0;
+  logic         deep_we = 1'b0;
+  logic [10:0]  deep_addr = 11'd0;
+  logic [38:0]  deep_wdata = 39'd0;
+  logic [38:0]  deep_rdata;
+  logic         gate_enable = 1'b0;
+  logic         gate_test_enable = 1'b0;
+  logic         gated_clk;
+
+  sram_256x32 u_sram_small (
+    .clk   (core_clk),
+    .ce    (small_ce),
+    .we    (small_we),
+    .addr  (small_addr),
+    .wdata (small_wdata),
+    .rdata (small_rdata)
+  );
+
+  sram_64x256 u_sram_wide (
+    .clk   (core_clk),
+    .ce    (wide_ce),
+    .we    (wide_we),
+    .addr  (wide_addr),
+    .wdata (wide_wdata),
+    .rdata (wide_rdata)
+  );
+
+  sram_2048x39 u_sram_deep (
+    .clk   (core_clk),
+    .ce    (deep_ce),
+    .we    (deep_we),
+    .addr  (deep_addr),
+    .wdata (deep_wdata),
+    .rdata (deep_rdata)
+  );
+
+  clock_gate u_gate (
+    .clk         (core_clk),
+    .enable      (gate_enable),
+    .test_enable (gate_test_enable),
+    .gclk        (gated_clk)
+  );
+
+  // Two-state simulators have no X, so the checks for unknown read data run only on four-state ones
+  logic unknown_probe = 1'bx;
+  logic four_state;
+
+  assign four_state = unknown_probe === 1'bx;
+
+  integer fabric_edge = 0;
+  integer fabric_release_edge = 0;
+
   task automatic fail(input string message);
     errors = errors + 1;
     $display("ERROR at %0t: %s", $time, message);
@@ -117,6 +187,7 @@ module control_tb;
   logic        t_check  [MAX_TRANSFERS];
   logic        t_error  [MAX_TRANSFERS];
   logic        t_done   [MAX_TRANSFERS];
+  integer      t_edge   [MAX_TRANSFERS];
 
   integer pushed = 0;
   integer next_id = 0;
@@ -170,6 +241,7 @@ module control_tb;
     logic        exact;
     logic [31:0] value;
 
+    fabric_edge      = fabric_edge + 1;
     sampled_rst_n    = fabric_rst_n;
     sampled_ready    = ahb_hready;
     sampled_readyout = ahb_hreadyout;
@@ -243,6 +315,7 @@ module control_tb;
 
       // Address phase
       if (sampled_ready && address_id >= 0) begin
+        t_edge[address_id] = fabric_edge;
         if (t_trans[address_id][1]) begin
           data_id    = address_id;
           data_cycle = 0;
@@ -346,6 +419,11 @@ module control_tb;
   task automatic send_event(input logic group_end, input logic [15:0] tag, input logic [15:0] pass);
     @(posedge core_clk);
     #1;
+    send_event_now(group_end, tag, pass);
+  endtask
+
+  // Pulses event_valid for the current core cycle, called just after an edge
+  task automatic send_event_now(input logic group_end, input logic [15:0] tag, input logic [15:0] pass);
     event_valid       = 1'b1;
     event_group_end   = group_end;
     event_tag         = tag;
@@ -422,6 +500,7 @@ module control_tb;
     repeat (length) @(posedge fabric_clk);
     #1;
     fabric_rst_n = 1'b1;
+    fabric_release_edge = fabric_edge;
   endtask
 
   // Reset checks on the core side
@@ -448,6 +527,201 @@ module control_tb;
     end
   end
 
+  // The response is forced to OKAY and ready as soon as the fabric reset pin falls
+  always @(negedge fabric_rst_n) begin
+    #1;
+    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
+      fail("response not forced to OKAY when fabric reset fell");
+    end
+    if (!test_mode && dut.event_rst === 1'b1 && core_rst !== 1'b1) begin
+      fail("fabric reset reached the core without its synchronizer");
+    end
+  end
+
+  // Core reset synchronizer: two core edges of delay both ways outside test mode
+  logic pin_reset_first;
+  logic pin_reset_second;
+
+  always @(posedge core_clk) begin
+    pin_reset_first  <= ~core_rst_n;
+    pin_reset_second <= pin_reset_first;
+  end
+
+  always @(negedge core_clk) begin
+    if (!test_mode && pin_reset_second !== 1'bx && core_rst !== pin_reset_second) begin
+      fail("core reset is not the pin delayed by two core edges");
+    end
+  end
+
+  // Event queue limits and the stable head while the fabric may sample it
+  always @(negedge core_clk) begin
+    if (dut.event_rst === 1'b0) begin
+      if (event_valid && dut.tail_valid && !dut.pop) begin
+        fail("event arrived with the queue full");
+      end
+      if (dut.request && !dut.pop && dut.head_load) begin
+        fail("queue head reloaded while the request is high");
+      end
+    end
+  end
+
+  // Gated clock edges only at core clock edges, and a pulse exactly when the latched enable was high
+  realtime core_edge_time = 0;
+  logic    gate_expected = 1'b0;
+  logic    gate_checking = 1'b0;
+
+  always @(posedge core_clk or negedge core_clk) begin
+    core_edge_time = $realtime;
+  end
+
+  always @(gated_clk) begin
+    #1;
+    if (gate_checking && $realtime - 1 != core_edge_time) begin
+      fail($sformatf("gated clock changed between core clock edges (%0t, core edge %0t)", $realtime - 1, core_edge_time));
+    end
+  end
+
+  always @(posedge core_clk) begin
+    gate_expected = gate_enable | gate_test_enable;
+    #1;
+    if (gate_checking && gated_clk !== gate_expected) begin
+      fail($sformatf("gated clock %b with latched enable %b", gated_clk, gate_expected));
+    end
+  end
+
+  // The enable changes anywhere in the cycle except exactly at a clock edge, as a flop output would
+  task automatic gate_check(input integer cycles);
+    integer n;
+    integer delay;
+    gate_checking = 1'b1;
+    for (n = 0; n < cycles; n = n + 1) begin
+      @(posedge core_clk);
+      delay = 1 + $unsigned(random_word()) % (2 * core_half - 2);
+      if (delay == core_half) begin
+        delay = delay + 1;
+      end
+      #(delay);
+      if (($unsigned(random_word()) % 4) != 0) begin
+        gate_enable = random_word();
+      end
+      gate_test_enable = ($unsigned(random_word()) % 8) == 0;
+    end
+    gate_checking = 1'b0;
+  endtask
+
+  // Zero, all ones and their one-bit neighbours, so that every address bit separates two rows
+  function automatic logic [10:0] walking_address(input integer bits);
+    logic [10:0] ones;
+    logic [10:0] value;
+    ones  = (11'd1 << bits) - 11'd1;
+    value = (random_word() % 2) ? ones : 11'd0;
+    if ((random_word() % 3) != 0) begin
+      value = value ^ (11'd1 << ($unsigned(random_word()) % bits));
+    end
+    return value;
+  endfunction
+
+  // Random single-port traffic against a word model, with unknown read data after any cycle that is not a read
+  task automatic sram_check(input integer cycles);
+    logic [31:0]  small_model [256];
+    logic [255:0] wide_model [64];
+    logic [38:0]  deep_model [2048];
+    logic         small_written [256];
+    logic         wide_written [64];
+    logic         deep_written [2048];
+    logic         small_read;
+    logic         wide_read;
+    logic         deep_read;
+    logic [31:0]  small_expect;
+    logic [255:0] wide_expect;
+    logic [38:0]  deep_expect;
+    logic         small_known;
+    logic         wide_known;
+    logic         deep_known;
+    integer       n;
+    integer       word;
+    for (n = 0; n < 256; n = n + 1) begin
+      small_written[n] = 1'b0;
+    end
+    for (n = 0; n < 64; n = n + 1) begin
+      wide_written[n] = 1'b0;
+    end
+    for (n = 0; n < 2048; n = n + 1) begin
+      deep_written[n] = 1'b0;
+    end
+    small_read = 1'b0;
+    wide_read  = 1'b0;
+    deep_read  = 1'b0;
+    small_known = 1'b0;
+    wide_known  = 1'b0;
+    deep_known  = 1'b0;
+    for (n = 0; n < cycles; n = n + 1) begin
+      @(negedge core_clk);
+
+      // Result of the previous cycle
+      if (small_read && small_known && small_rdata !== small_expect) begin
+        fail($sformatf("sram_256x32 read 0x%08h, expected 0x%08h", small_rdata, small_expect));
+      end
+      if (wide_read && wide_known && wide_rdata !== wide_expect) begin
+        fail("sram_64x256 read data wrong");
+      end
+      if (deep_read && deep_known && deep_rdata !== deep_expect) begin
+        fail($sformatf("sram_2048x39 read 0x%010h, expected 0x%010h", deep_rdata, deep_expect));
+      end
+      if (four_state && (!small_read || !small_known) && small_rdata !== {32{1'bx}}) begin
+        fail("sram_256x32 read data known without a read of a written word");
+      end
+      if (four_state && (!wide_read || !wide_known) && wide_rdata !== {256{1'bx}}) begin
+        fail("sram_64x256 read data known without a read of a written word");
+      end
+      if (four_state && (!deep_read || !deep_known) && deep_rdata !== {39{1'bx}}) begin
+        fail("sram_2048x39 read data known without a read of a written word");
+      end
+
+      // Next operation, on a few rows so that reads meet earlier writes
+      small_ce    = ($unsigned(random_word()) % 4) != 0;
+      small_we    = random_word();
+      small_addr  = (n < cycles / 2) ? walking_address(8) : random_word();
+      small_wdata = random_word();
+      wide_ce     = ($unsigned(random_word()) % 4) != 0;
+      wide_we     = random_word();
+      wide_addr   = (n < cycles / 2) ? walking_address(6) : random_word();
+      for (word = 0; word < 8; word = word + 1) begin
+        wide_wdata[32 * word +: 32] = random_word();
+      end
+      deep_ce     = ($unsigned(random_word()) % 4) != 0;
+      deep_we     = random_word();
+      deep_addr   = (n < cycles / 2) ? walking_address(11) : random_word();
+      deep_wdata  = {random_word(), random_word()};
+
+      small_read   = small_ce & ~small_we;
+      small_known  = small_written[small_addr];
+      small_expect = small_model[small_addr];
+      wide_read    = wide_ce & ~wide_we;
+      wide_known   = wide_written[wide_addr];
+      wide_expect  = wide_model[wide_addr];
+      deep_read    = deep_ce & ~deep_we;
+      deep_known   = deep_written[deep_addr];
+      deep_expect  = deep_model[deep_addr];
+      if (small_ce && small_we) begin
+        small_model[small_addr]   = small_wdata;
+        small_written[small_addr] = 1'b1;
+      end
+      if (wide_ce && wide_we) begin
+        wide_model[wide_addr]   = wide_wdata;
+        wide_written[wide_addr] = 1'b1;
+      end
+      if (deep_ce && deep_we) begin
+        deep_model[deep_addr]   = deep_wdata;
+        deep_written[deep_addr] = 1'b1;
+      end
+    end
+    @(negedge core_clk);
+    small_ce = 1'b0;
+    wide_ce  = 1'b0;
+    deep_ce  = 1'b0;
+  endtask
+
   // Settled handshake after traffic
   task automatic check_idle_handshake(input string what);
     fabric_cycles(40);
@@ -463,6 +737,7 @@ module control_tb;
     integer id;
     integer kind;
     logic [11:0] addr;
+    logic [2:0]  size;
     id = -1;
     for (n = 0; n < count; n = n + 1) begin
       kind = random_word() % 16;
@@ -477,7 +752,14 @@ module control_tb;
         id = push(1'b1, 2'b01, random_word(), addr, 3'd2, random_word());
       end
       else if (kind == 3) begin
-        id = push(1'b1, 2'b10 | (random_word() % 2), random_word(), addr | (random_word() % 4), random_word() % 4, random_word());
+        size = random_word() % 8;
+        if (size == 3'd2) begin
+          addr = addr | (1 + random_word() % 3);
+        end
+        else begin
+          addr = addr | (random_word() % 4);
+        end
+        id = push(1'b1, 2'b10 | (random_word() % 2), random_word(), addr, size, random_word());
       end
       else if (kind < 8) begin
         id = push(1'b1, 2'b11, 1'b1, addr, 3'd2, random_word() & 32'h0000_0001);
@@ -501,6 +783,15 @@ module control_tb;
   integer      offset;
   integer      previous_tiles;
   logic [15:0] tag;
+  logic        clear_coincided = 1'b0;
+  logic        clear_watch = 1'b0;
+  logic        request_rising;
+
+  always @(posedge fabric_clk) begin
+    if (clear_watch && dut.event_taken === 1'b1 && dut.clear_counters === 1'b1) begin
+      clear_coincided = 1'b1;
+    end
+  end
 
   initial begin
     #2;
@@ -558,6 +849,12 @@ module control_tb;
     if (t_rdata[id_b] !== 32'd0 || t_rdata[id_d] !== 32'd1) begin
       fail("write-to-read forwarding on CONTROL");
     end
+    id_a = push(1'b1, 2'b10, 1'b1, 12'h004, 3'd2, 32'h0000_0003);
+    id_b = push(1'b1, 2'b10, 1'b0, 12'h004, 3'd2, 32'd0);
+    wait_done(id_b);
+    if (t_rdata[id_b] !== 32'd1) begin
+      fail("CONTROL clear bit read back after a write");
+    end
 
     // Errors: sizes, alignment, no effect, two-cycle response
     id_a = push(1'b1, 2'b10, 1'b1, 12'h004, 3'd0, 32'd0);
@@ -567,6 +864,14 @@ module control_tb;
     wait_done(id_d);
     if (!t_error[id_a] || !t_error[id_b] || !t_error[id_c] || !t_error[id_d]) begin
       fail("unsupported transfers were not all answered with ERROR");
+    end
+    id_a = push(1'b1, 2'b10, 1'b1, 12'h004, 3'd4, 32'd0);
+    id_b = push(1'b1, 2'b11, 1'b0, 12'h008, 3'd5, 32'd0);
+    id_c = push(1'b1, 2'b10, 1'b1, 12'h00C, 3'd6, 32'd1);
+    id_d = push(1'b1, 2'b11, 1'b1, 12'h004, 3'd7, 32'd0);
+    wait_done(id_d);
+    if (!t_error[id_a] || !t_error[id_b] || !t_error[id_c] || !t_error[id_d]) begin
+      fail("wide transfers were not all answered with ERROR");
     end
     expect_register(12'h004, 32'd1, "CONTROL after failed writes");
     expect_register(12'h00C, 32'd1, "ERROR set");
@@ -644,6 +949,9 @@ module control_tb;
     if (t_rdata[id_a] !== 32'd0 || t_rdata[id_b] !== 32'd0) begin
       fail("registers not at reset values right after fabric reset");
     end
+    if (t_edge[id_a] != fabric_release_edge + 1) begin
+      fail("no transfer in the first fabric cycle after the fabric reset");
+    end
     core_cycles(4);
     if (engine_enable !== 1'b0) begin
       fail("engine_enable still high after fabric reset");
@@ -679,6 +987,91 @@ module control_tb;
     expect_register(12'h004, 32'd1, "CONTROL after core reset");
     core_busy = 1'b0;
     check_counters("after core reset");
+
+    // An event and a register access in the first cycle after a core reset
+    fork
+      core_reset_pulse(16);
+      begin
+        @(posedge core_rst);
+        @(negedge core_rst);
+        #1;
+        send_event_now(1'b1, 16'h3C3C, 16'h0123);
+        expected_tiles  = expected_tiles + 1;
+        expected_groups = expected_groups + 1;
+        expected_tag    = 16'h3C3C;
+        expected_pass   = 16'h0123;
+      end
+      begin
+        @(posedge core_rst);
+        @(negedge core_rst);
+        id_a = push(1'b1, 2'b10, 1'b0, 12'h004, 3'd2, 32'd0);
+        wait_done(id_a);
+        if (t_rdata[id_a] !== 32'd1) begin
+          fail("CONTROL not kept across the core reset");
+        end
+      end
+    join
+    core_cycles(60);
+    check_counters("event right after core reset");
+
+    // A clear in the same fabric cycle as a counted event loses the event
+    counted_event(1'b0, 16'h5A5A, 16'h0300);
+    core_cycles(60);
+    send_event(1'b1, 16'hC1EA, 16'h0042);
+    clear_coincided = 1'b0;
+    clear_watch = 1'b1;
+    request_rising = 1'b0;
+    while (!request_rising) begin
+      @(posedge fabric_clk);
+      #1;
+      request_rising = dut.u_sync_request.first === 1'b1 && dut.u_sync_request.second === 1'b0;
+    end
+    id_a = push(1'b1, 2'b10, 1'b1, 12'h004, 3'd2, 32'h0000_0003);
+    wait_done(id_a);
+    clear_watch = 1'b0;
+    if (!clear_coincided) begin
+      fail("clear did not meet the event in one fabric cycle");
+    end
+    expected_tiles  = 0;
+    expected_groups = 0;
+    expected_tag    = 16'hC1EA;
+    expected_pass   = 16'h0042;
+    core_cycles(60);
+    check_counters("clear with an event");
+
+    // Fabric reset in the middle of register traffic
+    write_register(12'h004, 32'd1);
+    counted_event(1'b0, 16'h7E7E, 16'h0404);
+    core_cycles(60);
+    fork
+      random_traffic(300);
+      begin
+        fabric_cycles(40 + random_word() % 200);
+        fabric_reset_pulse(4);
+      end
+    join
+    expected_tiles  = 0;
+    expected_groups = 0;
+    expected_tag    = 16'd0;
+    expected_pass   = 16'd0;
+    check_counters("fabric reset in traffic");
+    write_register(12'h004, 32'd1);
+    write_register(12'h00C, 32'd1);
+
+    // Core reset in the middle of register traffic
+    counted_event(1'b1, 16'h6B6B, 16'h0505);
+    core_cycles(60);
+    fork
+      random_traffic(300);
+      begin
+        fabric_cycles(40 + random_word() % 200);
+        core_reset_pulse(16);
+      end
+    join
+    write_register(12'h004, 32'd1);
+    write_register(12'h00C, 32'd1);
+    check_counters("core reset in traffic");
+    expect_register(12'h008, 32'h0000_000C, "STATUS after core reset in traffic");
 
     // Each reset in every cycle of an event crossing
     for (offset = 0; offset < 40; offset = offset + 1) begin
@@ -733,6 +1126,10 @@ module control_tb;
       end
     end
 
+    // SRAM wrappers and clock gate
+    sram_check(6000);
+    gate_check(2000);
+
     // Test mode bypasses the reset synchronizers
     test_mode = 1'b1;
     core_cycles(2);
@@ -761,19 +1158,20 @@ module control_tb;
 
     $display("worst event latency %0.1f fabric cycles", worst_latency);
     if (errors == 0) begin
-      $display("PASS control_tb seed %0d", start_seed);
+      $display("PASS control_tb seed %0d ratio %0d", start_seed, ratio);
+      $finish;
     end
     else begin
-      $display("FAIL control_tb seed %0d: %0d errors", start_seed, errors);
+      $display("FAIL control_tb seed %0d ratio %0d: %0d errors", start_seed, ratio, errors);
+      $fatal(1);
     end
-    $finish;
   end
 
   // Watchdog
   initial begin
     #(2000000000);
     $display("FAIL control_tb: timeout");
-    $finish;
+    $fatal(1);
   end
 
 endmodule

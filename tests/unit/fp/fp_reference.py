@@ -79,21 +79,3 @@ def fp8_multiply(feature, gradient):
     product = np.float32(x * g)
     assert float(product) == x * g
     return int(np.array([product], dtype=np.float32).view(np.uint32)[0])
-
-
-def clean_zero(bits):
-    """A -0 product enters a sum as +0."""
-    return 0 if bits == 0x80000000 else bits
-
-
-def offset_sum(products):
-    """S = A + B for one cell over the products of one offset, in rank order."""
-    products = [clean_zero(p) for p in products]
-    sum_a = products[0]
-    sum_b = products[1] if len(products) > 1 else 0
-    for rank in range(2, len(products)):
-        if rank % 2 == 0:
-            sum_a = fp32_add(sum_a, products[rank])
-        else:
-            sum_b = fp32_add(sum_b, products[rank])
-    return fp32_add(sum_a, sum_b)

@@ -49,8 +49,9 @@ module tb_fp32_add;
       end
     end
 
-    if (errors == 0) $display("PASS fp32_add %0d vectors", count);
-    else $display("FAIL fp32_add %0d of %0d vectors", errors, count);
+    if (count == 0) $fatal(1, "FAIL fp32_add no vectors read");
+    if (errors != 0) $fatal(1, "FAIL fp32_add %0d of %0d vectors", errors, count);
+    $display("PASS fp32_add %0d vectors", count);
     $finish;
   end
 
