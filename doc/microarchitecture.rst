@@ -161,10 +161,12 @@ Partial unit and drain
 Four 64x256 macros hold two sets, A (0) and B (1), each with a low macro (sums 0 to
 7) and a high macro (sums 8 to 15), row k for offset k. For each ``sum_valid`` the
 unit reads row ``sum_offset`` of set ``sum_set``, adds the 16 sums in 8 lanes (lane l
-takes sums 2l and 2l+1 in consecutive cycles), and writes the row back through a
-two-entry write buffer that writes only in cycles with no read. A read takes the
-newest value of the same set and offset from the adders and the write buffer, never
-across sets. A 27-bit touched mask per set makes an untouched row read as +0.0.
+takes sums 2l and 2l+1 in consecutive cycles), and writes the row back. The write
+buffer has two entries: the finished row, written at once, and a hold register that
+keeps it for one cycle when its set's macros are read in that cycle. Writes wait only
+for reads of their own set, because the drain reads the other set while sums arrive
+every second cycle. A read takes the newest value of the same set and offset from the
+adders, the finished row and the hold register, never across sets. A 27-bit touched mask per set makes an untouched row read as +0.0.
 
 A token is taken once every write ahead of it has reached the SRAM. It then pulses
 ``event_valid`` with its group-end flag, tag and pass cycles. A group-end token makes
@@ -172,7 +174,9 @@ its set the draining set. The drain reads the set's rows 0 to 26 (both macros in
 cycle), sends each 512-bit word as four beats, low bits first, with ``drain_last``
 on the 108th beat, and once that beat is accepted clears the set's touched mask and
 pulses ``set_drained`` for the set. A second group end that arrives while a drain runs
-waits for it.
+waits for it. Its event is sent as soon as its writes are done, not when its drain
+starts. A row drains in six cycles (four beats and two cycles to read the next row),
+so a group drains in about 162 cycles with drain_ready high.
 
 Control
 -------
