@@ -94,6 +94,8 @@ module mask_scanner (
   logic take_now;
   logic ahead_more;
 
+  // A tile is taken only while its set is free, so no pair or token can reach a
+  // set that waits to drain or is draining.
   always_comb begin
     pair_now = |group_nonzero;
     read_now = active & ahead_valid & ~fetch_pending & (row_last | ~pair_now);
@@ -275,12 +277,8 @@ module mask_scanner (
     end
   end
 
-  // Front-end clock request
-  assign clock_request = active | tile_full[half] | issue_valid | issue_token | |tile_release | |set_drained | gather_busy;
-
-  // Each offset in the order has at least one pair, so a loaded row is never empty
-  // and a read never lands on a row still being scanned.
-  assert property (@(posedge clk) disable iff (rst) fetch_pending |-> ~pair_now);
-  assert property (@(posedge clk) disable iff (rst) read_now |-> tile_full[half]);
+  // Front-end clock request. A tile that waits for its set to drain does not
+  // count, so the front end stops clocking for the length of the drain.
+  assign clock_request = active | take_now | issue_valid | issue_token | |tile_release | |set_drained | gather_busy;
 
 endmodule

@@ -202,6 +202,4 @@ module operand_gather (
 
   assign busy = index_valid | index_token | feature_valid | feature_token | op_valid | op_token;
 
-  assert property (@(posedge clk) disable iff (rst) issue_token |=> ~issue_token);
-
 endmodule

@@ -6,6 +6,7 @@ module front_tb;
 
   parameter int SEED = 1;
   parameter int TILES = 120;
+  parameter int REPORT_LIMIT = 20;
 
   // Clocks
   logic clk = 1'b0;
@@ -18,7 +19,7 @@ module front_tb;
   logic gate_enable;
   logic gclk;
 
-  always @(clk or clock_request or rst) begin
+  always_latch begin
     if (!clk) begin
       gate_enable = clock_request | rst;
     end
@@ -359,22 +360,25 @@ module front_tb;
 
   task automatic fail(input string message);
     errors++;
-    if (errors <= 20) begin
+    if (errors <= REPORT_LIMIT) begin
       $display("ERROR cycle %0d: %s", cycle, message);
     end
   endtask
 
-  // Tile generation
-  int seed = SEED;
+  // Tile generation. A xorshift generator keeps the tiles of a seed the same
+  // under Verilator and Icarus.
+  logic [31:0] random_state = 32'h9e37_79b9 ^ SEED;
   int tiles_made = 0;
 
+  function automatic logic [31:0] random_word();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
   function automatic int random_below(input int limit);
-    int value;
-    value = $random(seed);
-    if (value < 0) begin
-      value = -value;
-    end
-    return value % limit;
+    return int'(random_word() & 32'h7fff_ffff) % limit;
   endfunction
 
   // Test modes: 0 empty, 1 sparse, 2 one or two pairs per offset, 3 dense,
@@ -465,7 +469,7 @@ module front_tb;
     end
     offsets_mem[h] = position[4:0];
     pairs_mem[h] = pairs[12:0];
-    tag_mem[h] = random_below(65536);
+    tag_mem[h] = 16'(random_below(65536));
     group_end_mem[h] = random_below(10) < 3;
     if (tiles_made == 3 || tiles_made == 4) begin
       group_end_mem[h] = 1'b1;
@@ -475,15 +479,15 @@ module front_tb;
     // Data
     for (int q = 0; q < 2048; q++) begin
       for (int lane = 0; lane < 4; lane++) begin
-        halo = random_below(512);
+        halo = 9'(random_below(512));
         kmap_mem[h][q][9*lane +: 9] = halo;
       end
-      kmap_mem[h][q][38:36] = random_below(8);
+      kmap_mem[h][q][38:36] = 3'(random_below(8));
     end
     for (int a = 0; a < 256; a++) begin
-      feature_mem[h][0][a] = $random(seed);
-      feature_mem[h][1][a] = $random(seed);
-      gradient_mem[h][a] = $random(seed);
+      feature_mem[h][0][a] = random_word();
+      feature_mem[h][1][a] = random_word();
+      gradient_mem[h][a] = random_word();
     end
 
     // Expected slots
@@ -491,7 +495,7 @@ module front_tb;
     for (int p = 0; p < position; p++) begin
       int k;
       int rank;
-      k = order_mem[h][p];
+      k = int'(order_mem[h][p]);
       rank = 0;
       for (int j = 0; j < 256; j++) begin
         if (mask_mem[h][k][j]) begin
@@ -546,7 +550,7 @@ module front_tb;
         fill_wait <= fill_wait - 1;
       end
       else if (filling) begin
-        make_tile(fill_half);
+        make_tile(int'(fill_half));
         tile_full[fill_half] <= 1'b1;
         fill_half <= ~fill_half;
         filling <= 1'b0;
@@ -587,7 +591,7 @@ module front_tb;
       end
       if (op_token === 1'b1 && op_group_end === 1'b1) begin
         if (drain_count == 2) fail("a third group end reached the partial unit");
-        drain_queue[drain_count] = op_set;
+        drain_queue[drain_count] = int'(op_set);
         drain_count++;
       end
     end
@@ -612,6 +616,18 @@ module front_tb;
   int   last_pair_cycle;
   int   previous_token_cycle;
   int   gated_cycles;
+  logic previous_issue_token;
+  int   stall_length;
+  int   longest_stall;
+  int   switch_worst;
+
+  // Coverage of the tile shapes that the test must reach
+  int   empty_tiles;
+  int   full_tiles;
+  int   empty_offsets;
+  int   single_pair_offsets;
+  int   full_offsets;
+  int   group_ends;
 
   // Operands expected three cycles after issue
   logic        pipe_valid [4];
@@ -659,7 +675,7 @@ module front_tb;
 
   task automatic check_issue();
     int h;
-    h = expected_half;
+    h = int'(expected_half);
     if (issue_valid === 1'bx || issue_token === 1'bx) fail("unknown issue valid or token");
     if (issue_valid === 1'b1 && issue_token === 1'b1) fail("pair and token in one slot");
     if ((issue_valid === 1'b1 || issue_token === 1'b1) && set_marked[issue_set]) fail("issue into a set waiting to drain");
@@ -713,8 +729,16 @@ module front_tb;
         else begin
           if (issue_group_end !== group_end_mem[h] || issue_tag !== tag_mem[h] || issue_set !== expected_set ||
               issue_half !== h[0]) fail("token fields");
-          if (issue_pass_cycles !== cycle - take_cycle) begin
+          if (int'(issue_pass_cycles) != cycle - take_cycle) begin
             fail($sformatf("pass cycles %0d, expected %0d", issue_pass_cycles, cycle - take_cycle));
+          end
+
+          // Switch cost over one slot per pair and one per non-empty offset
+          if (cycle - take_cycle - int'(pairs_mem[h]) - int'(offsets_mem[h]) > switch_worst) begin
+            switch_worst = cycle - take_cycle - int'(pairs_mem[h]) - int'(offsets_mem[h]);
+          end
+          if (cycle - take_cycle - int'(pairs_mem[h]) - int'(offsets_mem[h]) > 4) begin
+            fail($sformatf("tile %0d switch of %0d cycles", tile_id_mem[h], cycle - take_cycle - int'(pairs_mem[h]) - int'(offsets_mem[h])));
           end
         end
       end
@@ -744,6 +768,16 @@ module front_tb;
       token_to_pair_min = 1000;
       previous_token_cycle = -10;
       gated_cycles = 0;
+      previous_issue_token = 1'b0;
+      stall_length = 0;
+      longest_stall = 0;
+      switch_worst = 0;
+      empty_tiles = 0;
+      full_tiles = 0;
+      empty_offsets = 0;
+      single_pair_offsets = 0;
+      full_offsets = 0;
+      group_ends = 0;
       for (int s = 0; s < 4; s++) begin
         pipe_valid[s] = 1'b0;
         pipe_token[s] = 1'b0;
@@ -754,6 +788,18 @@ module front_tb;
       if (!gate_enable) gated_cycles++;
       compare_copies();
       check_reads();
+
+      // The gather keeps one tag register, so tokens must be apart
+      if (issue_token === 1'b1 && previous_issue_token) fail("tokens in consecutive slots");
+      previous_issue_token = issue_token === 1'b1;
+
+      // Clock request low whenever the front end has nothing to do
+      if (scanner_idle && !(tile_full[expected_half] === 1'b1 && !released[expected_half] && !set_marked[expected_set]) &&
+          issue_valid === 1'b0 && issue_token === 1'b0 && tile_release === 2'b00 && set_drained === 2'b00 &&
+          !pipe_valid[0] && !pipe_valid[1] && !pipe_valid[2] && !pipe_token[0] && !pipe_token[1] && !pipe_token[2] &&
+          clock_request !== 1'b0) begin
+        fail("clock request with no work for the front end");
+      end
 
       // Release one cycle after the token of the half
       for (int h = 0; h < 2; h++) begin
@@ -823,6 +869,14 @@ module front_tb;
           set_marked[expected_set] = 1'b1;
           expected_set = ~expected_set;
         end
+        if (pairs_mem[expected_half] == 13'd0) empty_tiles++;
+        if (pairs_mem[expected_half] == 13'd6912) full_tiles++;
+        if (group_end_mem[expected_half]) group_ends++;
+        for (int k = 0; k < 27; k++) begin
+          if ($countones(mask_mem[expected_half][k]) == 0 && pairs_mem[expected_half] != 13'd0) empty_offsets++;
+          if ($countones(mask_mem[expected_half][k]) == 1) single_pair_offsets++;
+          if ($countones(mask_mem[expected_half][k]) == 256) full_offsets++;
+        end
         expected_half = ~expected_half;
         scanner_idle = 1'b1;
         tiles_done++;
@@ -832,9 +886,12 @@ module front_tb;
       if (scanner_idle && tile_full[expected_half] === 1'b1 && !released[expected_half]) begin
         if (set_marked[expected_set]) begin
           stalled_takes++;
+          stall_length++;
+          if (stall_length > longest_stall) longest_stall = stall_length;
         end
         else begin
           scanner_idle = 1'b0;
+          stall_length = 0;
           take_cycle = cycle;
           tile_started = 1'b0;
           slot_position = 0;
@@ -865,25 +922,33 @@ module front_tb;
     repeat (20) @(posedge clk);
     #1;
     if (clock_request !== 1'b0 && drain_count == 0) fail("clock request high when idle");
-    $display("tiles %0d, pairs %0d, cycles %0d, gated cycles %0d, stalled take cycles %0d",
-        tiles_done, pairs_done, cycle, gated_cycles, stalled_takes);
+
+    // Every shape and the long drain stall must have been reached
+    if (empty_tiles == 0) fail("no empty tile");
+    if (full_tiles == 0) fail("no full tile");
+    if (empty_offsets == 0) fail("no empty offset in a tile with pairs");
+    if (single_pair_offsets == 0) fail("no offset with one pair");
+    if (full_offsets == 0) fail("no full offset");
+    if (group_ends < 2) fail("fewer than two group ends");
+    if (longest_stall < 1000) fail($sformatf("longest drain stall only %0d cycles", longest_stall));
+
+    $display("tiles %0d, pairs %0d, cycles %0d, gated cycles %0d, stalled take cycles %0d, longest stall %0d",
+        tiles_done, pairs_done, cycle, gated_cycles, stalled_takes, longest_stall);
+    $display("empty tiles %0d, full tiles %0d, group ends %0d, empty offsets %0d, one-pair offsets %0d, full offsets %0d",
+        empty_tiles, full_tiles, group_ends, empty_offsets, single_pair_offsets, full_offsets);
     $display("take to first pair %0d to %0d cycles, take to token of an empty tile %0d to %0d cycles",
         switch_min_pairs, switch_max_pairs, switch_min_empty, switch_max_empty);
     $display("token to first pair of the next tile, when the tile was waiting: %0d cycles", token_to_pair_min);
     $display("last pair to next offset's first pair: %0d to %0d cycles", offset_gap_min + 1, offset_gap_max + 1);
-    if (errors == 0) begin
-      $display("PASS");
-    end
-    else begin
-      $display("FAIL: %0d errors", errors);
-    end
+    $display("worst tile switch over pairs and offset slots: %0d cycles", switch_worst);
+    if (errors != 0) $fatal(1, "FAIL front_tb seed %0d: %0d errors", SEED, errors);
+    $display("PASS front_tb seed %0d", SEED);
     $finish;
   end
 
   initial begin
     #50000000;
-    $display("FAIL: timeout with %0d tiles done", tiles_done);
-    $finish;
+    $fatal(1, "FAIL front_tb seed %0d: timeout with %0d tiles done", SEED, tiles_done);
   end
 
 endmodule
