@@ -1,9 +1,7 @@
-// FP32 adder with two register stages, round to nearest even, subnormals flushed.
-// Stage 1 compares exponents, puts the larger magnitude first and aligns the smaller
-// significand with guard, round and sticky bits. Stage 2 adds, then takes either the
-// far path (at most one bit of normalization, then rounding) or the near path (a
-// subtraction of exponents at most one apart, normalized by a leading-zero anticipator
-// and exact, so it needs no rounding).
+// FP32 adder with two register stages, round to nearest even and subnormals flushed to zero.
+// The first stage orders the operands by magnitude, aligns the smaller significand with
+// guard, round and sticky bits and adds or subtracts it. The second stage normalizes the
+// sum with a leading-zero count, rounds and packs the result, special cases included.
 module fp32_add (
   input  logic        clk,
   input  logic [31:0] a,
@@ -36,171 +34,148 @@ module fp32_add (
   assign significand_a = a_zero ? 24'd0 : {1'b1, a[22:0]};
   assign significand_b = b_zero ? 24'd0 : {1'b1, b[22:0]};
 
-  // Exponent difference and swap
-  logic [8:0]  difference_ab;
-  logic [7:0]  difference_ba;
-  logic        a_exponent_ge;
-  logic [7:0]  shift;
-  logic [23:0] big_early;
-  logic [23:0] small_early;
+  // Magnitude order
+  logic        a_larger;
+  logic [23:0] big_significand;
+  logic [23:0] small_significand;
+  logic [7:0]  big_exponent;
+  logic        big_sign;
+
+  assign a_larger = (a[30:0] >= b[30:0]);
+  assign big_significand = a_larger ? significand_a : significand_b;
+  assign small_significand = a_larger ? significand_b : significand_a;
+  assign big_exponent = a_larger ? a[30:23] : b[30:23];
+  assign big_sign = a_larger ? a[31] : b[31];
+
+  // The shift is taken from the exponents alone, so the magnitude compare only
+  // drives the operand swap. Equal exponents give a zero shift either way.
+  logic [8:0] difference_ab;
+  logic [7:0] difference_ba;
+  logic [7:0] shift;
 
   assign difference_ab = {1'b0, a[30:23]} - {1'b0, b[30:23]};
   assign difference_ba = b[30:23] - a[30:23];
-  assign a_exponent_ge = ~difference_ab[8];
-  assign shift = a_exponent_ge ? difference_ab[7:0] : difference_ba;
-  assign big_early = a_exponent_ge ? significand_a : significand_b;
-  assign small_early = a_exponent_ge ? significand_b : significand_a;
+  assign shift = difference_ab[8] ? difference_ba : difference_ab[7:0];
 
-  // With equal exponents the swap is decided by the fractions after the shifter,
-  // which keeps the fraction compare off the path into the alignment shift.
-  logic swap_equal;
-
-  assign swap_equal = (a[30:23] == b[30:23]) & (b[22:0] > a[22:0]);
-
-  // Alignment with sticky
+  // Alignment with sticky. Each step of the shifter ORs the bits it drops into the
+  // sticky bit. A shift of 32 or more clears the operand but leaves the sticky bit as
+  // it is, because with a gap that wide the sum rounds back to the larger operand.
+  logic        far;
+  logic [25:0] step [6];
+  logic        dropped [6];
   logic [25:0] aligned;
-  logic [23:0] sticky_mask;
   logic        sticky;
 
-  assign aligned = (shift > 8'd25) ? 26'd0 : ({small_early, 2'b00} >> shift[4:0]);
+  assign far = (shift[7:5] != 3'd0);
 
   always_comb begin
-    for (int position = 0; position < 24; position++) begin
-      sticky_mask[position] = (shift >= 8'(position + 3));
+    step[0] = {small_significand, 2'b00};
+    dropped[0] = 1'b0;
+    for (int level = 0; level < 5; level++) begin
+      if (shift[level]) begin
+        step[level+1] = step[level] >> (1 << level);
+        dropped[level+1] = dropped[level] | ((step[level] & ~(26'h3ffffff << (1 << level))) != 26'd0);
+      end else begin
+        step[level+1] = step[level];
+        dropped[level+1] = dropped[level];
+      end
     end
   end
 
-  assign sticky = |(small_early & sticky_mask);
+  assign aligned = far ? 26'd0 : step[5];
+  assign sticky = dropped[5];
 
-  // Stage 1 register
-  logic [23:0] big_q;
-  logic [26:0] small_q;
-  logic [7:0]  exponent_q;
-  logic        sign_q;
-  logic        subtract_q;
-  logic        near_q;
-  logic        nan_q;
-  logic        inf_q;
-  logic        inf_sign_q;
-  logic        zero_negative_q;
-
-  always_ff @(posedge clk) begin
-    big_q <= swap_equal ? significand_b : big_early;
-    small_q <= swap_equal ? {significand_a, 3'b000} : {aligned, sticky};
-    exponent_q <= a_exponent_ge ? a[30:23] : b[30:23];
-    sign_q <= (a_exponent_ge & ~swap_equal) ? a[31] : b[31];
-    subtract_q <= a[31] ^ b[31];
-    near_q <= (a[31] ^ b[31]) & (shift[7:1] == 7'd0);
-    nan_q <= a_nan | b_nan | (a_inf & b_inf & (a[31] ^ b[31]));
-    inf_q <= a_inf | b_inf;
-    inf_sign_q <= a_inf ? a[31] : b[31];
-    zero_negative_q <= a[31] & b[31];
-  end
-
-  // Add or subtract; the larger magnitude comes first, so the result is never negative
+  // Significand add, never negative because the larger magnitude comes first
+  logic        subtract;
   logic [27:0] addend;
   logic [27:0] total;
 
-  assign addend = {1'b0, small_q} ^ {28{subtract_q}};
-  assign total = {1'b0, big_q, 3'b000} + addend + {27'd0, subtract_q};
+  assign subtract = a[31] ^ b[31];
+  assign addend = {1'b0, aligned, sticky} ^ {28{subtract}};
+  assign total = {1'b0, big_significand, 3'b000} + addend + {27'd0, subtract};
 
-  // Far path
-  logic [23:0] far_significand;
-  logic        far_guard;
-  logic        far_sticky;
-  logic [9:0]  far_exponent_early;
-  logic        round_up;
-  // Bit 23 is the hidden one
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [24:0] rounded;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [9:0]  far_exponent;
+  // Specials and sign. An exact zero sum is negative only when both operands are.
+  logic nan;
+  logic infinite;
+  logic result_sign;
+
+  assign nan = a_nan | b_nan | (a_inf & b_inf & subtract);
+  assign infinite = a_inf | b_inf;
 
   always_comb begin
-    if (total[27]) begin
-      far_significand = total[27:4];
-      far_guard = total[3];
-      far_sticky = |total[2:0];
-      far_exponent_early = {2'b00, exponent_q} + 10'd1;
-    end else if (total[26]) begin
-      far_significand = total[26:3];
-      far_guard = total[2];
-      far_sticky = |total[1:0];
-      far_exponent_early = {2'b00, exponent_q};
+    if (a_inf) begin
+      result_sign = a[31];
+    end else if (b_inf) begin
+      result_sign = b[31];
     end else begin
-      far_significand = total[25:2];
-      far_guard = total[1];
-      far_sticky = total[0];
-      far_exponent_early = {2'b00, exponent_q} - 10'd1;
+      result_sign = big_sign;
     end
   end
 
-  assign round_up = far_guard & (far_sticky | far_significand[0]);
-  assign rounded = {1'b0, far_significand} + {24'd0, round_up};
-  assign far_exponent = far_exponent_early + {9'd0, rounded[24]};
+  // Stage 1 register
+  logic [27:0] total_q;
+  logic [8:0]  exponent_q;
+  logic        sign_q;
+  logic        zero_sign_q;
+  logic        nan_q;
+  logic        infinite_q;
 
-  // Near path leading-zero anticipation. Digit i of big - small is +1, 0 or -1; the
-  // indicator marks the end of the leading run "+1 -1 -1 ...", which is the leading
-  // one of the difference or the bit above it.
-  logic [24:0] near_big;
-  logic [24:0] near_small;
-  logic [24:0] digit_nonzero;
-  logic [23:0] digit_negative;
-  logic [24:0] indicator;
-  logic [4:0]  anticipated;
-  logic        near_nonzero;
+  always_ff @(posedge clk) begin
+    total_q <= total;
+    exponent_q <= {1'b0, big_exponent} + 9'd1;
+    sign_q <= result_sign;
+    zero_sign_q <= a[31] & b[31];
+    nan_q <= nan;
+    infinite_q <= infinite;
+  end
 
-  assign near_big = {big_q, 1'b0};
-  assign near_small = small_q[26:2];
-  assign digit_nonzero = near_big ^ near_small;
-  assign digit_negative = ~near_big[23:0] & near_small[23:0];
-  assign indicator = digit_nonzero & ~{digit_negative, 1'b0};
+  // Normalize
+  logic [4:0] leading;
+  logic       nonzero;
 
   leading_zero_count #(
     .LEVELS (5)
-  ) u_anticipate (
-    .value ({indicator, 7'd0}),
-    .count (anticipated),
-    .found (near_nonzero)
+  ) u_leading (
+    .value ({total_q, 4'd0}),
+    .count (leading),
+    .found (nonzero)
   );
 
-  logic [24:0] near_shifted;
-  logic        near_short;
-  logic [22:0] near_fraction;
-  logic [9:0]  near_exponent;
+  // Bit 27 is the hidden one
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [27:0] normalized;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [9:0]  exponent_early;
 
-  assign near_shifted = total[26:2] << anticipated;
-  assign near_short = ~near_shifted[24];
-  assign near_fraction = near_short ? near_shifted[22:0] : near_shifted[23:1];
-  assign near_exponent = {2'b00, exponent_q} - {5'd0, anticipated} - {9'd0, near_short};
+  assign normalized = total_q << leading;
+  assign exponent_early = {1'b0, exponent_q} - {5'd0, leading};
 
-  // Result select. A near-path difference that keeps its top bit is rounded on the
-  // far path, because its guard bit may be set.
-  logic near_select;
-  logic exact_zero;
+  // Round. A carry out of the fraction steps the exponent field, which also
+  // turns the largest finite value into infinity.
+  logic        round_up;
+  logic [30:0] packed_result;
+  logic        overflow;
+  logic        underflow;
 
-  assign near_select = near_q & ~total[26];
-  assign exact_zero = ~big_q[23] | (near_select & ~near_nonzero);
+  assign round_up = normalized[3] & ((normalized[2:0] != 3'd0) | normalized[4]);
+  assign packed_result = {exponent_early[7:0], normalized[26:4]} + {30'd0, round_up};
+  assign overflow = (exponent_early == 10'd255);
+  assign underflow = exponent_early[9] | (packed_result[30:23] == 8'd0);
 
+  // Stage 2 register
   always_ff @(posedge clk) begin
     if (nan_q) begin
       sum <= 32'h7fc00000;
-    end else if (inf_q) begin
-      sum <= {inf_sign_q, 8'hff, 23'd0};
-    end else if (exact_zero) begin
-      sum <= {zero_negative_q, 31'd0};
-    end else if (near_select) begin
-      if (near_exponent[9] | (near_exponent == 10'd0)) begin
-        sum <= {sign_q, 31'd0};
-      end else begin
-        sum <= {sign_q, near_exponent[7:0], near_fraction};
-      end
-    end else if (~far_exponent[9] & (far_exponent >= 10'd255)) begin
+    end else if (infinite_q) begin
       sum <= {sign_q, 8'hff, 23'd0};
-    end else if (far_exponent[9] | (far_exponent == 10'd0)) begin
+    end else if (~nonzero) begin
+      sum <= {zero_sign_q, 31'd0};
+    end else if (underflow) begin
       sum <= {sign_q, 31'd0};
+    end else if (overflow) begin
+      sum <= {sign_q, 8'hff, 23'd0};
     end else begin
-      sum <= {sign_q, far_exponent[7:0], rounded[22:0]};
+      sum <= {sign_q, packed_result};
     end
   end
 
