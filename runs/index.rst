@@ -1,0 +1,17 @@
+Runs
+====
+
+One line per run that decided something. Timing is at the slow corner in func mode.
+Area is the standard-cell area plus the SRAMs.
+
+========= ========== ==================== ========== ========== ========= ========== ========= ========== ====================
+run       commit     stage reached        WNS (ps)   TNS (ns)   hold (ps) overflow   DRC       area (um2) record
+========= ========== ==================== ========== ========== ========= ========== ========= ========== ====================
+synth-1   6787826+   synthesis            n/a        n/a        n/a       n/a        n/a       29,238     synth-1.rst
+synth-2   03598e3+   synthesis            n/a        n/a        n/a       n/a        n/a       26,851     synth-1.rst
+synth-3   03598e3+   synthesis            n/a        n/a        n/a       n/a        n/a       27,409     synth-1.rst
+bench-1   2073536+   RTL bench, mutants   n/a        n/a        n/a       n/a        n/a       n/a        bench-1.rst
+========= ========== ==================== ========== ========== ========= ========== ========= ========== ====================
+
+A plus sign after a commit means that the run also had uncommitted edits of a unit
+then in progress; the record says which.
