@@ -14,8 +14,8 @@ module popcount_128 #(
 );
 
   // Stage 1: eight 16-bit counts
-  logic [4:0]           part_count [8];
-  logic [4:0]           part_count_q [8];
+  logic [7:0][4:0]      part_count;
+  logic [7:0][4:0]      part_count_q;
   logic                 part_valid;
   logic [TAG_WIDTH-1:0] part_tag;
 

@@ -1,9 +1,9 @@
-// Tile loader. The fill pins are registered on the free clock, and each beat is
-// handled one cycle later, once the registered valid and the ready presented with it
-// show that it was taken. Data and mask beats go straight to the idle half of the
-// tile buffers, mask beats are also counted, and each non-empty offset is inserted
-// into a population-ordered list that is copied with P into the half's descriptor.
-// Kernel-map beats are unpacked into one word a cycle through a register stage.
+// The tile loader writes each tile from the fill port into the free half of the tile
+// buffers. The fill pins are registered on the free clock, and a beat is handled one
+// cycle later, once the registered valid and ready show that it was taken. Mask rows
+// are counted as they arrive and every non-empty offset is inserted into a
+// population-ordered list, which is copied with P into the half's descriptor. Kernel-map
+// beats are unpacked into one word a cycle and written through a register stage.
 module tile_loader (
   input  logic         clk,
   input  logic         gclk,
@@ -61,18 +61,19 @@ module tile_loader (
   logic         fill_ready_next;
   logic         loading;
 
+  // The pin flops take no reset, so that no gate stands between pin and flop. A
+  // stale fill_valid_q is harmless because ready_presented is low after reset.
   always_ff @(posedge clk) begin
-    fill_data_q <= fill_data;
+    fill_valid_q <= fill_valid;
+    fill_data_q  <= fill_data;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      fill_valid_q    <= 1'b0;
       ready_presented <= 1'b0;
       fill_ready      <= 1'b0;
     end
     else begin
-      fill_valid_q    <= fill_valid;
       ready_presented <= fill_ready;
       fill_ready      <= fill_ready_next;
     end
@@ -309,30 +310,24 @@ module tile_loader (
   end
 
   // Kernel-map beats
-  // Pairs covered once one and two more kernel-map beats are taken, kept as
-  // registers so that the ready decision is a plain compare with P.
+  // Pairs covered once one more kernel-map beat is taken, kept as a register so
+  // that the ready decision is a plain compare with P.
   logic [12:0] covered_one_more;
-  logic [12:0] covered_two_more;
   logic        more_after_one;
-  logic        more_after_two;
 
   always_ff @(posedge gclk) begin
     if (rst) begin
       covered_one_more <= '0;
-      covered_two_more <= '0;
     end
     else if (last_stream_beat) begin
       covered_one_more <= 13'd12;
-      covered_two_more <= 13'd24;
     end
     else if (kmap_beat) begin
       covered_one_more <= covered_one_more + 13'd12;
-      covered_two_more <= covered_two_more + 13'd12;
     end
   end
 
   assign more_after_one = pairs > covered_one_more;
-  assign more_after_two = pairs > covered_two_more;
 
   // At FIRST the last mask beat's count is not yet in P, so we add it here on the
   // low four bits only, to keep a carry chain out of the ready path.
@@ -476,8 +471,9 @@ module tile_loader (
             fill_ready_next = header_ok;
           end
           else if (fill_ready) begin
-            // The beat on the pins may be the last kernel-map beat
-            fill_ready_next = (kmap_beat ? ~more_after_two : ~more_after_one) & header_ok;
+            // Ready is only held high for the last kernel-map beat, so a beat taken
+            // now always ends the tile and none can be in flight here.
+            fill_ready_next = ~more_after_one & header_ok;
           end
           else begin
             // A beat taken now holds the unpacking registers for two more cycles
@@ -535,9 +531,9 @@ module tile_loader (
   end
 
   // Checks
-  assert property (@(posedge gclk) disable iff (rst) kmap_beat |-> kmap_hold_words == 2'd0);
-  assert property (@(posedge clk) disable iff (rst) beat && loading |-> section == STREAM || section == KMAP);
-  assert property (@(posedge clk) disable iff (rst) feature_we |-> !tile_full[feature_half]);
-  assert property (@(posedge clk) disable iff (rst) header_beat |-> !tile_full[next_half]);
+  assert property (@(posedge gclk) disable iff (rst) !kmap_beat || kmap_hold_words == 2'd0);
+  assert property (@(posedge clk) disable iff (rst) !(beat && loading) || section == STREAM || section == KMAP);
+  assert property (@(posedge clk) disable iff (rst) !feature_we || !tile_full[feature_half]);
+  assert property (@(posedge clk) disable iff (rst) !header_beat || !tile_full[next_half]);
 
 endmodule
