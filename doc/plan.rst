@@ -64,8 +64,8 @@ shift    10 ns      both clocks in scan shift
 
 Four first-row clock gates (ICGx4) sit next to the core_clk root, one each for the
 loader body, the front end, the MAC array and the partial unit. Yosys infers leaf gates
-on register enables below them. Each unit raises its own clock request one cycle
-ahead of any state change, so with no tile queued only the fill-port registers, the
+on register enables below them. Each unit raises its own clock request in every cycle
+that ends in a state change (the gate latches it while the clock is low), so with no tile queued only the fill-port registers, the
 header logic and the synchronizers are clocked. The clock tree targets are an insertion
 delay of at most 350 ps and a skew of at most 80 ps at the core registers. A trunk on
 M6 and M7 runs from the south clock pin to the first-row gates near the die centre,
@@ -140,6 +140,14 @@ the routed database:
    padding on each side.
 3. Every fourth M7 track, counted from the technology LEF's M7 offset and pitch, is
    blocked across the block, and no wire of ours lies on it.
+
+The reserved tracks belong to the chip, so the delivered LEF abstract must show them
+free from edge to edge. The reservation blockages live only in the block database, and
+an abstract written from it would turn them into M7 obstructions over exactly those
+tracks. The abstract is therefore written after the blockages are removed, with M7
+obstructions taken from real shapes only, and a hand-off check reads the delivered LEF
+and fails if any M7 obstruction touches a reserved track. Neither step is built yet;
+both come with the hand-off views.
 
 Scan and test
 -------------
