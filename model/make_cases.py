@@ -440,7 +440,36 @@ def case_special(rng):
     tiles.append(special_tile(rng, 0x5001, True, SPECIAL_OFFSETS))
 
     tiles.append(special_tile(rng, 0x5002, True, {}))
+
+    # Groups whose second tile cancels the first one's partial, exactly and then nearly
+    # The last group flips only the smallest gradients, so that some sums differ from
+    # the negated partial in their last bits only
+    for tag, flip_share, flip_below in ((0x5003, 0.0, 0.0), (0x5005, 0.06, 1e9),
+                                        (0x5007, 0.012, 1e9), (0x5009, 0.3, 2.0 ** -13)):
+        tile = random_tile(rng, tag, False, 540, empty_share=0.0)
+        tiles.append(tile)
+        tiles.append(mirrored_tile(rng, tag + 1, True, tile, flip_share, flip_below))
     return tiles
+
+
+def mirrored_tile(rng, tag, group_end, original, flip_share, flip_below):
+    """The pairs and features of original with every gradient negated. A share of the
+    gradient codes under flip_below in magnitude also has its lowest bit flipped, so that
+    the sums cancel nearly."""
+    tile = new_tile(tag, group_end)
+    tile["features"] = list(original["features"])
+    tile["masks"] = list(original["masks"])
+    tile["kmap"] = [list(halo) for halo in original["kmap"]]
+    for voxel, word in enumerate(original["gradients"]):
+        codes = []
+        for channel in range(4):
+            code = ((word >> (8 * channel)) & 0xFF) ^ 0x80
+            small = model.fp8_value(code & 0x7F, model.decode_e5m2) < flip_below
+            if small and rng.random() < flip_share:
+                code ^= 0x01
+            codes.append(code)
+        tile["gradients"][voxel] = pack_word(codes)
+    return tile
 
 
 def case_short(rng):

@@ -36,3 +36,25 @@ croaker_wge.sv:91, partial request stuck at 1            holds a clock gate open
 
 The first three get better tests. The last two change power only, and the proof that
 would set them aside did not finish at this size.
+
+bench-2: better tests for the survivors
+---------------------------------------
+
+The bench now checks the fill timing beat by beat with the fill always valid, bounds
+LAST_PASS_CYCLES from both sides (P + K - 1 to P + K + 6 for K non-empty offsets), and
+the special case holds four groups in which a tile is followed by a copy with negated
+gradients, exactly or with a few low bits changed, so that partial sums cancel and the
+lane adders normalize by up to 21 positions. The pass-cycle and cancellation mutants
+(8 and 12) now fail the workload and special runs, and two more loader mutants were seen
+to fail the new kernel-map spacing check. The mutant check then caught 47 of 50.
+
+Three survivors are left, and none can change a port:
+
+- Mutant 6 turns the kernel-map hold count's sequence 2, 1, 0 into 2, 3, 0. The count is
+  only compared with 0 and 2, so the words written and their timing are the same.
+- Mutants 22 and 107 hold the front-end and partial-unit clock gates open. The flops
+  behind them keep their own enables, so only power changes. The idle power figure of the
+  first full pass is the measurement that covers them.
+
+The header bounds of the new fill check (at least F, and at most F + 2 after an idle
+start) have not been seen to fail yet.

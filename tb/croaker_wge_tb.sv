@@ -169,6 +169,15 @@ module croaker_wge_tb;
   int           stall_cycles;
   bit           expect_idle_ports;
 
+  // Fill timing, checked beat by beat while the fill is always valid
+  bit           fill_timing_on;
+  int           timing_tile;
+  int           timing_beat;
+  int           timing_words;
+  int           timing_free_tile;
+  longint       timing_header_cycle;
+  longint       timing_beat_cycle;
+
   // Core reset tracking, counted in core_clk edges
   int           reset_low_edges;
   int           reset_high_edges;
@@ -179,6 +188,7 @@ module croaker_wge_tb;
   int           tile_pairs [$];
   logic [15:0]  tile_tags [$];
   bit           tile_ends [$];
+  int           tile_offsets [$];
   real          model_sum [27][16];
   real          e4m3_table [256];
 
@@ -259,6 +269,9 @@ module croaker_wge_tb;
         fail("fill beat taken with none offered");
       end
       else begin
+        if (checks_on && fill_timing_on) begin
+          check_fill_timing(fill_header[0]);
+        end
         if (fill_header[0]) begin
           header_cycles.push_back(core_cycle);
           headers_taken++;
@@ -347,6 +360,48 @@ module croaker_wge_tb;
       end
     end
   end
+
+  // Header, data and masks come on consecutive cycles, the first kernel-map beat up to two
+  // cycles later and the others exactly three apart. A header follows the previous one by
+  // F = 311 + W at least, and by at most two more while the other buffer half is free,
+  // which the bench knows only for the second tile after an idle start.
+  function automatic void check_fill_timing(bit header);
+    longint spacing;
+    spacing = core_cycle - timing_beat_cycle;
+    if (header) begin
+      if (timing_tile >= 0) begin
+        spacing = core_cycle - timing_header_cycle;
+        if (spacing < 311 + timing_words) begin
+          fail($sformatf("header of tile %0d taken %0d cycles after the one before, whose fill time is %0d",
+                         timing_tile + 1, spacing, 311 + timing_words));
+        end
+        if (timing_tile == timing_free_tile && spacing > 311 + timing_words + 2) begin
+          fail($sformatf("header of tile %0d taken %0d cycles after the one before, whose fill time is %0d, with a half free",
+                         timing_tile + 1, spacing, 311 + timing_words));
+        end
+      end
+      timing_tile++;
+      timing_beat = 0;
+      timing_header_cycle = core_cycle;
+      timing_words = (timing_tile < tile_pairs.size()) ? (tile_pairs[timing_tile] + 3) / 4 : 0;
+    end
+    else begin
+      timing_beat++;
+      if (timing_beat <= 310 && spacing != 1) begin
+        fail($sformatf("tile %0d beat %0d taken %0d cycles after the one before, expected 1",
+                       timing_tile, timing_beat, spacing));
+      end
+      else if (timing_beat == 311 && spacing > 3) begin
+        fail($sformatf("tile %0d first kernel-map beat taken %0d cycles after the last mask beat",
+                       timing_tile, spacing));
+      end
+      else if (timing_beat > 311 && spacing != 3) begin
+        fail($sformatf("tile %0d kernel-map beat %0d taken %0d cycles after the one before, expected 3",
+                       timing_tile, timing_beat - 311, spacing));
+      end
+    end
+    timing_beat_cycle = core_cycle;
+  endfunction
 
   function automatic void report_drain_mismatch(logic [127:0] seen, logic [127:0] expected);
     int beat;
@@ -714,7 +769,7 @@ module croaker_wge_tb;
   endtask
 
   // Builds one tile in the fill format, queues its beats and adds it to the bench model
-  task automatic queue_tile(int shape, bit group_end);
+  task automatic queue_tile(int shape, bit group_end, int word_residue = -1);
     logic [31:0]  feature [512];
     logic [31:0]  gradient [256];
     logic [255:0] mask [27];
@@ -724,6 +779,7 @@ module croaker_wge_tb;
     int           pairs;
     int           word_count;
     int           pair;
+    int           nonempty;
 
     for (int n = 0; n < 512; n++) begin
       feature[n] = {random_e4m3(), random_e4m3(), random_e4m3(), random_e4m3()};
@@ -732,9 +788,27 @@ module croaker_wge_tb;
       gradient[j] = {random_e5m2(), random_e5m2(), random_e5m2(), random_e5m2()};
     end
     pairs = 0;
+    nonempty = 0;
     for (int k = 0; k < offset_count; k++) begin
       mask[k] = random_mask(shape);
       pairs += $countones(mask[k]);
+    end
+
+    // Pairs added until W mod 3 is as asked, which sets the words of the last kernel-map beat
+    while (word_residue >= 0 && ((pairs + 3) / 4) % 3 != word_residue) begin
+      int k;
+      int j;
+      k = $urandom_range(offset_count - 1);
+      j = $urandom_range(255);
+      if (!mask[k][j]) begin
+        mask[k][j] = 1'b1;
+        pairs++;
+      end
+    end
+    for (int k = 0; k < offset_count; k++) begin
+      if (mask[k] != 0) begin
+        nonempty++;
+      end
     end
     for (int q = 0; q < pairs; q++) begin
       halo.push_back(9'($urandom));
@@ -797,6 +871,7 @@ module croaker_wge_tb;
     tile_pairs.push_back(pairs);
     tile_tags.push_back(tag);
     tile_ends.push_back(group_end);
+    tile_offsets.push_back(nonempty);
   endtask
 
   // Reads one count of a case's info.txt
@@ -870,6 +945,7 @@ module croaker_wge_tb;
       tile_pairs.push_back(pairs);
       tile_tags.push_back(case_tiles[t][15:0]);
       tile_ends.push_back(group_end);
+      tile_offsets.push_back(int'(case_tiles[t][31:24]));
       if (group_end) begin
         group_count++;
       end
@@ -983,6 +1059,17 @@ module croaker_wge_tb;
     wait_core(8);
   endtask
 
+  // A tile issues its P pairs and one idle slot for each of its K non-empty offsets, and
+  // the front end needs a few cycles more. A drain that stalls the issue can only add to it.
+  task automatic check_pass_cycles(logic [31:0] value, int tile, bit upper);
+    int slots;
+    slots = tile_pairs[tile] + tile_offsets[tile];
+    if (int'(value) < slots - 1 || (upper && int'(value) > slots + 6)) begin
+      fail($sformatf("LAST_PASS_CYCLES %0d for a tile of %0d pairs in %0d offsets, expected %0d to %0d",
+                     value, tile_pairs[tile], tile_offsets[tile], slots - 1, slots + 6));
+    end
+  endtask
+
   task automatic check_counters(int tiles, int groups, logic [15:0] tag);
     check_register(ADDR_TILES_DONE, tiles, 32'hFFFF_FFFF, "TILES_DONE");
     check_register(ADDR_GROUPS_DONE, groups, 32'hFFFF_FFFF, "GROUPS_DONE");
@@ -996,6 +1083,7 @@ module croaker_wge_tb;
     int limit;
     logic [31:0] pass_cycles;
     enable_engine();
+    fill_timing_on = fill_percent == 100;
     queue_case(name);
     tiles = tile_pairs.size();
     groups = 0;
@@ -1011,9 +1099,7 @@ module croaker_wge_tb;
     wait_fabric(60);
     check_counters(tiles, groups, tile_tags[tiles-1]);
     ahb_read(ADDR_LAST_PASS_CYCLES, pass_cycles);
-    if (pass_cycles < tile_pairs[tiles-1] || (measure && pass_cycles > tile_pairs[tiles-1] + 64)) begin
-      fail($sformatf("LAST_PASS_CYCLES %0d for a last tile of %0d pairs", pass_cycles, tile_pairs[tiles-1]));
-    end
+    check_pass_cycles(pass_cycles, tiles - 1, fill_percent == 100 && drain_mode == DRAIN_ALWAYS);
     if (measure) begin
       report_pass_overhead(0);
     end
@@ -1029,6 +1115,16 @@ module croaker_wge_tb;
     wait_core(1500);
     check_register(ADDR_CONTROL, 32'h1, 32'h3, "CONTROL");
     expect_idle_ports = 1'b0;
+
+    // Fill timing of each size of last kernel-map beat, followed by a header with both halves free
+    fill_timing_on = 1'b1;
+    for (int residue = 0; residue < 3; residue++) begin
+      timing_free_tile = tile_pairs.size();
+      timing_tile = timing_free_tile - 1;
+      queue_tile(SHAPE_SPARSE, 1'b0, residue);
+      queue_tile(SHAPE_TINY, 1'b1);
+      wait_drained(20000);
+    end
   endtask
 
   task automatic run_registers();
@@ -1134,9 +1230,7 @@ module croaker_wge_tb;
     wait_fabric(40);
     check_counters(3, 1, tile_tags[2]);
     ahb_read(ADDR_LAST_PASS_CYCLES, value);
-    if (value < tile_pairs[2] || value > tile_pairs[2] + 64) begin
-      fail($sformatf("LAST_PASS_CYCLES %0d for a tile of %0d pairs", value, tile_pairs[2]));
-    end
+    check_pass_cycles(value, 2, 1'b1);
     pass_before = value;
 
     // Counter clear keeps enable, the tag and the pass cycles
@@ -1499,6 +1593,13 @@ module croaker_wge_tb;
     drain_previous_last = 1'b0;
     stall_cycles = 0;
     expect_idle_ports = 1'b0;
+    fill_timing_on = 1'b0;
+    timing_tile = -1;
+    timing_beat = 0;
+    timing_words = 0;
+    timing_free_tile = 0;
+    timing_header_cycle = 0;
+    timing_beat_cycle = 0;
     reset_low_edges = 0;
     reset_high_edges = 0;
     reset_acted = 1'b0;
