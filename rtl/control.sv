@@ -80,6 +80,13 @@ module control (
   assign ahb_hreadyout = ~error_first | fabric_rst;
   assign ahb_hresp     = (error_first | error_second) & fabric_rst_n;
 
+  // Both error flops are already clear when fabric_rst_n rises, so its release never
+  // moves these outputs. The constraints cut the pin-to-output path on that basis, and
+  // this check holds it in every simulation.
+  always_ff @(posedge fabric_clk) begin
+    assert (!$past(fabric_rst) || (!error_first && !error_second));
+  end
+
   // Write data phase
   logic       write_pending;
   logic [2:0] write_index;

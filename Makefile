@@ -1,0 +1,54 @@
+# Croaker-WGE build and check targets
+#
+# make ci         what CI runs on every landing (about 20 minutes on 8 threads)
+# make signoff    rebuild to GDS from a clean tree and run the full sign-off
+# make views      hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC)
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+CONFIG := signoff/croaker_wge.toml
+THREADS ?= 8
+PYTHON ?= python3
+
+include flow/flow.mk
+
+SYNTH_NETLIST := $(RESULTS)/1_2_yosys.v
+PLACED_DB := $(RESULTS)/3_5_place_dp.odb
+
+.PHONY: ci lock model-test cases unit bench early size floorplan-check signoff
+
+ci: lock model-test unit bench place size floorplan-check early
+
+# Specification side
+lock:
+	signoff lock
+
+model-test:
+	$(PYTHON) -m pytest -q tests/model
+
+cases:
+	$(PYTHON) model/make_cases.py
+
+# Unit benches
+unit:
+	tests/scripts/run_units.sh build/unit
+
+# Top-level bench and mutants, judged by the sign-off command
+bench:
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/function
+
+# Placed-database checks
+size: synth
+	$(PYTHON) tests/scripts/check_size.py $(SYNTH_NETLIST) --max 75000
+
+floorplan-check: place
+	openroad -python -exit tests/check_floorplan.py $(PLACED_DB)
+	! openroad -python -exit tests/check_floorplan.py $(PLACED_DB) tests/cases/floorplan_bad/edits.json > build/floorplan_bad.log 2>&1
+	@echo "floorplan check fails on the damaged copy, as it must"
+
+early: place
+	signoff run $(CONFIG) --early $(PLACED_DB) -j $(THREADS) --out build/signoff/early
+
+signoff:
+	signoff run $(CONFIG) -j $(THREADS)

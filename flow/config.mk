@@ -1,0 +1,58 @@
+# Croaker-WGE on ASAP7, flat block
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+REPO_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+export CROAKER_FLOW = $(FLOW_DIR)
+
+export PLATFORM = asap7
+export DESIGN_NAME = croaker_wge
+export DESIGN_NICKNAME = croaker_wge
+
+export VERILOG_FILES = $(sort $(wildcard $(REPO_DIR)/rtl/*.sv))
+export SDC_FILE = $(FLOW_DIR)/constraints/flow.sdc
+
+# Kit SRAMs, read in place
+FAKERAM = fakeram7_256x32 fakeram7_64x256 fakeram7_2048x39
+export ADDITIONAL_LEFS = $(foreach ram,$(FAKERAM),$(PLATFORM_DIR)/lef/$(ram).lef)
+export ADDITIONAL_LIBS = $(foreach ram,$(FAKERAM),$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)
+
+# Threshold voltages, flops and clock buffers take the first
+export ASAP7_USE_VT = LVT SLVT
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_SCRIPT = $(FLOW_DIR)/scripts/synth.tcl
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 1250
+export CORNER = WC
+export LEAF_CLOCK_GATE = ICGx1_ASAP7_75t_L
+
+# The stock map gives DFFHQx4, which has no scan twin. The platform assigns this
+# list with '=', so flow.mk passes it on the command line as well.
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Floorplan, sized from the synthesized area
+export DIE_AREA = $(shell python3 $(FLOW_DIR)/scripts/floorplan.py die $(REPORTS_DIR)/synth_stat.txt)
+export CORE_AREA = $(shell python3 $(FLOW_DIR)/scripts/floorplan.py core $(REPORTS_DIR)/synth_stat.txt)
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macro_place.tcl
+export IO_CONSTRAINTS = $(FLOW_DIR)/scripts/pins.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = $(FLOW_DIR)/scripts/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/scripts/pdn_stacks.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
+export REMOVE_ABC_BUFFERS = 0
+
+# Placement
+export PLACE_DENSITY = 0.60
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/rules.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/after_global_place.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/rules.tcl
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/rules.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/rules.tcl
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
