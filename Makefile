@@ -12,6 +12,7 @@ THREADS ?= 8
 PYTHON ?= python3
 
 include flow/flow.mk
+include tests/checks.mk
 
 SYNTH_NETLIST := $(RESULTS)/1_2_yosys.v
 PLACED_DB := $(RESULTS)/3_5_place_dp.odb
@@ -50,5 +51,9 @@ floorplan-check: place
 early: place
 	signoff run $(CONFIG) --early $(PLACED_DB) -j $(THREADS) --out build/signoff/early
 
-signoff:
-	signoff run $(CONFIG) -j $(THREADS)
+# Full build to GDS, the sign-off command and our own checks; fails if any of them fails
+signoff: final
+	status=0; \
+	signoff run $(CONFIG) -j $(THREADS) || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status

@@ -11,6 +11,7 @@ synth-1   6787826+   synthesis            n/a        n/a        n/a       n/a   
 synth-2   03598e3+   synthesis            n/a        n/a        n/a       n/a        n/a       26,851     synth-1.rst
 synth-3   03598e3+   synthesis            n/a        n/a        n/a       n/a        n/a       27,409     synth-1.rst
 bench-1   2073536+   RTL bench, mutants   n/a        n/a        n/a       n/a        n/a       n/a        bench-1.rst
+place-1   a551f89    detailed placement   +20        0          n/a       n/a        n/a       28,276     place-1.rst
 ========= ========== ==================== ========== ========== ========= ========== ========= ========== ====================
 
 A plus sign after a commit means that the run also had uncommitted edits of a unit

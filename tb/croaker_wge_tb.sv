@@ -255,7 +255,7 @@ module croaker_wge_tb;
         fail("drain_valid high while the core is in reset");
       end
     end
-    if (checks_on && !window && core_rst_n && $isunknown({fill_ready, drain_valid})) begin
+    if (checks_on && !window && core_rst_n && ($isunknown(fill_ready) || $isunknown(drain_valid))) begin
       fail("fill_ready or drain_valid unknown");
     end
     if (checks_on && expect_idle_ports && (fill_ready === 1'bx || drain_valid !== 1'b0)) begin
@@ -293,7 +293,7 @@ module croaker_wge_tb;
         fail("drain_data or drain_last changed while stalled");
       end
     end
-    if (checks_on && drain_valid && $isunknown({drain_data, drain_last})) begin
+    if (checks_on && drain_valid && ($isunknown(drain_data) || $isunknown(drain_last))) begin
       fail("drain_data or drain_last unknown while drain_valid");
     end
     if (drain_valid && !drain_previous_valid && first_drain_valid_cycle < 0) begin
@@ -448,7 +448,7 @@ module croaker_wge_tb;
     if (checks_on && !fabric_rst_n && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
       fail("ahb_hreadyout low or ahb_hresp high during the fabric reset");
     end
-    if (checks_on && $isunknown({ahb_hreadyout, ahb_hresp})) begin
+    if (checks_on && ($isunknown(ahb_hreadyout) || $isunknown(ahb_hresp))) begin
       fail("ahb_hreadyout or ahb_hresp unknown");
     end
   end

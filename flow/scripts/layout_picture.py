@@ -1,0 +1,102 @@
+#!/usr/bin/env python3
+"""Draw the placed block as a PNG, with macros and cells coloured by unit.
+
+Two steps, because odb and KLayout's view live in different Pythons:
+    openroad -python -exit flow/scripts/layout_picture.py dump DB.odb BOXES.json
+    $PYTHON_EXE flow/scripts/layout_picture.py draw BOXES.json PICTURE.png
+"""
+import json
+import sys
+
+UNITS = ["u_loader", "u_buffers", "u_scanner", "u_gather", "u_array", "u_partial", "u_control"]
+COLOURS = {
+    "macro": 0x707070,
+    "u_loader": 0x1f77b4,
+    "u_buffers": 0x17becf,
+    "u_scanner": 0x2ca02c,
+    "u_gather": 0xbcbd22,
+    "u_array": 0xd62728,
+    "u_partial": 0x9467bd,
+    "u_control": 0xff7f0e,
+    "other": 0xc0c0c0,
+}
+
+
+def unit_of(name):
+    for unit in UNITS:
+        if name.startswith(unit + "/") or name.startswith(unit + "."):
+            return unit
+    return "other"
+
+
+def dump(database, out):
+    import odb
+
+    db = odb.dbDatabase.create()
+    odb.read_db(db, database)
+    block = db.getChip().getBlock()
+    scale = block.getDbUnitsPerMicron()
+    die = block.getDieArea()
+    boxes = {"die": [die.xMin() / scale, die.yMin() / scale, die.xMax() / scale, die.yMax() / scale]}
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.getType() in ("CORE_WELLTAP", "CORE_SPACER", "ENDCAP", "CORE_ANTENNACELL"):
+            continue
+        if not inst.isPlaced():
+            continue
+        box = inst.getBBox()
+        kind = "macro" if master.isBlock() else unit_of(inst.getName())
+        boxes.setdefault(kind, []).append(
+            [box.xMin() / scale, box.yMin() / scale, box.xMax() / scale, box.yMax() / scale])
+    with open(out, "w") as handle:
+        json.dump(boxes, handle)
+
+
+def draw(boxes_file, picture):
+    import klayout.db as kdb
+    import klayout.lay as klay
+
+    boxes = json.load(open(boxes_file))
+    layout = kdb.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell("croaker_wge")
+    view = klay.LayoutView()
+
+    die_layer = layout.layer(0, 0)
+    x0, y0, x1, y1 = boxes.pop("die")
+    top.shapes(die_layer).insert(kdb.DBox(x0, y0, x1, y1))
+
+    order = ["other"] + UNITS + ["macro"]
+    layers = {}
+    for number, kind in enumerate(order, start=1):
+        layers[kind] = layout.layer(number, 0)
+        for x0, y0, x1, y1 in boxes.get(kind, []):
+            top.shapes(layers[kind]).insert(kdb.DBox(x0, y0, x1, y1))
+
+    index = view.create_layout(True)
+    view.cellview(index).layout().assign(layout)
+    view.cellview(index).cell_name = "croaker_wge"
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    for kind, layer in [("die", die_layer)] + list(layers.items()):
+        info = layout.get_info(layer)
+        props = klay.LayerPropertiesNode()
+        props.source = f"{info.layer}/{info.datatype}@1"
+        colour = 0x000000 if kind == "die" else COLOURS[kind]
+        props.fill_color = colour
+        props.frame_color = colour
+        props.dither_pattern = 1 if kind == "die" else 0
+        props.name = kind
+        view.insert_layer(view.end_layers(), props)
+    view.max_hier()
+    view.zoom_fit()
+    view.save_image(picture, 900, 620)
+
+
+if __name__ == "__main__":
+    if len(sys.argv) != 4 or sys.argv[1] not in ("dump", "draw"):
+        sys.exit(__doc__)
+    if sys.argv[1] == "dump":
+        dump(sys.argv[2], sys.argv[3])
+    else:
+        draw(sys.argv[2], sys.argv[3])

@@ -1,0 +1,48 @@
+# Own checks of the finished layout, beside the sign-off command
+# Included by the top Makefile after flow/flow.mk, which sets RESULTS.
+
+CHECK_DB ?= $(RESULTS)/6_final.odb
+CHECK_SPEF ?= $(wildcard $(RESULTS)/6_final.spef)
+CASES := tests/cases
+
+.PHONY: checks checks-bad scan-shift four-state clock-tree vt-share gated-flops
+
+checks: scan-shift four-state clock-tree vt-share gated-flops checks-bad
+
+scan-shift:
+	$(PYTHON) tests/scripts/scan_shift.py $(CHECK_DB)
+
+four-state:
+	tests/scripts/four_state.sh
+
+# One corner a session, every corner run before the verdict
+clock-tree:
+	status=0; \
+	for corner in slow typical fast; do \
+	  CORNER=$$corner CLOCK_TREE_DESIGN=$(CHECK_DB) CLOCK_TREE_SPEF=$(CHECK_SPEF) \
+	    openroad -no_init -no_splash -exit tests/scripts/clock_tree.tcl | grep -v "^\[WARNING" || status=1; \
+	done; \
+	exit $$status
+
+vt-share:
+	$(PYTHON) tests/scripts/vt_share.py $(CHECK_DB)
+
+gated-flops:
+	$(PYTHON) tests/scripts/gated_flops.py $(CHECK_DB)
+
+# Each check must still fail on its damaged input, and for the planted reason
+BAD := build/checks/bad
+checks-bad:
+	@mkdir -p $(BAD)
+	! $(PYTHON) tests/scripts/scan_shift.py $(CASES)/scan_shift_bad/netlist.v --build $(BAD)/scan_shift > $(BAD)/scan_shift.log 2>&1
+	test "$$(grep -c '^FAIL: chain [356]:' $(BAD)/scan_shift.log)" = 3
+	! tests/scripts/four_state.sh --build $(BAD)/four_state --rtl $(CASES)/four_state_bad/croaker_wge.sv registers > $(BAD)/four_state.log 2>&1
+	grep -q "^FOUR_STATE FAIL ahb_hresp is x" $(BAD)/four_state.log
+	! CORNER=slow CLOCK_TREE_DESIGN=$(CASES)/clock_tree_bad/netlist.v CLOCK_TREE_SDC=$(CASES)/clock_tree_bad/constraints.sdc \
+	    openroad -no_init -no_splash -exit tests/scripts/clock_tree.tcl > $(BAD)/clock_tree.log 2>&1
+	test "$$(grep -c '^FAIL: \(skew\|insertion\|clock-pin slew\)' $(BAD)/clock_tree.log)" = 3
+	! $(PYTHON) tests/scripts/vt_share.py $(CASES)/vt_share_bad/netlist.v > $(BAD)/vt_share.log 2>&1
+	grep -q "^FAIL: SLVT is 37.5%" $(BAD)/vt_share.log
+	! $(PYTHON) tests/scripts/gated_flops.py $(CASES)/gated_flops_bad/netlist.v > $(BAD)/gated_flops.log 2>&1
+	grep -q "^FAIL: 1 of 5 core_clk flops" $(BAD)/gated_flops.log
+	@echo "every check fails on its damaged input, as it must"

@@ -10,17 +10,26 @@ on ASAP7, with 14 SRAM macros, at 800 MHz at the slow corner (SS, 0.63 V, 100 C)
 
 The design is not signed off. Open items stand in `signoff/pending`.
 
+![Placed block: partial unit (purple) along the north row of partial SRAMs, MAC array (red) in the centre, loader (blue) and front end (green, yellow) by the south SRAMs, control (orange), kernel-map SRAMs at the east edge](doc/layout.png)
+
+Placement from run place-1 (commit a551f89), drawn by `flow/scripts/layout_picture.py`.
+
 ## Targets and measured results
+
+Figures after placement are estimates with placement parasitics; the block is not yet
+routed. The SRAM views are typical only, so every figure that rests on them is an estimate.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock, setup WNS at SS (placed, func) | >= -62 ps after placement | not run yet | |
-| pass overhead (bench `pass_overhead_cycles`) | <= 64 cycles | not run yet | |
-| synthesised cells | about 50,000 | not run yet | |
-
-## Layout
-
-No layout has been made yet.
+| core clock setup, slow corner, func (placed) | WNS >= -62 ps | +20 ps, TNS 0 | place-1, a551f89 |
+| tile pass overhead (`pass_overhead_cycles`) | <= 64 cycles | 37 | place-1 (CI bench), a551f89 |
+| synthesised cells | about 50,000 planned; own check 75,000 logic cells | 77,808 (71,872 logic) | place-1, a551f89 |
+| outline, 1.5:1 at 53% starting utilization | fixed at RTL freeze | core 279.45 x 186.30 um (not frozen) | place-1, a551f89 |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 19 of 20 | place-1 (CI), a551f89 |
+| line and branch coverage | 90% | 98.5% lines, 97.3% branches | place-1 (CI), a551f89 |
+| SLVT share | <= 28% of cells | 22.7% (placed) | place-1 database |
+| core flops behind clock gates | >= 90% | 98.3% (placed) | place-1 database |
+| skew, insertion, idle power, IR drop, rules, DRC, LVS | see the statement of work | not run yet | |
 
 ## Using the repository
 
