@@ -51,6 +51,29 @@ the overhead over max(work, F) is at most 27 + 4 + 2 = 33 cycles against the all
 The kernel map holds at most W = 1,728 words of the 2,048 in each macro. The
 population count of an offset fits in 9 bits and a kernel-map base in 13 bits.
 
+The first synthesis counted 94,516 cells, of which 55,600 were the 24 FP32 adders of a
+near/far dual-path design. With one rounding path per add (two full cycles are
+available), the count fell to 77,808 cells, 71,872 without buffers and ties
+(run place-1). The measured split is:
+
+======================= ============ ==============================================
+unit                    cells        note
+======================= ============ ==============================================
+MAC array               about 34,000 16 cells of about 2,130 (adder 1,500 to 1,840)
+partial unit and drain  about 26,000 8 lanes with one adder each, forwarding, drain
+tile loader             about 7,200  popcounts, population order, descriptor tables
+mask scanner, gather    about 3,400
+control, clock gates    about 1,000
+======================= ============ ==============================================
+
+One column of the array costs about 8,500 cells, so three columns would give about
+67,000 cells, nearer the planned 50,000 than four. Three columns need the arithmetic
+order across cells to be specified and modelled first, and the RTL refuses them until
+then, so ``COLUMNS`` stays at 4 and the size stands as a listed miss. The standard
+cells take about 9,400 um2 instead of the 7,800 um2 first estimated, so the core at 53%
+is about 279 x 186 um. The 166.6 um kernel-map macros then leave about 20 um of
+height.
+
 Clocking
 --------
 
