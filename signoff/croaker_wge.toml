@@ -3,9 +3,13 @@ include = "signoff/croaker_wge.limits.toml"
 design = "design.json"
 patience = 3
 
+# The database read as the layout; -D stage=3_5_place_dp judges a placed one while working
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow/results/asap7/croaker_wge/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/croaker_wge/base/6_final.odb"
+odb = "build/flow/results/asap7/croaker_wge/base/$stage.odb"
 gds = "build/flow/results/asap7/croaker_wge/base/6_final.gds"
 
 # SRAM views are the kit's; the behavioural models are our own
@@ -100,3 +104,38 @@ load_ff = 10
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
+
+# Crossings between core_clk and fabric_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.acknowledge", "u_control.core_busy_flag", "u_control.enable", "u_control.request", "u_control.u_sync_enable.q"]
+reason = "level signals of the enable, busy and event handshakes, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.u_sync.first"]
+reason = "core_rst_n is asynchronous to core_clk and reaches only the reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["fabric_rst_n"]
+to = ["u_control.u_sync_fabric_reset.first"]
+reason = "the fabric reset reaches the core only through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_control.core_reset_flag"]
+reason = "the core reset level reaches the fabric status only through its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.head_tag", "u_control.head_pass_cycles", "u_control.head_group_end"]
+to = ["u_control.last_tile_tag", "u_control.last_pass_cycles", "u_control.groups_done"]
+reason = "event fields are held while the four-phase request is high, and the fabric takes them only on the synchronized request"
+
+# Inputs that no register reads
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata"]
+reason = "AHB-Lite treats SEQ like NONSEQ here, and the registers have at most two writable bits, so the rest of the write data is ignored"
