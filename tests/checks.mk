@@ -5,9 +5,9 @@ CHECK_DB ?= $(RESULTS)/6_final.odb
 CHECK_SPEF ?= $(wildcard $(RESULTS)/6_final.spef)
 CASES := tests/cases
 
-.PHONY: checks checks-bad scan-shift four-state clock-tree vt-share gated-flops
+.PHONY: checks checks-bad scan-shift four-state clock-tree vt-share gated-flops idle-ratio
 
-checks: scan-shift four-state clock-tree vt-share gated-flops checks-bad
+checks: scan-shift four-state clock-tree vt-share gated-flops idle-ratio checks-bad
 
 scan-shift:
 	$(PYTHON) tests/scripts/scan_shift.py $(CHECK_DB)
@@ -30,6 +30,9 @@ vt-share:
 gated-flops:
 	$(PYTHON) tests/scripts/gated_flops.py $(CHECK_DB)
 
+idle-ratio:
+	tests/scripts/idle_ratio.sh $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) $(CHECK_DB)
+
 # Each check must still fail on its damaged input, and for the planted reason
 BAD := build/checks/bad
 checks-bad:
@@ -45,4 +48,6 @@ checks-bad:
 	grep -q "^FAIL: SLVT is 37.5%" $(BAD)/vt_share.log
 	! $(PYTHON) tests/scripts/gated_flops.py $(CASES)/gated_flops_bad/netlist.v > $(BAD)/gated_flops.log 2>&1
 	grep -q "^FAIL: 1 of 5 core_clk flops" $(BAD)/gated_flops.log
+	! tests/scripts/idle_ratio.sh --build $(BAD)/idle_ratio --windows $(CASES)/idle_ratio_bad/windows.txt $(CHECK_DB) > $(BAD)/idle_ratio.log 2>&1
+	grep -q "^FAIL: idle standard-cell power is" $(BAD)/idle_ratio.log
 	@echo "every check fails on its damaged input, as it must"
