@@ -12,6 +12,7 @@ synth-2   03598e3+   synthesis            n/a        n/a        n/a       n/a   
 synth-3   03598e3+   synthesis            n/a        n/a        n/a       n/a        n/a       27,409     synth-1.rst
 bench-1   2073536+   RTL bench, mutants   n/a        n/a        n/a       n/a        n/a       n/a        bench-1.rst
 place-1   a551f89    detailed placement   +20        0          n/a       n/a        n/a       28,276     place-1.rst
+checks-1  33c6140    own checks, logic    n/a        n/a        n/a       n/a        n/a       n/a        checks-1.rst
 ========= ========== ==================== ========== ========== ========= ========== ========= ========== ====================
 
 A plus sign after a commit means that the run also had uncommitted edits of a unit
