@@ -20,7 +20,7 @@ sign-off crossings              every one listed    7 of 7               pass
 sign-off gatesim (synthesis)    every run passes    11 of 11 runs        pass
 =============================== =================== ==================== ==========
 
-The chains hold 145 flops (chain 0, fabric_clk) and 1,268 to 1,276 each (chains 1 to 7,
+The chains hold 145 flops (chain 0, fabric_clk) and 1,275 or 1,276 each (chains 1 to 7,
 core_clk). The gate simulation ran on the netlist of an earlier synthesis of the same
 RTL (the flow task's, at 77,727 cells); its final-netlist half needs the routed database.
 

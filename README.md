@@ -27,9 +27,11 @@ routed. The SRAM views are typical only, so every figure that rests on them is a
 | outline, 1.5:1 at 53% starting utilization | fixed at RTL freeze | core 279.45 x 186.30 um (not frozen) | place-1, a551f89 |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 19 of 20 | place-1 (CI), a551f89 |
 | line and branch coverage | 90% | 98.5% lines, 97.3% branches | place-1 (CI), a551f89 |
-| SLVT share | <= 28% of cells | 22.7% (placed) | place-1 database |
-| core flops behind clock gates | >= 90% | 98.3% (placed) | place-1 database |
-| skew, insertion, idle power, IR drop, rules, DRC, LVS | see the statement of work | not run yet | |
+| SLVT share | <= 28% of cells | 20.0% (placed) | checks-1 on place-1, a551f89 |
+| core flops behind clock gates | >= 90% | 98.3% (placed) | checks-1 on place-1, a551f89 |
+| idle standard-cell power against full load | <= 15% | 16.3% (placed, missed) | checks-1 on place-1, a551f89 |
+| scan shift through the 8 chains | every bit | 9,075 flops pass | checks-1 on place-1, a551f89 |
+| skew, insertion, IR drop, rule report, DRC, LVS | see the statement of work | not run yet (needs the routed block) | |
 
 ## Using the repository
 
