@@ -65,7 +65,14 @@ module tile_loader (
   // stale fill_valid_q is harmless because ready_presented is low after reset.
   always_ff @(posedge clk) begin
     fill_valid_q <= fill_valid;
-    fill_data_q  <= fill_data;
+  end
+
+  // The data flops load only with fill_valid, so that the host's idle data does not
+  // ripple into the loader. The enable becomes a leaf clock gate and D stays on the pin.
+  always_ff @(posedge clk) begin
+    if (fill_valid) begin
+      fill_data_q <= fill_data;
+    end
   end
 
   always_ff @(posedge clk) begin
