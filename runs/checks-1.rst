@@ -33,10 +33,23 @@ Idle power::
 
 Most of the idle power is combinational. The bench drives random data on the fill port
 while fill_valid is low, and the fill pin register, on the free clock, passes it to the
-popcount logic of the loader (about 540 cells). The loader's first-row gate was also open
-in most idle cycles and the array's in about a fifth, against the plan's idle rule. Both
-are RTL causes and are being fixed; the miss stays in signoff/pending until a new
-database measures under the limit.
+popcount logic of the loader (about 540 cells). A first reading that the loader's and
+the array's first-row gates opened while idle came from a mislabelled window and was
+wrong: every request term is 0 over the idle window, and no first-row gate's output
+toggles there.
+
+power-2: after the fix
+----------------------
+
+Commit 85c1781 loads the fill data register only when fill_valid is high
+(a leaf clock gate, so the D pins stay on the ports). The same check on a placement of
+that RTL (built with the clock-tree corner settings then in progress in flow/config.mk,
+placed slack +26.5 ps) gave::
+
+    idle: standard cells 0.453 mW (sequential 0.135, combinational 0.315, clock 0.003)
+    workload: standard cells 11.386 mW (sequential 2.960, combinational 7.950, clock 0.476)
+
+or 4.0% against the 15% limit. About 0.28 mW of the idle figure is leakage.
 
 Before these checks passed, the crossings check listed 72 unlisted crossings and the
 structure check 31 unread AHB inputs. The configuration now names each crossing

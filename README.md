@@ -29,7 +29,7 @@ routed. The SRAM views are typical only, so every figure that rests on them is a
 | line and branch coverage | 90% | 98.5% lines, 97.3% branches | place-1 (CI), a551f89 |
 | SLVT share | <= 28% of cells | 20.0% (placed) | checks-1 on place-1, a551f89 |
 | core flops behind clock gates | >= 90% | 98.3% (placed) | checks-1 on place-1, a551f89 |
-| idle standard-cell power against full load | <= 15% | 16.3% (placed, missed) | checks-1 on place-1, a551f89 |
+| idle standard-cell power against full load | <= 15% | 4.0% (placed; 16.3% before the fix in 85c1781) | power-2 in runs/checks-1.rst, 85c1781 |
 | scan shift through the 8 chains | every bit | 9,075 flops pass | checks-1 on place-1, a551f89 |
 | skew, insertion, IR drop, rule report, DRC, LVS | see the statement of work | not run yet (needs the routed block) | |
 
