@@ -14,6 +14,7 @@ bench-1   2073536+   RTL bench, mutants   n/a        n/a        n/a       n/a   
 place-1   a551f89    detailed placement   +20        0          n/a       n/a        n/a       28,276     place-1.rst
 checks-1  33c6140    own checks, logic    n/a        n/a        n/a       n/a        n/a       n/a        checks-1.rst
 power-2   85c1781    detailed placement   +26        n/a        n/a       n/a        n/a       n/a        checks-1.rst
+place-2   d5f0718    detailed placement   +26        0          n/a       n/a        n/a       28,242     place-2.rst
 ========= ========== ==================== ========== ========== ========= ========== ========= ========== ====================
 
 A plus sign after a commit means that the run also had uncommitted edits of a unit

@@ -21,15 +21,15 @@ routed. The SRAM views are typical only, so every figure that rests on them is a
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock setup, slow corner, func (placed) | WNS >= -62 ps | +20 ps, TNS 0 | place-1, a551f89 |
-| tile pass overhead (`pass_overhead_cycles`) | <= 64 cycles | 37 | place-1 (CI bench), a551f89 |
-| synthesised cells | about 50,000 planned; own check 75,000 logic cells | 77,808 (71,872 logic) | place-1, a551f89 |
-| outline, 1.5:1 at 53% starting utilization | fixed at RTL freeze | core 279.45 x 186.30 um (not frozen) | place-1, a551f89 |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 19 of 20 | place-1 (CI), a551f89 |
-| line and branch coverage | 90% | 98.5% lines, 97.3% branches | place-1 (CI), a551f89 |
+| core clock setup, slow corner, func (placed) | WNS >= -62 ps | +26 ps, TNS 0 | place-2, d5f0718 |
+| tile pass overhead (`pass_overhead_cycles`) | <= 64 cycles | 37 | place-2 (CI bench), d5f0718 |
+| synthesised cells | about 50,000 planned; own check 75,000 logic cells | 77,619 (71,568 logic) | place-2, d5f0718 |
+| outline, 1.5:1 at 53% starting utilization | fixed at RTL freeze | core 279.45 x 186.30 um (not frozen) | place-2, d5f0718 |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 19 of 20 | place-2 (CI), d5f0718 |
+| line and branch coverage | 90% | 98.5% lines, 97.3% branches | place-2 (CI), d5f0718 |
 | SLVT share | <= 28% of cells | 20.0% (placed) | checks-1 on place-1, a551f89 |
 | core flops behind clock gates | >= 90% | 98.3% (placed) | checks-1 on place-1, a551f89 |
-| idle standard-cell power against full load | <= 15% | 4.0% (placed; 16.3% before the fix in 85c1781) | power-2 in runs/checks-1.rst, 85c1781 |
+| idle standard-cell power against full load | <= 15% | 4.0% (placed; 16.3% before the fix in 85c1781) | place-2, d5f0718 |
 | scan shift through the 8 chains | every bit | 9,075 flops pass | checks-1 on place-1, a551f89 |
 | skew, insertion, IR drop, rule report, DRC, LVS | see the statement of work | not run yet (needs the routed block) | |
 
