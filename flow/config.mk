@@ -28,6 +28,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 1250
 export CORNER = WC
 export LEAF_CLOCK_GATE = ICGx1_ASAP7_75t_L
 
+# Timing corners, each with the SRAMs' only view
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # The stock map gives DFFHQx4, which has no scan twin. The platform assigns this
 # list with '=', so flow.mk passes it on the command line as well.
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -50,9 +55,35 @@ export PLACE_DENSITY = 0.60
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/rules.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/after_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/rules.tcl
-export PRE_CTS_TCL = $(FLOW_DIR)/scripts/rules.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/rules.tcl
+
+# Clock tree
+# The flow forgets SDC_FILE after placement, so the tree step reads the
+# constraints again from this name.
+export CROAKER_SDC = $(FLOW_DIR)/constraints/flow.sdc
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/before_cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/after_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 10
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/before_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/after_global_route.tcl
+
+# Repair at global route chased a few hold endpoints that it could not mend,
+# adding a buffer an iteration for over 1,000 iterations with the total hold
+# slack stuck at -382 ps, so it is skipped in this pass.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export DETAILED_ROUTE_END_ITERATION = 20
+
+# The kit has no antenna rules, and the check on the global route alone ran for
+# over five minutes without a finding.
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# Final report
+# M8 and M9 carry no resistance in the platform, which stops the drop analysis.
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/before_final_report.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/after_final_report.tcl

@@ -1,4 +1,4 @@
-# Flow entry points: make -f flow/flow.mk synth | floorplan | place | cts | route | final
+# Flow entry points: make -f flow/flow.mk synth | floorplan | place | cts | route | final | rules
 FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 REPO_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
 FLOW_HOME ?= /opt/orfs/flow
@@ -13,7 +13,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) \
 	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*' \
 	$(ORFS_ARGS)
 
-.PHONY: synth floorplan place cts route final check clean
+.PHONY: synth floorplan place cts route final rules check clean
 
 synth:
 	$(ORFS) synth
@@ -32,6 +32,13 @@ route:
 
 final:
 	$(ORFS) finish
+
+# Rule counts on the routed database
+RULES_DB ?= $(RESULTS)/6_final.odb
+rules:
+	RULES_MODE=report RULES_DB=$(RULES_DB) CROAKER_FLOW=$(FLOW_DIR) \
+	TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	openroad -exit -no_init -threads 4 $(FLOW_DIR)/scripts/rules_report.tcl
 
 # CI: everything up to global placement, with the floorplan and scan checks
 check: place

@@ -1,0 +1,57 @@
+# Ahead of the clock tree: rules, clock wire estimate, first-row gates, SRAM clocks
+
+source $::env(CROAKER_FLOW)/scripts/rules.tcl
+
+# The platform estimates clock wires at 51 ohm/um. Upper clock nets are routed on
+# M6 and M7 and leaf nets low, so we take M5's values as the middle.
+set_wire_rc -clock -layer M5
+
+# First-row gates
+# The four gates go in a square at the die centre, where the trunk from the south
+# pin ends. Detailed placement legalizes them after the tree is built.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set row [lindex [$block getRows] 0]
+set site_width [[$row getSite] getWidth]
+set row_height [[$row getSite] getHeight]
+lassign [$row getOrigin] row_x row_y
+set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
+set step_x [expr {8 * $site_width}]
+
+set corner 0
+foreach gate {u_gate_loader u_gate_front u_gate_array u_gate_partial} {
+  set inst [$block findInst $gate/u_icg]
+  if {$inst eq "NULL"} {
+    utl::error FLW 960 "no first-row clock gate $gate/u_icg"
+  }
+  set column [expr {$corner % 2}]
+  set level [expr {$corner / 2}]
+  set x [expr {$centre_x - $step_x + $column * 2 * $step_x}]
+  set x [expr {$row_x + (($x - $row_x) / $site_width) * $site_width}]
+  set y [expr {$row_y + (($centre_y - $row_y) / $row_height - 1 + 2 * $level) * $row_height}]
+  $inst setPlacementStatus PLACED
+  $inst setLocation $x $y
+  incr corner
+}
+utl::info FLW 961 "first-row clock gates moved to the die centre ([expr {double($centre_x) / [$block getDbUnitsPerMicron]}], [expr {double($centre_y) / [$block getDbUnitsPerMicron]}])"
+
+# SRAM clocks
+# The tree builder would put the SRAMs on a macro tree of their own, clocked well
+# ahead of the registers. We take their clock pins off now and hang them on the
+# register tree afterwards, remembering each one's clock net.
+global sram_clocks
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    utl::error FLW 962 "[$inst getName] has no clock"
+  }
+  lappend sram_clocks [list [$inst getName] [$net getName]]
+  $pin disconnect
+}
+utl::info FLW 963 "[llength $sram_clocks] SRAM clock pins held off the tree"

@@ -1,0 +1,3 @@
+# Resistances for M8 and M9, from the extraction rules, so that the drop analysis runs
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
