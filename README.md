@@ -16,8 +16,8 @@ Placement from run place-1 (commit a551f89), drawn by `flow/scripts/layout_pictu
 
 ## Targets and measured results
 
-Figures after placement are estimates with placement parasitics; the block is not yet
-routed. The SRAM views are typical only, so every figure that rests on them is an estimate.
+Figures after placement are estimates with placement parasitics. The block is not yet
+routed, and the first clock tree misses its targets. The SRAM views are typical only, so every figure that rests on them is an estimate.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -31,7 +31,10 @@ routed. The SRAM views are typical only, so every figure that rests on them is a
 | core flops behind clock gates | >= 90% | 98.3% (placed) | checks-1 on place-1, a551f89 |
 | idle standard-cell power against full load | <= 15% | 4.0% (placed; 16.3% before the fix in 85c1781) | place-2, d5f0718 |
 | scan shift through the 8 chains | every bit | 9,075 flops pass | checks-1 on place-1, a551f89 |
-| skew, insertion, IR drop, rule report, DRC, LVS | see the statement of work | not run yet (needs the routed block) | |
+| core clock insertion delay, slow corner | <= 350 ps | 438.5 to 659.7 ps (missed) | route-0, first tree |
+| core clock skew | <= 80 ps | 221 ps spread (missed) | route-0, first tree |
+| global route overflow | 0 | 0 | route-0 |
+| IR drop, rule report on wires, DRC, LVS | see the statement of work | not run yet (no routed block) | |
 
 ## Using the repository
 
