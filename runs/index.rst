@@ -15,6 +15,7 @@ place-1   a551f89    detailed placement   +20        0          n/a       n/a   
 checks-1  33c6140    own checks, logic    n/a        n/a        n/a       n/a        n/a       n/a        checks-1.rst
 power-2   85c1781    detailed placement   +26        n/a        n/a       n/a        n/a       n/a        checks-1.rst
 place-2   d5f0718    detailed placement   +26        0          n/a       n/a        n/a       28,242     place-2.rst
+place-3   60fd3fd    detailed placement   +27        0          n/a       n/a        n/a       n/a        place-3.rst
 route-0   60fd3fd*   global route         -56        -0.681     -39.6     0          n/a       n/a        route-0.rst
 ========= ========== ==================== ========== ========== ========= ========== ========= ========== ====================
 
