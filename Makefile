@@ -54,11 +54,14 @@ floorplan-check: place
 early: place
 	signoff run $(CONFIG) --early $(PLACED_DB) -j $(THREADS) --out build/signoff/early
 
-# Full build to GDS, the sign-off command and our own checks; fails if any of them fails.
+# Full build to GDS, the timing ECO on the routed block, then the sign-off command
+# and our own checks on the ECO's block; fails if any of them fails.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_ARGS ?=
-signoff: final
+SIGNOFF_VARIANT ?= eco
+signoff: eco
 	status=0; \
-	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) checks || status=1; \
+	signoff run $(CONFIG) -D variant=$(SIGNOFF_VARIANT) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) checks CHECK_DB=$(ECO_RESULTS)/6_final.odb CHECK_SPEF=$(ECO_RESULTS)/6_final.spef \
+	  RULES_DB=$(ECO_RESULTS)/6_final.odb || status=1; \
 	exit $$status

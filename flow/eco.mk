@@ -1,6 +1,7 @@
 # Timing ECO on the routed database, as the flow variant eco
 # Included by the top Makefile after flow/flow.mk. ECO_DB names another routed
-# database (with its SPEF beside it), which the stage then takes as it is.
+# database (with its SPEF beside it), which the stage then takes as it is. The
+# rule report on the result runs with the other checks (make checks RULES_DB=...).
 ECO_DB ?=
 ECO_INPUT = $(if $(ECO_DB),$(abspath $(ECO_DB)),$(RESULTS)/6_final.odb)
 ECO_SPEF ?= $(ECO_INPUT:.odb=.spef)
@@ -28,9 +29,6 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.key $(if $(ECO_DB),,$(STAMPS)/final.done)
 	  ECO_MAX_BUFFER_PERCENT=$(ECO_MAX_BUFFER_PERCENT)
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_ORFS) do-6_report do-gds
-	RULES_MODE=report RULES_DB=$(ECO_RESULTS)/6_final.odb CROAKER_FLOW=$(FLOW_DIR) \
-	TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
-	openroad -exit -no_init -threads 4 $(SCRIPTS)/rules_report.tcl
 	touch $@
 
 eco: $(STAMPS)/eco.done

@@ -104,11 +104,43 @@ repair_timing -setup -setup_margin 0 -skip_buffering -verbose
 
 # Hold repair can go on adding a buffer an iteration on endpoints that it no
 # longer improves, until the cap stops it with an error (RSZ-0060). The buffers
-# placed up to then are kept and routed, and no timing is read after it in this
-# session: the final report of the variant times the result.
-if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent $::env(ECO_MAX_BUFFER_PERCENT) -verbose} message]} {
-  utl::warn FLW 988 "hold repair stopped: $message"
+# placed up to then are kept and routed, and the final report of the variant
+# times the result. A trial of the shift pass on full-1's ECO block, without its
+# routing, took the shift-mode hold from -71.2 to +15.5 ps with 17 buffers, and
+# the functional figures read again afterwards were unchanged.
+proc eco_repair_hold {pass} {
+  if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent $::env(ECO_MAX_BUFFER_PERCENT) -verbose} message]} {
+    utl::warn FLW 988 "$pass hold repair stopped: $message"
+  }
 }
+eco_repair_hold functional
+
+# Shift mode
+# The flow times test_mode at 0, so no stage before this one sees the paths that
+# only shift opens, such as the reset bypass from fabric_rst_n, which sign-off
+# found up to 71.3 ps short of hold in shift (full-1). The constraints are read
+# again in shift mode for a hold pass of its own; its 10 ns periods leave setup
+# no part in it. The mode's settings replace the flow's: the clocks, delays and
+# exceptions of the same names and pins are set again, and both test controls
+# are held at 1.
+set MODE shift
+source $::env(CROAKER_FLOW)/constraints/croaker_wge.sdc
+source $::env(CROAKER_FLOW)/constraints/scan.sdc
+set_propagated_clock [all_clocks]
+puts "ECO shift mode, before its hold pass"
+report_timing_by_corner
+eco_repair_hold shift
+
+# Back to the flow's mode, scan_en free again, for a last sizing pass on setup
+# and a hold pass on whatever the sizing moved
+unset_case_analysis [get_ports scan_en]
+set MODE flow
+source $::env(CROAKER_SDC)
+set_propagated_clock [all_clocks]
+puts "ECO flow mode, after the shift pass"
+report_timing_by_corner
+repair_timing -setup -setup_margin 0 -skip_buffering -verbose
+eco_repair_hold functional
 
 # Legalize the new and resized cells alone
 set kept {}
