@@ -20,9 +20,9 @@ include flow/eco.mk
 SYNTH_NETLIST := $(RESULTS)/1_2_yosys.v
 PLACED_DB := $(RESULTS)/3_5_place_dp.odb
 
-.PHONY: ci lock model-test cases unit bench early size floorplan-check signoff
+.PHONY: ci lock model-test cases unit formal bench early size floorplan-check signoff
 
-ci: lock model-test unit bench place size floorplan-check early
+ci: lock model-test unit formal bench place size floorplan-check early
 
 # Specification side
 lock:
@@ -37,6 +37,10 @@ cases:
 # Unit benches
 unit:
 	tests/scripts/run_units.sh build/unit
+
+# Proof that the surviving kernel-map counter mutant changes nothing that is read
+formal:
+	tests/formal/kmap_hold/run.sh build/formal/kmap_hold
 
 # Top-level bench and mutants, judged by the sign-off command
 bench:

@@ -4,7 +4,7 @@ set -uo pipefail
 
 out="${1:-build/unit}"
 status=0
-for area in fp control loader front partial; do
+for area in fp control loader front partial top; do
   script="tests/unit/$area/run.sh"
   if [ ! -x "$script" ]; then
     echo "FAIL $area: no $script"
