@@ -72,7 +72,8 @@
       "+test=registers",
       "+test=core_reset +seed=5",
       "+test=fabric_reset +seed=7",
-      "+test=both_resets +seed=11"
+      "+test=both_resets +seed=11",
+      "+test=close_tokens"
     ]
   },
   "spec": "doc/interface.rst",

@@ -129,6 +129,18 @@ that is waiting to drain or draining. It releases a half (``tile_release``) once
 gather has made the last read of it (``gather_busy`` low and nothing issued for that
 half in flight).
 
+Tokens are spaced by a credit, because the partial unit holds only one pending token
+and control queues only two events. The scanner sets a flag when it issues a token
+and clears it on the partial unit's ``event_valid``. It issues a token only while the
+flag is clear and ``event_queue_full`` from control is low, and otherwise waits in the
+token slot, with the pass cycles still counting. At most one token is therefore on
+its way to the partial unit, and from its issue to its event the queue can only
+drain, so the event always finds an entry. The wait happens when a tile with few
+pairs follows another closely, for example two tiles that were held behind a drain,
+or an empty tile taken right after a long one. The scanner's ``clock_request`` stays
+high while a token is outstanding, or the gate could be closed in the cycle of the
+``event_valid`` that clears the flag. ``core_rst`` clears the flag.
+
 Operand gather (S1 to S3)
 -------------------------
 
@@ -169,11 +181,12 @@ every second cycle. A read takes the newest value of the same set and offset fro
 adders, the finished row and the hold register, never across sets. A 27-bit touched mask per set makes an untouched row read as +0.0.
 
 A token is taken once every write ahead of it has reached the SRAM. It then pulses
-``event_valid`` with its group-end flag, tag and pass cycles. A group-end token makes
-its set the draining set. The drain reads the set's rows 0 to 26 (both macros in one
-cycle), sends each 512-bit word as four beats, low bits first, with ``drain_last``
-on the 108th beat, and once that beat is accepted clears the set's touched mask and
-pulses ``set_drained`` for the set. A second group end that arrives while a drain runs
+``event_valid`` with its group-end flag, tag and pass cycles. The unit holds one
+pending token, and the scanner's credit keeps a second one from arriving before
+that pulse. A group-end token makes its set the draining set. The drain reads the
+set's rows 0 to 26 (both macros in one cycle), sends each 512-bit word as four beats,
+low bits first, with ``drain_last`` on the 108th beat, and once that beat is accepted
+clears the set's touched mask and pulses ``set_drained`` for the set. A second group end that arrives while a drain runs
 waits for it. Its event is sent as soon as its writes are done, not when its drain
 starts. A row drains in six cycles (four beats and two cycles to read the next row),
 so a group drains in about 162 cycles with drain_ready high.
@@ -184,7 +197,10 @@ Control
 The register file and AHB-Lite slave run on ``fabric_clk``. ``engine_enable`` is the
 control register's enable bit through a two-flop synchronizer into the core domain.
 ``core_rst`` and ``core_busy`` cross to the fabric through synchronizers.
-``event_valid`` pulses (at least 300 core cycles apart) are held in a two-entry queue
-in the core domain and cross by a four-phase request and acknowledge handshake,
-with the event fields held stable while the request is high. The fabric side counts
-tiles and groups from them.
+``event_valid`` pulses are held in a two-entry queue in the core domain and cross by
+a four-phase request and acknowledge handshake, with the event fields held stable
+while the request is high. The fabric side counts tiles and groups from them.
+``event_queue_full`` is high while both entries are valid, and the scanner issues no
+token then. A fabric reset empties the queue and drops any event that arrives while
+the core still sees the reset. Such an event still clears the scanner's credit, so
+the scanner never waits for an event that was lost.

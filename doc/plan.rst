@@ -142,10 +142,16 @@ The macros cover 18,218 um2: six 256x32 (351 um2 each), six 64x256 (1,556 um2) a
 49,000 um2, some 271 x 181 um as a 1.5:1 rectangle. The outline is fixed at RTL freeze
 from the synthesised area.
 
-The RTL is frozen at commit 85c1781, and ``rtl/`` has not changed since. Its synthesis
-gives 27,270 um2 of cells and macros, and ``flow/scripts/floorplan.py`` turns that at 53%
-into a core of 279.45 x 186.30 um, 2.16 um inside a die of 283.77 x 190.62 um. Later RTL
-changes need a reason from a report, a review or a failing test.
+The RTL was frozen at commit 85c1781. Later RTL changes need a reason from a report, a
+review or a failing test, and there has been one since. The top-level bench run
+close_tokens showed that two tokens a few cycles apart overran the partial unit's single
+pending token and lost a tile event, so the scanner now spaces its tokens by a credit
+(commit after 8cfc146, see the microarchitecture's scanner section). Synthesis changed
+once as well (commit c8eeba0): register arrays are mapped to flops entry by entry, so
+that each flop keeps the RTL's name. With both, synthesis gives 27,475.9 um2 of cells and
+macros (27,270.1 at the freeze), and ``flow/scripts/floorplan.py`` turns that at 53% into
+a core of 280.26 x 186.84 um, 2.16 um inside a die of 284.58 x 191.16 um. The routed run
+full-2 predates the credit fix and has the same outline.
 
 The 166.6 um kernel-map macros stand at the east edge, flush with one core edge, and
 leave about 14 um of height at the other end. The partial SRAMs form the north row as
@@ -209,6 +215,8 @@ buffers the scan-enable net, which reaches every flop and clock gate, and hold r
 sees the shift paths too. Held at 0 in the flow, scan_en was left unbuffered as a
 constant, and sign-off read 687 ns of slew on its pins. test_mode stays at 0 in the flow,
 because the functional period does not apply to the reset-bypass paths that it opens.
+The timing ECO on the routed block therefore reads the constraints once more in shift
+mode and repairs that mode's hold in a pass of its own.
 
 Vt mix and idle power
 ---------------------

@@ -3,6 +3,7 @@
 // its address phase, taking the write data when it follows a write to the same register.
 // Tile events wait in a two-entry queue on core_clk and cross one at a time by a
 // four-phase request and acknowledge handshake, and the fabric side counts them.
+// The scanner holds its token while the queue is full, so an event always finds room.
 module control (
   input  logic        fabric_clk,
   input  logic        fabric_rst_n,
@@ -31,7 +32,8 @@ module control (
   input  logic        event_valid,
   input  logic        event_group_end,
   input  logic [15:0] event_tag,
-  input  logic [15:0] event_pass_cycles
+  input  logic [15:0] event_pass_cycles,
+  output logic        event_queue_full
 );
 
   localparam logic [31:0] ID_VALUE = 32'h5747_4501;
@@ -230,6 +232,9 @@ module control (
       tail_valid <= pop ? (tail_valid & event_valid) : (tail_valid | (head_valid & event_valid));
     end
   end
+
+  // The tail fills only behind a valid head, so it alone marks the queue full
+  assign event_queue_full = tail_valid;
 
   // The head stays put while the request is high, because the fabric samples it then
   always_ff @(posedge core_clk) begin

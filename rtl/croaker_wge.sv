@@ -100,6 +100,7 @@ module croaker_wge #(
   logic        event_group_end;
   logic [15:0] event_tag;
   logic [15:0] event_pass_cycles;
+  logic        event_queue_full;
 
   assign core_busy = loader_clock_request | front_clock_request | array_clock_request | partial_clock_request;
 
@@ -124,7 +125,8 @@ module croaker_wge #(
     .event_valid       (event_valid),
     .event_group_end   (event_group_end),
     .event_tag         (event_tag),
-    .event_pass_cycles (event_pass_cycles)
+    .event_pass_cycles (event_pass_cycles),
+    .event_queue_full  (event_queue_full)
   );
 
   // Tile loader write side
@@ -290,6 +292,8 @@ module croaker_wge #(
     .mask_rdata        (mask_rdata),
     .set_drained       (set_drained),
     .gather_busy       (gather_busy),
+    .event_valid       (event_valid),
+    .event_queue_full  (event_queue_full),
     .clock_request     (front_clock_request),
     .issue_valid       (issue_valid),
     .issue_token       (issue_token),

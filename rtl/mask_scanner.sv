@@ -2,7 +2,9 @@
 // offsets in population order and issues one voxel pair a cycle from the current
 // mask row, lowest voxel first. The next row is read while the last pair of the
 // current one is found, which leaves one idle issue slot per offset, and the idle
-// slot after the last offset carries the end-of-tile token.
+// slot after the last offset carries the end-of-tile token. A token goes out only
+// while no earlier token is on its way to the partial unit and the event queue in
+// control has room, so the scanner may wait in the token slot.
 module mask_scanner (
   input  logic         clk,
   input  logic         rst,
@@ -27,6 +29,8 @@ module mask_scanner (
 
   input  logic [1:0]   set_drained,
   input  logic         gather_busy,
+  input  logic         event_valid,
+  input  logic         event_queue_full,
   output logic         clock_request,
 
   output logic         issue_valid,
@@ -53,7 +57,8 @@ module mask_scanner (
   logic        tile_group_end;
   logic [15:0] tile_tag;
   logic [4:0]  tile_offsets;
-  logic [12:0] pass_cycles;
+  logic [15:0] pass_cycles;
+  logic        token_outstanding;
 
   // Next offset in population order, looked up one read ahead
   logic        ahead_valid;
@@ -95,11 +100,14 @@ module mask_scanner (
   logic ahead_more;
 
   // A tile is taken only while its set is free, so no pair or token can reach a
-  // set that waits to drain or is draining.
+  // set that waits to drain or is draining. The partial unit holds one token and
+  // control queues two events, so a token waits for the previous one's event and
+  // for a free queue entry. Until that event arrives the queue can only drain, so
+  // the new event always finds room.
   always_comb begin
     pair_now = |group_nonzero;
     read_now = active & ahead_valid & ~fetch_pending & (row_last | ~pair_now);
-    token_now = active & ~ahead_valid & ~fetch_pending & ~pair_now;
+    token_now = active & ~ahead_valid & ~fetch_pending & ~pair_now & ~token_outstanding & ~event_queue_full;
     take_now = ~active & tile_full[half] & ~set_waiting[accumulating_set];
     ahead_more = order_index != tile_offsets;
   end
@@ -153,16 +161,26 @@ module mask_scanner (
     end
   end
 
-  // Pass cycles count from the take to the token slot. Loading 2 at the take
-  // makes the value registered with the token equal that distance. A pass is at
-  // most 6,912 pairs, 27 idle slots and 3 switch cycles, so 13 bits never
-  // saturate and the 16-bit field needs no saturation logic.
+  // Pass cycles count from the take to the token slot, including any wait there.
+  // Loading 2 at the take makes the value registered with the token equal that
+  // distance. The wait for a queue entry lasts as long as the fabric side takes
+  // to count events, so the count saturates.
   always_ff @(posedge clk) begin
     if (take_now) begin
-      pass_cycles <= 13'd2;
+      pass_cycles <= 16'd2;
     end
-    else if (active) begin
-      pass_cycles <= pass_cycles + 13'd1;
+    else if (active & ~&pass_cycles) begin
+      pass_cycles <= pass_cycles + 16'd1;
+    end
+  end
+
+  // Token credit
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      token_outstanding <= 1'b0;
+    end
+    else begin
+      token_outstanding <= token_now | (token_outstanding & ~event_valid);
     end
   end
 
@@ -261,7 +279,7 @@ module mask_scanner (
     if (token_now) begin
       issue_group_end <= tile_group_end;
       issue_tag <= tile_tag;
-      issue_pass_cycles <= {3'b000, pass_cycles};
+      issue_pass_cycles <= pass_cycles;
     end
   end
 
@@ -278,7 +296,10 @@ module mask_scanner (
   end
 
   // Front-end clock request. A tile that waits for its set to drain does not
-  // count, so the front end stops clocking for the length of the drain.
-  assign clock_request = active | take_now | issue_valid | issue_token | |tile_release | |set_drained | gather_busy;
+  // count, so the front end stops clocking for the length of the drain. An
+  // outstanding token keeps the clock on, or the event that clears it would be
+  // missed.
+  assign clock_request = active | take_now | issue_valid | issue_token | |tile_release | |set_drained | gather_busy
+                         | token_outstanding;
 
 endmodule

@@ -1554,6 +1554,27 @@ module croaker_wge_tb;
     wait_drained(40000);
   endtask
 
+  // Two tiles wait behind a held drain and then pass back to back, a few pairs without a
+  // group end followed by an empty tile. Their tokens reach the partial unit a few cycles
+  // apart, while the first still waits for its writes.
+  task automatic run_close_tokens();
+    enable_engine();
+    drain_mode = DRAIN_HOLD;
+    queue_tile(SHAPE_TINY, 1'b1);
+    queue_tile(SHAPE_TINY, 1'b1);
+    queue_tile(SHAPE_EDGE, 1'b0);
+    queue_tile(SHAPE_EMPTY, 1'b1);
+    wait_fill_taken(fill_beats_taken + fill_beats.size(), 20000);
+    wait_core(400);
+    if (drain_beats_taken != 0) begin
+      fail("drain not waiting while drain_ready is low");
+    end
+    drain_mode = DRAIN_ALWAYS;
+    wait_drained(20000);
+    wait_fabric(40);
+    check_counters(4, 3, tile_tags[3]);
+  endtask
+
   task automatic run_mixed();
     enable_engine();
     for (int t = 0; t < 10; t++) begin
@@ -1664,6 +1685,9 @@ module croaker_wge_tb;
     end
     else if (test_name == "mixed") begin
       run_mixed();
+    end
+    else if (test_name == "close_tokens") begin
+      run_close_tokens();
     end
     else begin
       fail($sformatf("unknown test %s", test_name));

@@ -65,6 +65,7 @@ module control_tb;
   logic        event_group_end = 1'b0;
   logic [15:0] event_tag = 16'd0;
   logic [15:0] event_pass_cycles = 16'd0;
+  logic        event_queue_full;
 
   core_reset_sync u_core_reset_sync (
     .clk       (core_clk),
@@ -94,7 +95,8 @@ module control_tb;
     .event_valid       (event_valid),
     .event_group_end   (event_group_end),
     .event_tag         (event_tag),
-    .event_pass_cycles (event_pass_cycles)
+    .event_pass_cycles (event_pass_cycles),
+    .event_queue_full  (event_queue_full)
   );
 
   integer errors = 0;
@@ -485,6 +487,23 @@ module control_tb;
     expected_pass   = pass;
   endtask
 
+  // Events as the scanner sends them: one in any cycle in which the queue is not full,
+  // decided just after the edge from the full output alone. Called just after an edge.
+  task automatic credit_events(input integer count, output integer held);
+    held = 0;
+    for (integer n = 0; n < count; n = n + 1) begin
+      while (event_queue_full === 1'b1) begin
+        held = held + 1;
+        @(posedge core_clk);
+        #1;
+      end
+      expected_tiles  = expected_tiles + 1;
+      expected_tag    = random_word();
+      expected_pass   = random_word();
+      send_event_now(1'b0, expected_tag, expected_pass);
+    end
+  endtask
+
   // Reset drivers at the minimum lengths, asserted at a random point of a cycle
   task automatic core_reset_pulse(input integer length);
     #(random_word() % (2 * core_half));
@@ -550,6 +569,30 @@ module control_tb;
   always @(negedge core_clk) begin
     if (!test_mode && pin_reset_second !== 1'bx && core_rst !== pin_reset_second) begin
       fail("core reset is not the pin delayed by two core edges");
+    end
+  end
+
+  // Queue occupancy counted from the outside: events in, pops out. The full
+  // output must be high exactly when two events wait, in every cycle.
+  integer queue_count = 0;
+  integer full_cycles = 0;
+
+  always @(negedge core_clk) begin
+    if (dut.event_rst !== 1'b0) begin
+      queue_count = 0;
+    end
+    else begin
+      if (event_queue_full !== (queue_count == 2)) begin
+        fail($sformatf("event_queue_full %b with %0d events queued", event_queue_full, queue_count));
+      end
+      if (event_queue_full === 1'b1) begin
+        full_cycles = full_cycles + 1;
+      end
+      queue_count = queue_count + (event_valid ? 1 : 0) - (dut.pop ? 1 : 0);
+      if (queue_count > 2) begin
+        fail("more than two events queued");
+        queue_count = 2;
+      end
     end
   end
 
@@ -776,6 +819,7 @@ module control_tb;
 
   logic [31:0] data;
   integer      step;
+  integer      held_cycles;
   integer      id_a;
   integer      id_b;
   integer      id_c;
@@ -910,6 +954,16 @@ module control_tb;
     counted_event(1'b1, 16'hA002, 16'h0202);
     core_cycles(80);
     check_counters("queued events");
+
+    // Events back to back, held only by the full output
+    @(posedge core_clk);
+    #1;
+    credit_events(12, held_cycles);
+    core_cycles(120);
+    check_counters("events on credit");
+    if (held_cycles == 0) begin
+      fail("event_queue_full never held back an event");
+    end
 
     // Counter clear keeps the last tile registers
     write_register(12'h004, 32'h0000_0003);
@@ -1156,7 +1210,7 @@ module control_tb;
     test_mode = 1'b0;
     core_cycles(8);
 
-    $display("worst event latency %0.1f fabric cycles", worst_latency);
+    $display("worst event latency %0.1f fabric cycles, queue full for %0d core cycles", worst_latency, full_cycles);
     if (errors == 0) begin
       $display("PASS control_tb seed %0d ratio %0d", start_seed, ratio);
       $finish;

@@ -1,5 +1,5 @@
 // Unit testbench of mask_scanner and operand_gather with a behavioural loader,
-// tile buffers and partial unit
+// tile buffers, partial unit and event queue
 `timescale 1ns/1ps
 
 module front_tb;
@@ -65,6 +65,8 @@ module front_tb;
   logic [255:0] mask_rdata;
   logic [1:0]   set_drained;
   logic         gather_busy;
+  logic         event_valid;
+  logic         event_queue_full;
 
   logic         issue_valid;
   logic         issue_token;
@@ -161,6 +163,8 @@ module front_tb;
     .mask_rdata        (mask_rdata),
     .set_drained       (set_drained),
     .gather_busy       (gather_busy),
+    .event_valid       (event_valid),
+    .event_queue_full  (event_queue_full),
     .clock_request     (clock_request),
     .issue_valid       (issue_valid),
     .issue_token       (issue_token),
@@ -291,6 +295,8 @@ module front_tb;
     .mask_rdata        (mask_rdata),
     .set_drained       (set_drained),
     .gather_busy       (free_gather_busy),
+    .event_valid       (event_valid),
+    .event_queue_full  (event_queue_full),
     .clock_request     (free_clock_request),
     .issue_valid       (free_issue_valid),
     .issue_token       (free_issue_token),
@@ -597,6 +603,54 @@ module front_tb;
     end
   end
 
+  // Event stand-in. Each token's event returns after a random delay, as the partial
+  // unit sends it once the token's writes are done, into a two-entry queue that the
+  // fabric side empties at a random pace.
+  int   event_delay;
+  int   queue_count;
+  int   pop_wait;
+
+  function automatic int random_delay(input int fast, input int slow_min, input int slow_span);
+    int roll;
+    roll = random_below(100);
+    if (roll < 30) return random_below(4);
+    if (roll < 80) return 4 + random_below(fast);
+    return slow_min + random_below(slow_span);
+  endfunction
+
+  always @(posedge clk) begin
+    if (rst) begin
+      event_valid <= 1'b0;
+      event_queue_full <= 1'b0;
+      event_delay = -1;
+      queue_count = 0;
+      pop_wait = -1;
+    end
+    else begin
+      if (queue_count > 0 && pop_wait == 0) begin
+        queue_count--;
+        pop_wait = -1;
+      end
+      else if (pop_wait > 0) begin
+        pop_wait--;
+      end
+      if (event_valid) begin
+        if (queue_count == 2) fail("event with the queue full");
+        queue_count++;
+      end
+      if (queue_count > 0 && pop_wait < 0) begin
+        pop_wait = random_delay(30, 100, 500);
+      end
+      if (op_token === 1'b1) begin
+        if (event_delay >= 0) fail("a second token reached the partial unit before the first one's event");
+        event_delay = random_delay(36, 40, 160);
+      end
+      event_valid <= event_delay == 0;
+      if (event_delay >= 0) event_delay--;
+      event_queue_full <= queue_count == 2;
+    end
+  end
+
   // Scoreboard state
   logic scanner_idle;
   logic set_marked [2];
@@ -620,6 +674,15 @@ module front_tb;
   int   stall_length;
   int   longest_stall;
   int   switch_worst;
+
+  // Token credit as the scanner should see it, for the cycle just ended and the one before
+  logic outstanding_now;
+  logic outstanding_previous;
+  logic blocked_previous;
+  logic event_valid_previous;
+  int   token_wait;
+  int   held_outstanding;
+  int   held_full;
 
   // Coverage of the tile shapes that the test must reach
   int   empty_tiles;
@@ -673,6 +736,16 @@ module front_tb;
     if (kmap_re === 1'b1 && kmap_rhalf !== expected_half) fail("kernel-map read of the wrong half");
   endtask
 
+  // A token waits in its slot only while the previous cycle had a token outstanding
+  // or the queue full
+  task automatic token_held();
+    if (!blocked_previous) fail($sformatf("token of tile %0d held with no token outstanding and room in the queue",
+        tile_id_mem[expected_half]));
+    else if (outstanding_previous) held_outstanding++;
+    else held_full++;
+    token_wait++;
+  endtask
+
   task automatic check_issue();
     int h;
     h = int'(expected_half);
@@ -684,11 +757,14 @@ module front_tb;
       return;
     end
     if (!tile_started) begin
-      if (issue_valid !== 1'b1 && issue_token !== 1'b1) return;
+      if (issue_valid !== 1'b1 && issue_token !== 1'b1) begin
+        if (slot_kind[h][0] == 2'd2 && cycle - 1 >= take_cycle + 1) token_held();
+        return;
+      end
       tile_started = 1'b1;
       if (slot_kind[h][0] == 2'd2) begin
-        if (cycle - take_cycle < switch_min_empty) switch_min_empty = cycle - take_cycle;
-        if (cycle - take_cycle > switch_max_empty) switch_max_empty = cycle - take_cycle;
+        if (cycle - take_cycle - token_wait < switch_min_empty) switch_min_empty = cycle - take_cycle - token_wait;
+        if (cycle - take_cycle - token_wait > switch_max_empty) switch_max_empty = cycle - take_cycle - token_wait;
       end
       else begin
         if (cycle - take_cycle < switch_min_pairs) switch_min_pairs = cycle - take_cycle;
@@ -697,6 +773,10 @@ module front_tb;
           token_to_pair_min = cycle - previous_token_cycle;
         end
       end
+    end
+    if (slot_kind[h][slot_position] == 2'd2 && issue_valid === 1'b0 && issue_token === 1'b0) begin
+      token_held();
+      return;
     end
     case (slot_kind[h][slot_position])
       2'd0: begin
@@ -727,18 +807,21 @@ module front_tb;
           fail($sformatf("expected the token of tile %0d", tile_id_mem[h]));
         end
         else begin
+          if (blocked_previous) fail($sformatf("token of tile %0d issued while a token was outstanding or the queue full",
+              tile_id_mem[h]));
           if (issue_group_end !== group_end_mem[h] || issue_tag !== tag_mem[h] || issue_set !== expected_set ||
               issue_half !== h[0]) fail("token fields");
           if (int'(issue_pass_cycles) != cycle - take_cycle) begin
             fail($sformatf("pass cycles %0d, expected %0d", issue_pass_cycles, cycle - take_cycle));
           end
 
-          // Switch cost over one slot per pair and one per non-empty offset
-          if (cycle - take_cycle - int'(pairs_mem[h]) - int'(offsets_mem[h]) > switch_worst) begin
-            switch_worst = cycle - take_cycle - int'(pairs_mem[h]) - int'(offsets_mem[h]);
+          // Switch cost over one slot per pair, one per non-empty offset and the credit wait
+          if (cycle - take_cycle - token_wait - int'(pairs_mem[h]) - int'(offsets_mem[h]) > switch_worst) begin
+            switch_worst = cycle - take_cycle - token_wait - int'(pairs_mem[h]) - int'(offsets_mem[h]);
           end
-          if (cycle - take_cycle - int'(pairs_mem[h]) - int'(offsets_mem[h]) > 4) begin
-            fail($sformatf("tile %0d switch of %0d cycles", tile_id_mem[h], cycle - take_cycle - int'(pairs_mem[h]) - int'(offsets_mem[h])));
+          if (cycle - take_cycle - token_wait - int'(pairs_mem[h]) - int'(offsets_mem[h]) > 4) begin
+            fail($sformatf("tile %0d switch of %0d cycles", tile_id_mem[h],
+                cycle - take_cycle - token_wait - int'(pairs_mem[h]) - int'(offsets_mem[h])));
           end
         end
       end
@@ -772,6 +855,12 @@ module front_tb;
       stall_length = 0;
       longest_stall = 0;
       switch_worst = 0;
+      outstanding_previous = 1'b0;
+      blocked_previous = 1'b0;
+      event_valid_previous = 1'b0;
+      token_wait = 0;
+      held_outstanding = 0;
+      held_full = 0;
       empty_tiles = 0;
       full_tiles = 0;
       empty_offsets = 0;
@@ -789,6 +878,10 @@ module front_tb;
       compare_copies();
       check_reads();
 
+      // A token is outstanding from its issue until the cycle after its event
+      outstanding_now = issue_token === 1'b1 || (outstanding_previous && !event_valid_previous);
+      if (outstanding_now && clock_request !== 1'b1) fail("clock request low with a token outstanding");
+
       // The gather keeps one tag register, so tokens must be apart
       if (issue_token === 1'b1 && previous_issue_token) fail("tokens in consecutive slots");
       previous_issue_token = issue_token === 1'b1;
@@ -797,7 +890,7 @@ module front_tb;
       if (scanner_idle && !(tile_full[expected_half] === 1'b1 && !released[expected_half] && !set_marked[expected_set]) &&
           issue_valid === 1'b0 && issue_token === 1'b0 && tile_release === 2'b00 && set_drained === 2'b00 &&
           !pipe_valid[0] && !pipe_valid[1] && !pipe_valid[2] && !pipe_token[0] && !pipe_token[1] && !pipe_token[2] &&
-          clock_request !== 1'b0) begin
+          !outstanding_now && clock_request !== 1'b0) begin
         fail("clock request with no work for the front end");
       end
 
@@ -895,6 +988,7 @@ module front_tb;
           take_cycle = cycle;
           tile_started = 1'b0;
           slot_position = 0;
+          token_wait = 0;
         end
       end
 
@@ -910,6 +1004,10 @@ module front_tb;
       for (int h = 0; h < 2; h++) begin
         if (!tile_full[h]) released[h] = 1'b0;
       end
+
+      outstanding_previous = outstanding_now;
+      blocked_previous = outstanding_now || event_queue_full === 1'b1;
+      event_valid_previous = event_valid === 1'b1;
     end
   end
 
@@ -919,6 +1017,8 @@ module front_tb;
     repeat (4) @(posedge clk);
     #1 rst = 1'b0;
     wait (tiles_done == TILES);
+    repeat (4) @(posedge clk);
+    wait (event_delay < 0);
     repeat (20) @(posedge clk);
     #1;
     if (clock_request !== 1'b0 && drain_count == 0) fail("clock request high when idle");
@@ -931,6 +1031,8 @@ module front_tb;
     if (full_offsets == 0) fail("no full offset");
     if (group_ends < 2) fail("fewer than two group ends");
     if (longest_stall < 1000) fail($sformatf("longest drain stall only %0d cycles", longest_stall));
+    if (held_outstanding == 0) fail("no token held behind an outstanding token");
+    if (held_full == 0) fail("no token held by a full event queue");
 
     $display("tiles %0d, pairs %0d, cycles %0d, gated cycles %0d, stalled take cycles %0d, longest stall %0d",
         tiles_done, pairs_done, cycle, gated_cycles, stalled_takes, longest_stall);
@@ -941,6 +1043,7 @@ module front_tb;
     $display("token to first pair of the next tile, when the tile was waiting: %0d cycles", token_to_pair_min);
     $display("last pair to next offset's first pair: %0d to %0d cycles", offset_gap_min + 1, offset_gap_max + 1);
     $display("worst tile switch over pairs and offset slots: %0d cycles", switch_worst);
+    $display("token slot waits: %0d cycles behind an outstanding token, %0d for a full queue", held_outstanding, held_full);
     if (errors != 0) $fatal(1, "FAIL front_tb seed %0d: %0d errors", SEED, errors);
     $display("PASS front_tb seed %0d", SEED);
     $finish;
