@@ -146,7 +146,7 @@ The RTL was frozen at commit 85c1781. Later RTL changes need a reason from a rep
 review or a failing test, and there has been one since. The top-level bench run
 close_tokens showed that two tokens a few cycles apart overran the partial unit's single
 pending token and lost a tile event, so the scanner now spaces its tokens by a credit
-(commit after 8cfc146, see the microarchitecture's scanner section). Synthesis changed
+(commit 7a407bc, see the microarchitecture's scanner section). Synthesis changed
 once as well (commit c8eeba0): register arrays are mapped to flops entry by entry, so
 that each flop keeps the RTL's name. With both, synthesis gives 27,475.9 um2 of cells and
 macros (27,270.1 at the freeze), and ``flow/scripts/floorplan.py`` turns that at 53% into

@@ -216,8 +216,10 @@ set route_args [list \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
 
 # A pin of an untouched net can lose its access point next to a new cell
-# (DRT-1231). Its net is then routed again from scratch with the others. The
-# error carries only its code, so the pin is read from the router's own log.
+# (DRT-1231). The nets of all pins named in an attempt are then routed again
+# from scratch with the others. The error carries only its code, so the pins are
+# read from the router's own log. In full-2 one attempt named three pins, and
+# the script then took only the first of them.
 for {set attempt 0} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {detailed_route {*}$route_args} message]
@@ -225,25 +227,30 @@ for {set attempt 0} {1} {incr attempt} {
   if {!$failed} {
     break
   }
-  if {$attempt >= 3 || ![regexp {DRT-1231\][^\n]*Pin (\S+)} $route_log -> pin_name]} {
+  set pin_names [lmap {match pin_name} [regexp -all -inline {DRT-1231\][^\n]*Pin (\S+)} $route_log] {set pin_name}]
+  if {$attempt >= 3 || ![llength $pin_names]} {
     error $message
   }
-  set split [string last / $pin_name]
-  set inst_name [string range $pin_name 0 [expr {$split - 1}]]
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map [list "\[" "\\\[" "\]" "\\\]"] $inst_name]]
-  }
-  if {$inst eq "NULL"} {
-    utl::error FLW 995 "no instance for the pin $pin_name named by DRT-1231"
-  }
-  set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
-  if {[$net getSigType] eq "CLOCK"} {
-    utl::error FLW 995 "clock net [$net getName] has lost the access point of $pin_name"
-  }
-  utl::warn FLW 996 "rerouting [$net getName] after DRT-1231 at $pin_name"
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+
+  # Every pin that the router named in this attempt, not only the first
+  foreach pin_name [lsort -unique $pin_names] {
+    set split [string last / $pin_name]
+    set inst_name [string range $pin_name 0 [expr {$split - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map [list "\[" "\\\[" "\]" "\\\]"] $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      utl::error FLW 995 "no instance for the pin $pin_name named by DRT-1231"
+    }
+    set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
+    if {[$net getSigType] eq "CLOCK"} {
+      utl::error FLW 995 "clock net [$net getName] has lost the access point of $pin_name"
+    }
+    utl::warn FLW 996 "rerouting [$net getName] after DRT-1231 at $pin_name"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
 }
 
