@@ -59,13 +59,16 @@ early: place
 	signoff run $(CONFIG) --early $(PLACED_DB) -j $(THREADS) --out build/signoff/early
 
 # Full build to GDS, the timing ECO on the routed block, then the sign-off command
-# and our own checks on the ECO's block; fails if any of them fails.
+# and our own checks on the ECO's block; fails if any of them fails. If the ECO
+# fails, sign-off and the checks still run, on the routed block before it, so that
+# every check has a figure.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_ARGS ?=
-SIGNOFF_VARIANT ?= eco
-signoff: eco
-	status=0; \
-	signoff run $(CONFIG) -D variant=$(SIGNOFF_VARIANT) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) checks CHECK_DB=$(ECO_RESULTS)/6_final.odb CHECK_SPEF=$(ECO_RESULTS)/6_final.spef \
-	  RULES_DB=$(ECO_RESULTS)/6_final.odb || status=1; \
+signoff: final
+	status=0; variant=eco; \
+	$(MAKE) eco || { status=1; variant=base; echo "signoff: the ECO failed, judging the routed block before it"; }; \
+	results=$(BUILD_DIR)/results/asap7/croaker_wge/$$variant; \
+	signoff run $(CONFIG) -D variant=$$variant -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) checks CHECK_DB=$$results/6_final.odb CHECK_SPEF=$$results/6_final.spef \
+	  RULES_DB=$$results/6_final.odb || status=1; \
 	exit $$status

@@ -8,49 +8,53 @@ the 27 x 4 x 4 weight gradients of each accumulation group on a 128-bit drain po
 AHB-Lite slave on the fabric clock holds configuration and status. The block is one flat level
 on ASAP7, with 14 SRAM macros, at 800 MHz at the slow corner (SS, 0.63 V, 100 C).
 
-The design is not signed off. The first routed block (run full-1) fails sign-off, and the
-open items stand in `signoff/pending`.
+The design is not signed off. The latest routed block (run full-2) fails sign-off on
+clock skew, hold (judged before its timing ECO, whose route failed) and slew, and the open
+items stand in `signoff/pending`.
 
-![Routed block after the ECO: partial unit (purple) along the north row of partial SRAMs, MAC array (red) in the centre, loader (blue) and front end (green, yellow) by the south SRAMs, control (orange), kernel-map SRAMs at the east edge](doc/layout.png)
+![Routed block of run full-2: partial unit (purple) along the north row of partial SRAMs, MAC array (red) in the centre, loader (blue) and front end (green, yellow) by the south SRAMs, control (orange), kernel-map SRAMs at the east edge](doc/layout.png)
 
-Cells and macros of the routed block of run full-1 after its ECO (wires not drawn), by
+Cells and macros of the routed block of run full-2 before its ECO (wires not drawn), by
 `flow/scripts/layout_picture.py`.
 
 ## Targets and measured results
 
-The RTL is frozen at commit 85c1781, and `rtl/` has not changed since. Later RTL changes
-need a reason from a report, a review or a failing test.
+The RTL was frozen at commit 85c1781. One change followed, for a reason from a failing
+test: the bench run close_tokens lost a tile event, and commit 7a407bc makes the scanner
+space its tokens by a credit (runs/bench-2.rst). Later RTL changes need a reason from a
+report, a review or a failing test.
 
-Run full-1 built the block from an empty build folder at commit 4a88a0f on twelve threads,
-and its ECO (commits up to ca518a6) corrected two faults of the tree step and repaired hold.
-Sign-off then ran on the ECO's block. Fixes for what it found are committed
-but not yet rebuilt (the last is 6ecdfcc). The SRAM views are typical only, so every figure that rests on them is
-an estimate.
+Run full-2 ran `make signoff` from a fresh clone of commit c8eeba0 on twelve threads. It
+built the block to GDS in 1 h 25 min, and then its timing ECO failed in the route, so the
+command stopped before sign-off. Sign-off and our checks were then run by hand on the
+routed block before the ECO (runs/full-2.rst). That block has the RTL before the token
+credit. The SRAM views are typical only, so every figure that rests on them is an
+estimate.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock setup, every mode and corner | >= 0 | met (sign-off slack, 32 of 36 items pass, every setup item among them) | full-1 ECO, ca518a6 |
-| hold, every mode and corner | >= 0 | -8.4 ps func SS (1 endpoint), -71.3 ps shift SS (5 endpoints) | full-1 ECO, ca518a6 |
-| slew and capacitance | Liberty limits | 9,970 pins over, all on the unbuffered scan-enable net; 2 enables over capacitance | full-1 ECO, ca518a6 |
-| tile pass overhead (`pass_overhead_cycles`) | <= 64 cycles | 37 | CI bench, 4a88a0f |
-| synthesised cells | about 50,000 planned; own check 75,000 logic cells | 77,619 (71,568 logic) | full-1, 4a88a0f |
-| outline, 1.5:1 at 53% starting utilization | fixed at RTL freeze | core 279.45 x 186.30 um, die 283.77 x 190.62 um (RTL frozen at 85c1781) | full-1, 4a88a0f |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 19 of 20 | CI, 4a88a0f |
-| line and branch coverage | 90% | 98.5% lines, 97.3% branches | CI, 4a88a0f |
-| core clock insertion delay, slow corner | <= 350 ps | 306.9 to 375.0 ps (missed); 195.1 to 251.9 ps at the fast corner | full-1 ECO, own script |
-| core clock skew | <= 80 ps | 68.1 ps slow, 58.8 ps typical, 56.7 ps fast | full-1 ECO, own script |
-| SLVT share | <= 28% of cells | 19.7% | full-1 ECO |
-| core flops behind clock gates | >= 90% | 99.8% | full-1 ECO |
-| idle standard-cell power against full load | <= 15% | no routed figure (the workload fails on the final netlist); 4.0% placed | full-1 ECO; checks-1 |
-| scan shift through the 8 chains | every bit | chains 0 to 6 pass; chain 7 fails at its unclocked last flop | full-1 ECO |
-| global route overflow, routing DRC | 0 | 0 overflow; 0 violations after detailed route and after the ECO route | full-1 |
-| LVS, equivalence with synthesis | clean | LVS passes; equivalence fails on one register's clock (kmap_rhalf_q) | full-1 ECO, ca518a6 |
-| manufacturability rules on wires | 0 | trunk 2 (2.8 and 3.3 um below M6), padding 0, reserved tracks 0 | full-1 ECO |
+| core clock setup, every mode and corner | >= 0 | met, +3.3 ps at func SS | full-2, c8eeba0 |
+| hold, every mode and corner | >= 0 | -23.9 ps func SS, -12.1 ps func FF, -59.2 ps shift FF (before the ECO; the ECO's route failed) | full-2, c8eeba0 |
+| slew and capacitance | Liberty limits | 56 scan-enable pins of cloned leaf gates over slew; 5 scan ports without a buffer | full-2, c8eeba0 |
+| tile pass overhead (`pass_overhead_cycles`) | <= 64 cycles | 37 | full-2, c8eeba0; bench at 7a407bc |
+| synthesised cells | about 50,000 planned; own check 75,000 logic cells | 78,186 (72,273 logic); 78,318 (72,403) at 7a407bc | full-2, c8eeba0; synthesis of 7a407bc |
+| outline, 1.5:1 at 53% starting utilization | fixed at RTL freeze | core 280.26 x 186.84 um, die 284.58 x 191.16 um | full-2, c8eeba0 (same at 7a407bc) |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 19 of 20 | sign-off function checks, 7a407bc |
+| line and branch coverage | 90% | 98.48% lines, 97.36% branches | sign-off function checks, 7a407bc |
+| core clock insertion delay | <= 350 ps | 280.1 to 383.8 ps at SS (missed, one register at the maximum); 176.2 to 257.7 ps at FF | full-2, own script |
+| core clock skew | <= 80 ps | 103.7 ps SS, 88.8 ps TT, 81.5 ps FF (missed); sign-off reads 96.6 ps | full-2, own script |
+| SLVT share | <= 28% of cells | 20.1% | full-2 |
+| core flops behind clock gates | >= 90% | 99.8% | full-2 |
+| idle standard-cell power against full load | <= 15% | 8.2% (1.154 mW against 14.010 mW) | full-2 |
+| scan shift through the 8 chains | every bit | every chain passes, 9,073 flops | full-2 |
+| global route overflow, routing DRC | 0 | 0 overflow; 0 violations after detailed route | full-2 |
+| LVS, equivalence with synthesis and RTL, gate-level simulation | clean | all pass | full-2, c8eeba0 |
+| static IR drop | <= 3% | 0.54% (3.77 mV) | full-2 |
+| manufacturability rules on wires | 0 | trunk 1 (3.5 um on M4), padding 0, reserved tracks 0 | full-2 |
 
-The one register without a clock, `u_buffers.kmap_rhalf_q`, is behind a clone of a clock
-buffer whose input the repair after the tree left unconnected. It explains the failures of
-structure, crossings, equivalence, gate-level simulation, power and the scan shift of chain 7.
-Gate cloning is now off in timing repair (7809066).
+Sign-off on full-2's routed block: SIGNOFF FAIL, with every check passing except goals
+(clock skew), slack (hold) and electrical (slew, port buffers). Eight of the failures it
+printed were only pending rows left from full-1 that nothing failed under any more.
 
 ## Using the repository
 
@@ -61,10 +65,10 @@ command is the project's sign-off: only its SIGNOFF PASS counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, model tests, unit benches, top-level bench with mutants, synthesis and placement, size and floorplan checks, early sign-off |
+| `make ci` | the test command: lock, model tests, unit benches, the mutant proof, top-level bench with mutants, synthesis and placement, size and floorplan checks, early sign-off |
 | `make place` | synthesis, floorplan and placement into `build/flow` |
-| `make signoff` | full build to GDS, the whole sign-off run and our own checks (`make checks`) |
-| `make eco` | timing ECO on the routed block, as the flow variant `eco`; sign-off then takes `-D variant=eco` |
+| `make signoff` | full build to GDS, the timing ECO, then the whole sign-off run and our own checks (`make checks`) on the ECO's block |
+| `make eco` | timing ECO on the routed block alone, as the flow variant `eco` (sign-off takes `-D variant=eco`) |
 | `make views` | hand-off views: GDS, LEF with the reserved M7 tracks free, Liberty per corner, netlist, SPEF, SDC |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the committed files.
