@@ -116,7 +116,14 @@ keep-outs, mostly between new hold-buffer nets and untouched nets on M2)::
 So ``make signoff`` stopped after the ECO, at 12:09, without sign-off. We take it that the
 failed attempts left wiring in the database that the next attempt treated as fixed, but
 this was not examined. Commit 7bd9fdc now reroutes the nets of every named pin in one
-retry; it has not run. Sign-off (``signoff run ... -D variant=base -j 11 --record``) and
+retry. A trial of it on the same routed block (``make eco ECO_DB=...`` on seven threads)
+met the same three pins after the first pass and rerouted all three nets in one retry::
+
+    [WARNING FLW-0996] rerouting net8865 after DRT-1231 at u_array/g_input\[0\].g_output\[2\].u_cell/product_q\[8\]$_DFFE_PP_/SE
+    [WARNING FLW-0996] rerouting net14074 after DRT-1231 at u_loader/base_table\[1\]\[276\]$_DFFE_PP_/SI
+    [WARNING FLW-0996] rerouting net14136 after DRT-1231 at u_loader/u_order/order\[61\]$_DFFE_PP_/SI
+
+The retry had not finished when the session stopped, so whether it routes clean is open. Sign-off (``signoff run ... -D variant=base -j 11 --record``) and
 our checks (``make -k checks``) were then run by hand in the same build folder on the
 routed block before the ECO, so that every check has a figure. The Makefile now does the
 same by itself when the ECO fails.
