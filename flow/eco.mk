@@ -11,8 +11,13 @@ ECO_THREADS ?= $(NUM_CORES)
 # Repair settings
 # The hold margin covers the difference between the flow's extraction and the
 # sign-off one: after an ECO at 5 ps, sign-off still found an input-to-scan hold
-# path 8.4 ps short (full-1). The buffer cap stops a hold repair that has stalled.
-ECO_HOLD_MARGIN_PS ?= 15
+# path 8.4 ps short (full-1), when the ECO read one parasitics corner. Reading
+# the SPEF for each corner, the ECO's hold before repair came within 1.4 ps of
+# sign-off's on full-2 (-25.3 against -23.9 ps slow, -12.1 against -12.1 fast).
+# At 15 ps the first pass found 3,874 endpoints under the margin and spent 920
+# buffers up to the cap, leaving the worst at +4.2 ps; 10 ps asks less of it.
+# The buffer cap stops a hold repair that has stalled.
+ECO_HOLD_MARGIN_PS ?= 10
 ECO_MAX_BUFFER_PERCENT ?= 1
 
 ECO_ORFS = $(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS)

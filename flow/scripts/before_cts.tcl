@@ -81,8 +81,12 @@ source $::env(CROAKER_FLOW)/scripts/clock_leaves.tcl
 # Each gate's enable now drives every copy of the gate, up to 27 of them, so its
 # net is buffered again. Clocks are still ideal here, so the clock nets are left
 # alone. Without this, two enables drove 83 and 89 fF against 46 fF (full-1).
+# The slew margin allows for routing: the scan-enable net of the drain unit's
+# leaf gates, 101 loads over 112 um, passed here on placement estimates and
+# reached 441.6 ps against 320 at the slow corner once routed (full-2), so
+# nets are repaired to 60% of the limit.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 40 -cap_margin 20
 
 # Side branch
 # The port's net keeps only the first-row gates, beside one another at the

@@ -100,6 +100,15 @@ utl::info FLW 989 "$renamed nets renamed apart from their cells, [llength $turne
 # comparison further down catches as well.
 source $::env(CROAKER_FLOW)/scripts/rules.tcl
 global_route -start_incremental
+
+# Slew and load on the routed parasitics. The tree step repairs on placement
+# estimates, which read the scan-enable net of the drain unit's leaf gates well
+# under the limit, while the routed block had it at 441.6 ps against 320 at the
+# slow corner (full-2). Clock nets are held, so this buffers signal nets only.
+repair_design
+puts "ECO after the electrical repair"
+report_timing_by_corner
+
 repair_timing -setup -setup_margin 0 -skip_buffering -verbose
 
 # Hold repair can go on adding a buffer an iteration on endpoints that it no
@@ -216,42 +225,46 @@ set route_args [list \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
 
 # A pin of an untouched net can lose its access point next to a new cell
-# (DRT-1231). The nets of all pins named in an attempt are then routed again
-# from scratch with the others. The error carries only its code, so the pins are
-# read from the router's own log. In full-2 one attempt named three pins, and
-# the script then took only the first of them.
-for {set attempt 0} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route {*}$route_args} message]
-  set route_log [utl::teeStringEnd]
-  if {!$failed} {
-    break
+# (DRT-1231). The error carries only its code, so the pins are read from the
+# router's own log. In full-2 the router stopped so in its second pass, and
+# each failed attempt left its partial wiring in the database: the next
+# attempt's first pass began with more violations (4,094, then 4,480, 4,863 and
+# 5,260), and the fourth ended with 1,157 that its last 18 passes did not move.
+# So the incremental route is tried once. If it stops or leaves violations,
+# every signal net's wire is destroyed, the guides are kept, and the whole block
+# is routed again in detail, which gives the router every pin's access afresh.
+utl::teeStringBegin
+set failed [catch {detailed_route {*}$route_args} message]
+set route_log [utl::teeStringEnd]
+set pin_names [lmap {match pin_name} [regexp -all -inline {DRT-1231\][^\n]*Pin (\S+)} $route_log] {set pin_name}]
+if {$failed && ![llength $pin_names]} {
+  error $message
+}
+if {$failed || [drt::detailed_route_num_drvs]} {
+  if {$failed} {
+    utl::warn FLW 996 "incremental route stopped at [llength [lsort -unique $pin_names]] pins without access point: [lsort -unique $pin_names]"
+  } else {
+    utl::warn FLW 996 "incremental route left [drt::detailed_route_num_drvs] violations"
   }
-  set pin_names [lmap {match pin_name} [regexp -all -inline {DRT-1231\][^\n]*Pin (\S+)} $route_log] {set pin_name}]
-  if {$attempt >= 3 || ![llength $pin_names]} {
-    error $message
-  }
-
-  # Every pin that the router named in this attempt, not only the first
-  foreach pin_name [lsort -unique $pin_names] {
-    set split [string last / $pin_name]
-    set inst_name [string range $pin_name 0 [expr {$split - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map [list "\[" "\\\[" "\]" "\\\]"] $inst_name]]
+  set without_guides 0
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
     }
-    if {$inst eq "NULL"} {
-      utl::error FLW 995 "no instance for the pin $pin_name named by DRT-1231"
-    }
-    set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
-    if {[$net getSigType] eq "CLOCK"} {
-      utl::error FLW 995 "clock net [$net getName] has lost the access point of $pin_name"
-    }
-    utl::warn FLW 996 "rerouting [$net getName] after DRT-1231 at $pin_name"
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+    if {![llength [$net getGuides]] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr without_guides
     }
   }
+  if {$without_guides} {
+    utl::error FLW 987 "$without_guides nets have no routing guides for the full route"
+  }
+  utl::info FLW 986 "$destroyed wires destroyed, whole block routed again from its guides"
+  detailed_route {*}$route_args
 }
 
 # The route must be clean, the ECO is no use otherwise

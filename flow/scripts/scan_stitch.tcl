@@ -94,6 +94,35 @@ proc port_net {name} {
   return $bterm
 }
 
+# A port buffer from net 'from' to net 'to', on the core's edge nearest the port.
+# Repair after placement sizes it like the others.
+set port_buffer_master BUFx4_ASAP7_75t_L
+proc port_buffer_at {bterm name from to} {
+  set block [ord::get_db_block]
+  global port_buffer_master
+  set master [[ord::get_db] findMaster $port_buffer_master]
+  if {$master eq "NULL"} {
+    utl::error FLW 924 "no port buffer master $port_buffer_master"
+  }
+  set boxes {}
+  foreach bpin [$bterm getBPins] {
+    lappend boxes {*}[$bpin getBoxes]
+  }
+  if {![llength $boxes]} {
+    utl::error FLW 925 "port [$bterm getName] has no pin shape"
+  }
+  set box [lindex $boxes 0]
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], ([$box xMin] + [$box xMax]) / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], ([$box yMin] + [$box yMax]) / 2))}]
+  set buffer [odb::dbInst_create $block $master $name]
+  [$buffer findITerm A] connect $from
+  [$buffer findITerm Y] connect $to
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 # Stitch
 set index 0
 foreach chain $chains {
@@ -106,13 +135,30 @@ foreach chain $chains {
     set insts [linsert [lreplace $insts $tail $tail] 0 [lindex $insts $tail]]
   }
 
-  # scan_in, through its port buffer where there is one
-  set in_net [[port_net "scan_in\[$index\]"] getNet]
+  # scan_in, through its port buffer. Placement buffers only the ports that the
+  # netlist uses, and the RTL leaves scan_in unread, so a port without a buffer
+  # gets one here (full-2: scan_in[0], [3], [4] and [5] met flops directly).
+  set in_bterm [port_net "scan_in\[$index\]"]
+  set in_net [$in_bterm getNet]
+  if {$in_net eq "NULL"} {
+    set in_net [odb::dbNet_create $block "scan_in_port_$index"]
+    $in_bterm connect $in_net
+  }
+  set port_buffer ""
   foreach iterm [$in_net getITerms] {
     if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      set in_net [[[$iterm getInst] findITerm Y] getNet]
+      set port_buffer [$iterm getInst]
     }
   }
+  if {$port_buffer eq ""} {
+    set below [odb::dbNet_create $block "scan_in_buffered_$index"]
+    foreach iterm [$in_net getITerms] {
+      $iterm disconnect
+      $iterm connect $below
+    }
+    set port_buffer [port_buffer_at $in_bterm "scan_in_buffer_$index" $in_net $below]
+  }
+  set in_net [[$port_buffer findITerm Y] getNet]
   set previous $in_net
   foreach inst $insts {
     set si [$inst findITerm SI]
@@ -143,9 +189,14 @@ foreach chain $chains {
     $input disconnect
     $input connect $previous
   } else {
+    # No buffer drives the port: one goes between the chain's last flop and
+    # the port, so that the port does not load the flop's own logic (full-2:
+    # scan_out[0] hung on a flop output that also fed two gates).
     set tie_net $out_net
     $out_bterm disconnect
-    $out_bterm connect $previous
+    set port_side [odb::dbNet_create $block "scan_out_port_$index"]
+    $out_bterm connect $port_side
+    port_buffer_at $out_bterm "scan_out_buffer_$index" $previous $port_side
   }
   if {$tie_net ne "NULL"} {
     set users [$tie_net getITerms]
