@@ -95,14 +95,14 @@ proc port_net {name} {
 }
 
 # A port buffer from net 'from' to net 'to', on the core's edge nearest the port.
-# Repair after placement sizes it like the others.
-set port_buffer_master BUFx4_ASAP7_75t_L
+# Repair after placement sizes it like the others. The flow sources this script
+# inside a procedure, so the name is global.
+set ::croaker_port_buffer_master BUFx4_ASAP7_75t_L
 proc port_buffer_at {bterm name from to} {
   set block [ord::get_db_block]
-  global port_buffer_master
-  set master [[ord::get_db] findMaster $port_buffer_master]
+  set master [[ord::get_db] findMaster $::croaker_port_buffer_master]
   if {$master eq "NULL"} {
-    utl::error FLW 924 "no port buffer master $port_buffer_master"
+    utl::error FLW 924 "no port buffer master $::croaker_port_buffer_master"
   }
   set boxes {}
   foreach bpin [$bterm getBPins] {
