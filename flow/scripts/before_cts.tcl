@@ -56,11 +56,18 @@ foreach gate {u_gate_loader u_gate_front u_gate_array u_gate_partial} {
 utl::info FLW 961 "first-row clock gates moved to the die centre ([expr {double($centre_x) / [$block getDbUnitsPerMicron]}], [expr {double($centre_y) / [$block getDbUnitsPerMicron]}])"
 
 # SRAM clocks
-# The tree builder would put the SRAMs on a macro tree of their own, clocked well
-# ahead of the registers. We take their clock pins off now and hang them on the
-# register tree afterwards, remembering each one's clock net.
-global sram_clocks
-set sram_clocks {}
+# Each SRAM gets a buffer beside its clock pin, on the pin's clock net, before
+# the tree is built. The tree builder takes the buffer's input for one more
+# sink, level with the leaf drivers, so the SRAM is clocked with the registers
+# and not on a macro tree of its own, clocked well ahead of them. Earlier the
+# pins were held off the tree and hung afterwards on the nearest net above the
+# leaf drivers: the first kernel-map SRAM's pin was 109.5 um from the nearest,
+# and the long wire, with the buffers that repair added to it, made a register
+# leaf on the same net the latest of the block (full-2).
+set sram_buffer_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set sram_count 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -70,10 +77,25 @@ foreach inst [$block getInsts] {
   if {$net eq "NULL"} {
     utl::error FLW 962 "[$inst getName] has no clock"
   }
-  lappend sram_clocks [list [$inst getName] [$net getName]]
+  # The pins face away from the macro's centre, so the buffer goes on that side
+  set pin_box [$pin getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set macro_box [$inst getBBox]
+  set side [expr {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? -1 : 1}]
+  set x [expr {max([$core xMin], min([$core xMax] - 2 * $dbu, $pin_x + $side * 3 * $dbu))}]
+  set buffer [odb::dbInst_create $block $sram_buffer_master "sram_clock_buffer_$sram_count"]
+  set below [odb::dbNet_create $block "sram_clock_$sram_count"]
+  $below setSigType CLOCK
   $pin disconnect
+  $pin connect $below
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $below
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  incr sram_count
 }
-utl::info FLW 963 "[llength $sram_clocks] SRAM clock pins held off the tree"
+utl::info FLW 963 "$sram_count SRAM clock pins behind buffers of their own on the tree"
 
 # Leaf drivers
 source $::env(CROAKER_FLOW)/scripts/clock_leaves.tcl

@@ -63,6 +63,7 @@ proc delay_input {iterm master index} {
   lassign [$inst getLocation] x y
   $buffer setLocation $x [expr {$y + 2 * [[$inst getMaster] getHeight]}]
   $buffer setPlacementStatus PLACED
+  return $buffer
 }
 
 set block [ord::get_db_block]
@@ -103,3 +104,179 @@ for {set round 1} {$round <= 12} {incr round} {
   estimate_parasitics -placement
 }
 utl::info FLW 991 "$added delay buffers put in front of early branches"
+
+# Leaf balancing
+#
+# Inside a branch, the tree builder's last buffers reach some leaf drivers over
+# 60 to 75 um of wire while others stand beside them, so the leaf drivers of one
+# branch differed by up to 57 ps at the tree step of full-2 (array branch, leaf
+# means 345 to 402 ps), and the leaf drivers of the whole clock by 72 ps. Each
+# leaf driver is timed by the mean arrival of its registers at the slow corner.
+# A target is taken once, at a high percentile of a clock's leaf means, and a
+# leaf driver more than the window ahead of it is slowed one step a round:
+# first by a slower master of the same footprint or a smaller one, which adds
+# no cell, and at the end of its ladder by a delay buffer in front of it. A
+# step that takes a leaf past the target by more than half the window is taken
+# back, and that leaf is left as it is. Chasing the latest leaf instead, with
+# stronger tree buffers above it, moved the latest out by 45 ps in eight rounds.
+set leaf_window_ps 20
+set leaf_percentile 0.9
+set leaf_rounds 6
+
+# Masters from fastest to slowest
+set leaf_ladders [list \
+  [list BUFx6f_ASAP7_75t_SL BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L] \
+  [list ICGx3_ASAP7_75t_SL ICGx3_ASAP7_75t_L ICGx2_ASAP7_75t_L]]
+
+proc ladder_next {ladders master} {
+  foreach ladder $ladders {
+    set at [lsearch -exact $ladder $master]
+    if {$at >= 0 && $at + 1 < [llength $ladder]} {
+      return [lindex $ladder [expr {$at + 1}]]
+    }
+  }
+  return ""
+}
+
+proc clock_input {inst} {
+  set input [$inst findITerm A]
+  if {$input eq "NULL"} {
+    set input [$inst findITerm CLK]
+  }
+  return $input
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Port at the root of a clock cell's input
+proc clock_port {inst} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set net [[clock_input $inst] getNet]
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set inst [net_driver $net]
+    if {$inst eq ""} {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Leaf drivers: cells whose output drives register clock pins, with those pins
+proc leaf_drivers {} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+      continue
+    }
+    set driver [net_driver [$clock getNet]]
+    if {$driver ne ""} {
+      dict lappend leaves [$driver getName] "[$inst getName]/CLK"
+    }
+  }
+  return $leaves
+}
+
+# Takes a delay buffer out again
+proc remove_delay {iterm buffer} {
+  set above [[$buffer findITerm A] getNet]
+  set below [$iterm getNet]
+  $iterm disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $below
+  $iterm connect $above
+}
+
+set leaves [leaf_drivers]
+set leaf_clock {}
+dict for {name pins} $leaves {
+  dict set leaf_clock $name [clock_port [$block findInst $name]]
+}
+set targets {}
+set frozen {}
+set last_step {}
+set slowed 0
+set delayed 0
+set undone 0
+for {set round 1} {$round <= $leaf_rounds + 1} {incr round} {
+  set means {}
+  set by_clock {}
+  dict for {name pins} $leaves {
+    set mean [mean_arrival $pins]
+    dict set means $name $mean
+    dict lappend by_clock [dict get $leaf_clock $name] $mean
+  }
+  set summary {}
+  dict for {clock values} $by_clock {
+    set values [lsort -real $values]
+    if {$round == 1} {
+      dict set targets $clock [lindex $values [expr {int($leaf_percentile * ([llength $values] - 1))}]]
+    }
+    lappend summary [format "%s %.1f to %.1f, target %.1f" $clock [lindex $values 0] [lindex $values end] [dict get $targets $clock]]
+  }
+  utl::info FLW 983 "leaf round $round, leaf driver means: [join $summary {; }] ps"
+
+  # Steps that overshot are taken back
+  set changes 0
+  dict for {name step} $last_step {
+    set target [dict get $targets [dict get $leaf_clock $name]]
+    if {[dict get $means $name] <= $target + $leaf_window_ps / 2.0} {
+      continue
+    }
+    set inst [$block findInst $name]
+    lassign $step kind value
+    if {$kind eq "master"} {
+      $inst swapMaster [[ord::get_db] findMaster $value]
+      incr slowed -1
+    } else {
+      remove_delay [clock_input $inst] $value
+      incr delayed -1
+    }
+    dict set frozen $name 1
+    incr undone
+    incr changes
+  }
+  set last_step {}
+  if {$round > $leaf_rounds} {
+    break
+  }
+
+  dict for {name mean} $means {
+    set target [dict get $targets [dict get $leaf_clock $name]]
+    if {[dict exists $frozen $name] || $target - $mean <= $leaf_window_ps} {
+      continue
+    }
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    set slower [ladder_next $leaf_ladders $master]
+    if {$slower ne ""} {
+      $inst swapMaster [[ord::get_db] findMaster $slower]
+      dict set last_step $name [list master $master]
+      incr slowed
+    } else {
+      set buffer [delay_input [clock_input $inst] $delay_master $added]
+      dict set last_step $name [list delay $buffer]
+      incr added
+      incr delayed
+    }
+    incr changes
+  }
+  if {!$changes} {
+    break
+  }
+  estimate_parasitics -placement
+}
+utl::info FLW 984 "leaf balance: $slowed leaf drivers on a slower master, $delayed delay buffers in front of leaf drivers, $undone steps taken back"
