@@ -92,7 +92,9 @@ that ends in a state change (the gate latches it while the clock is low), so wit
 header logic and the synchronizers are clocked. The clock tree targets are an insertion
 delay of at most 350 ps and a skew of at most 80 ps at the core registers. A trunk on
 M6 and M7 runs from the south clock pin to the first-row gates, which are fixed side
-by side at the die centre. SRAM clock pins join the register tree.
+by side at the die centre. Each SRAM clock pin has a buffer of its own beside it, which
+the tree builder balances with the leaf drivers, so the SRAMs are clocked with the
+registers.
 
 Every register is clocked by a leaf driver next to it, and the tree builder works only
 on the nets above the leaf drivers. Synthesis gives one leaf gate to each register
@@ -107,7 +109,13 @@ and one buffer for its other sinks (the controller's gates, the loader header an
 synchronizers), so the trunk stays short. Because the tree is built net by net, the
 branches end at different depths, and the early ones are delayed by buffers in front of
 their first-row gate until their mean register arrival is within 13 ps of the latest.
-Clock buffers, leaf drivers and the first-row gates are SLVT.
+Inside a branch, the tree builder's last buffers reach some leaf drivers over 60 to
+75 um of wire and others from beside them, which left the leaf drivers of one clock
+72 ps apart. So each leaf driver that is more than 20 ps ahead of the 90th percentile
+of its clock's leaves is then slowed, by the slower threshold or a smaller size of its
+own cell where one is left, and otherwise by a delay buffer in front of it. Clock
+buffers and the first-row gates are SLVT, and so are the leaf drivers that need no
+slowing.
 
 Crossings between the domains are few. The enable bit crosses to the core through a
 two-flop synchronizer, and the core's reset, busy flag and enable echo cross back the
@@ -205,7 +213,9 @@ Scan and test
 
 Scan is full. Every flop is swapped for an SDFH after the floorplan and eight chains are
 stitched by location after global placement. Chain 0 holds the fabric domain and chains
-1 to 7 the core domain, so no chain crosses clocks. In shift both clocks run at 10 ns
+1 to 7 the core domain, so no chain crosses clocks. The stitch also puts a buffer on each
+scan port that has none, because placement buffers only the ports that the netlist
+reads, and the RTL leaves scan_in unread and scan_out tied low. In shift both clocks run at 10 ns
 with scan_en and test_mode high. The first-row and leaf clock gates take scan_en on
 their test enable, and test_mode bypasses the core reset synchronizer.
 
@@ -221,6 +231,7 @@ mode and repairs that mode's hold in a pass of its own.
 Vt mix and idle power
 ---------------------
 
-Flops are LVT, clock buffers, leaf drivers and first-row gates SLVT, other cells LVT, and SLVT is allowed where
+Flops are LVT, clock buffers and first-row gates SLVT, leaf drivers SLVT unless the
+leaf balance slowed them to LVT, other cells LVT, and SLVT is allowed where
 timing needs it up to 28% of cells. Idle standard-cell power must stay under 15% of the
 sustained workload's, and at least 90% of core flops must sit behind a clock gate.
