@@ -73,7 +73,7 @@
       "+test=core_reset +seed=5",
       "+test=fabric_reset +seed=7",
       "+test=both_resets +seed=11",
-      "+test=close_tokens"
+      "+test=close_tokens,short_after_long,queue_full"
     ]
   },
   "spec": "doc/interface.rst",

@@ -159,8 +159,11 @@ A tile is added in once all its sums are in the partial store. TILES_DONE,
 GROUPS_DONE, LAST_PASS_CYCLES and LAST_TILE_TAG are updated within 24 fabric cycles
 of that point. The pass cycles of a tile count core cycles from the front end taking
 the tile to its last issue slot, saturating at 0xFFFF. For a tile of P pairs in K non-empty
-offsets the count is P + K + 3, or 2 for a tile with no pair, unless a set waiting to
-drain holds the tile back or its token waits for the event of the tile before it. STATUS bits 0, 1 and 3 cross
+offsets the count is P + K + 3, or 2 for a tile with no pair, unless its token waits
+for the event of the tile before it. That event follows the earlier token by 10 to 16
+core cycles, so such a tile counts at most 17. A full event queue, which only a slow or
+stopped fabric_clk allows, holds the token for as long as it stays full, up to the
+saturation. STATUS bits 0, 1 and 3 cross
 from the core through synchronizers and lag it by up to three fabric cycles. idle is
 high when busy and core in reset are both low. Writing CONTROL with bit 1 set clears
 TILES_DONE and GROUPS_DONE; a tile added in within the same fabric cycle is lost. A

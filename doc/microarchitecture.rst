@@ -180,7 +180,9 @@ for reads of their own set, because the drain reads the other set while sums arr
 every second cycle. A read takes the newest value of the same set and offset from the
 adders, the finished row and the hold register, never across sets. A 27-bit touched mask per set makes an untouched row read as +0.0.
 
-A token is taken once every write ahead of it has reached the SRAM. It then pulses
+A row's last sum reaches its write six cycles after it arrives, and may wait one more
+in the hold register, so a token that follows a sum closely is taken up to seven
+cycles after it. A token is taken once every write ahead of it has reached the SRAM. It then pulses
 ``event_valid`` with its group-end flag, tag and pass cycles. The unit holds one
 pending token, and the scanner's credit keeps a second one from arriving before
 that pulse. A group-end token makes its set the draining set. The drain reads the

@@ -10,6 +10,13 @@ module croaker_wge_tb;
   localparam int ERROR_PRINT_LIMIT = 20;
   localparam int STALL_LIMIT = 30000;
 
+  // Core cycles from a token's issue slot to its tile event. The issue register, three
+  // gather stages, five array stages and the partial unit's take make ten. A last sum just
+  // ahead of the token still needs six cycles to its write and may wait one in the hold
+  // register, which makes sixteen.
+  localparam int EVENT_DELAY_MIN = 10;
+  localparam int EVENT_DELAY_MAX = 16;
+
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CONTROL = 12'h004;
   localparam logic [11:0] ADDR_STATUS = 12'h008;
@@ -44,6 +51,9 @@ module croaker_wge_tb;
   real core_period = 1.25;
   real fabric_period = 2.5;
   real fabric_phase = 0.913;
+  // The fabric clock can be stopped low, as a bus clock gate would, to let tile events
+  // pile up in the core
+  bit fabric_hold = 1'b0;
   logic core_clk = 1'b0;
   logic fabric_clk = 1'b0;
 
@@ -67,7 +77,9 @@ module croaker_wge_tb;
     #(fabric_phase);
     forever begin
       #(fabric_period / 2.0);
-      fabric_clk = ~fabric_clk;
+      if (fabric_clk || !fabric_hold) begin
+        fabric_clk = ~fabric_clk;
+      end
     end
   end
 
@@ -156,6 +168,7 @@ module croaker_wge_tb;
   int           drain_percent;
   bit           fill_taken_last;
   longint       header_cycles [$];
+  longint       fill_end_cycles [$];
   longint       fill_beats_taken;
   longint       headers_taken;
   longint       drain_beats_taken;
@@ -279,6 +292,9 @@ module croaker_wge_tb;
         void'(fill_beats.pop_front());
         void'(fill_header.pop_front());
         fill_beats_taken++;
+        if (fill_header.size() == 0 || fill_header[0]) begin
+          fill_end_cycles.push_back(core_cycle);
+        end
       end
     end
     fill_taken_last = fill_taken_now;
@@ -1059,14 +1075,29 @@ module croaker_wge_tb;
     wait_core(8);
   endtask
 
-  // A tile issues its P pairs and one idle slot for each of its K non-empty offsets, and
-  // the front end needs a few cycles more. A drain that stalls the issue can only add to it.
-  task automatic check_pass_cycles(logic [31:0] value, int tile, bit upper);
-    int slots;
-    slots = tile_pairs[tile] + tile_offsets[tile];
-    if (int'(value) < slots - 1 || (upper && int'(value) > slots + 6)) begin
-      fail($sformatf("LAST_PASS_CYCLES %0d for a tile of %0d pairs in %0d offsets, expected %0d to %0d",
-                     value, tile_pairs[tile], tile_offsets[tile], slots - 1, slots + 6));
+  // Pass cycles of a tile whose token goes out at once: P + K + 3, or 2 without a pair
+  function automatic int pass_cycles_alone(int tile);
+    return (tile_pairs[tile] == 0) ? 2 : tile_pairs[tile] + tile_offsets[tile] + 3;
+  endfunction
+
+  // The count runs from the take to the token slot. A token waits for the event of the tile
+  // before it, and the take comes after that tile's token, so with room in the event queue
+  // the wait can lift the count to EVENT_DELAY_MAX + 1 and no further. A caller that knows
+  // more raises the floor or the ceiling.
+  task automatic check_pass_cycles(logic [31:0] value, int tile, int floor = 0, int ceiling = EVENT_DELAY_MAX + 1);
+    int low;
+    int high;
+    low = pass_cycles_alone(tile);
+    high = low;
+    if (floor > low) begin
+      low = floor;
+    end
+    if (ceiling > high) begin
+      high = ceiling;
+    end
+    if (value > 32'hFFFF || int'(value) < low || int'(value) > high) begin
+      fail($sformatf("LAST_PASS_CYCLES %0d for tile %0d of %0d pairs in %0d offsets, expected %0d to %0d",
+                     value, tile, tile_pairs[tile], tile_offsets[tile], low, high));
     end
   endtask
 
@@ -1099,7 +1130,7 @@ module croaker_wge_tb;
     wait_fabric(60);
     check_counters(tiles, groups, tile_tags[tiles-1]);
     ahb_read(ADDR_LAST_PASS_CYCLES, pass_cycles);
-    check_pass_cycles(pass_cycles, tiles - 1, fill_percent == 100 && drain_mode == DRAIN_ALWAYS);
+    check_pass_cycles(pass_cycles, tiles - 1);
     if (measure) begin
       report_pass_overhead(0);
     end
@@ -1230,7 +1261,7 @@ module croaker_wge_tb;
     wait_fabric(40);
     check_counters(3, 1, tile_tags[2]);
     ahb_read(ADDR_LAST_PASS_CYCLES, value);
-    check_pass_cycles(value, 2, 1'b1);
+    check_pass_cycles(value, 2);
     pass_before = value;
 
     // Counter clear keeps enable, the tag and the pass cycles
@@ -1575,12 +1606,180 @@ module croaker_wge_tb;
     check_counters(4, 3, tile_tags[3]);
   endtask
 
+  // Short tiles right behind long ones. The short tile is full long before the long one
+  // ends, so it is taken in the cycle after the long tile's token and its own token then
+  // waits for the long tile's event. Each short tile's count is read while the next long
+  // tile computes.
+  task automatic run_short_after_long();
+    int shapes [4];
+    int base;
+    int fill_base;
+    int last;
+    logic [31:0] value;
+
+    enable_engine();
+    fill_percent = 100;
+    drain_mode = DRAIN_ALWAYS;
+    ahb_write(ADDR_CONTROL, 32'h3);
+    base = tile_pairs.size();
+    fill_base = fill_end_cycles.size();
+    shapes = '{SHAPE_EMPTY, SHAPE_TINY, SHAPE_EMPTY, SHAPE_TINY};
+    for (int round = 0; round < 4; round++) begin
+      queue_tile((round == 0) ? SHAPE_DENSE : SHAPE_MEDIUM, 1'b0);
+      queue_tile(shapes[round], round % 2 == 1);
+    end
+    queue_tile(SHAPE_MEDIUM, 1'b1);
+    last = tile_pairs.size() - 1;
+
+    for (int round = 0; round < 4; round++) begin
+      int long_tile;
+      int short_tile;
+      longint long_end;
+      longint short_end;
+      long_tile = base + 2 * round;
+      short_tile = long_tile + 1;
+      poll_register(ADDR_TILES_DONE, short_tile - base + 1, 5000, "TILES_DONE after a short tile");
+      check_register(ADDR_LAST_TILE_TAG, {16'h0, tile_tags[short_tile]}, 32'hFFFF_FFFF,
+                     "LAST_TILE_TAG of a short tile");
+      ahb_read(ADDR_LAST_PASS_CYCLES, value);
+
+      // A tile is full three cycles after its last beat, and the long tile's token comes
+      // no sooner than its own count after its last beat
+      long_end = fill_end_cycles[fill_base + 2 * round];
+      short_end = fill_end_cycles[fill_base + 2 * round + 1];
+      if (short_end + 3 >= long_end + pass_cycles_alone(long_tile)) begin
+        fail($sformatf("short tile %0d was not full before long tile %0d ended", short_tile, long_tile));
+      end
+      check_pass_cycles(value, short_tile, EVENT_DELAY_MIN + 1);
+    end
+
+    wait_drained(60000);
+    wait_fabric(40);
+    check_counters(last - base + 1, 3, tile_tags[last]);
+    ahb_read(ADDR_LAST_PASS_CYCLES, value);
+    check_pass_cycles(value, last);
+  endtask
+
+  // Tile events pile up in the core while the fabric clock is stopped. Two events fill the
+  // queue, the third tile's token waits in its slot, and the fourth tile is filled behind it,
+  // so the fill port stops with both halves full. Once the clock runs again every tile must
+  // be counted and drained. A second stop, longer than 0xFFFF core cycles, leaves the waiting
+  // tile's count saturated.
+  task automatic run_queue_full();
+    int base;
+    longint header_mark;
+    longint drain_mark;
+    logic [31:0] value;
+
+    enable_engine();
+    fill_percent = 100;
+    drain_mode = DRAIN_ALWAYS;
+    ahb_write(ADDR_CONTROL, 32'h3);
+    wait_fabric(4);
+    base = tile_pairs.size();
+    header_mark = headers_taken;
+    drain_mark = drain_beats_taken;
+    fabric_hold = 1'b1;
+    wait_core(4);
+    queue_tile(SHAPE_TINY, 1'b1);
+    queue_tile(SHAPE_EMPTY, 1'b0);
+    queue_tile(SHAPE_SPARSE, 1'b0);
+    queue_tile(SHAPE_TINY, 1'b1);
+    queue_tile(SHAPE_EDGE, 1'b1);
+    wait_core(4 * 400 + tile_pairs[base+2] + 2000);
+    if (headers_taken != header_mark + 4) begin
+      fail($sformatf("%0d headers taken with the event queue full, expected 4", headers_taken - header_mark));
+    end
+    if (drain_beats_taken != drain_mark + BEATS_PER_GROUP) begin
+      fail($sformatf("%0d drain beats with the event queue full, expected the first group", drain_beats_taken - drain_mark));
+    end
+    fabric_hold = 1'b0;
+    wait_drained(20000);
+    wait_fabric(40);
+    check_counters(5, 3, tile_tags[base+4]);
+    ahb_read(ADDR_LAST_PASS_CYCLES, value);
+    check_pass_cycles(value, base + 4);
+
+    // Saturation
+    ahb_write(ADDR_CONTROL, 32'h3);
+    wait_fabric(4);
+    base = tile_pairs.size();
+    fabric_hold = 1'b1;
+    wait_core(4);
+    queue_tile(SHAPE_TINY, 1'b1);
+    queue_tile(SHAPE_EMPTY, 1'b0);
+    queue_tile(SHAPE_TINY, 1'b0);
+    wait_drained(20000);
+    wait_core(32'hFFFF + 400);
+    fabric_hold = 1'b0;
+    wait_fabric(40);
+    check_counters(3, 1, tile_tags[base+2]);
+    check_register(ADDR_LAST_PASS_CYCLES, 32'hFFFF, 32'hFFFF_FFFF, "LAST_PASS_CYCLES of a token held past 0xFFFF cycles");
+    queue_tile(SHAPE_EDGE, 1'b1);
+    wait_drained(20000);
+    wait_fabric(40);
+    check_counters(4, 2, tile_tags[base+3]);
+  endtask
+
   task automatic run_mixed();
     enable_engine();
     for (int t = 0; t < 10; t++) begin
       queue_tile($urandom_range(SHAPE_MEDIUM, SHAPE_EMPTY), $urandom_range(99) < 40 || t == 9);
     end
     wait_drained(80000);
+  endtask
+
+  // One run, or several named in a comma list, one after the other
+  task automatic run_test(string name);
+    if (name == "workload") begin
+      run_case("workload", 1'b1);
+    end
+    else if (name == "dense") begin
+      run_case("dense", 1'b0);
+    end
+    else if (name == "sparse") begin
+      run_case("sparse", 1'b0);
+    end
+    else if (name == "special") begin
+      run_case("special", 1'b0);
+    end
+    else if (name == "review") begin
+      drain_mode = DRAIN_TOGGLE;
+      run_case("review", 1'b0);
+    end
+    else if (name == "idle") begin
+      run_idle();
+    end
+    else if (name == "registers") begin
+      run_registers();
+    end
+    else if (name == "core_reset") begin
+      run_core_reset();
+    end
+    else if (name == "fabric_reset") begin
+      run_fabric_reset();
+    end
+    else if (name == "both_resets") begin
+      run_both_resets();
+    end
+    else if (name == "group_stall") begin
+      run_group_stall();
+    end
+    else if (name == "mixed") begin
+      run_mixed();
+    end
+    else if (name == "close_tokens") begin
+      run_close_tokens();
+    end
+    else if (name == "short_after_long") begin
+      run_short_after_long();
+    end
+    else if (name == "queue_full") begin
+      run_queue_full();
+    end
+    else begin
+      fail($sformatf("unknown test %s", name));
+    end
   endtask
 
   // Watchdog
@@ -1596,6 +1795,7 @@ module croaker_wge_tb;
   initial begin
     errors = 0;
     checks_on = 1'b0;
+    fabric_hold = 1'b0;
     core_cycle = 0;
     fabric_cycle = 0;
     fill_percent = 100;
@@ -1649,48 +1849,14 @@ module croaker_wge_tb;
 
     start_up();
 
-    if (test_name == "workload") begin
-      run_case("workload", 1'b1);
-    end
-    else if (test_name == "dense") begin
-      run_case("dense", 1'b0);
-    end
-    else if (test_name == "sparse") begin
-      run_case("sparse", 1'b0);
-    end
-    else if (test_name == "special") begin
-      run_case("special", 1'b0);
-    end
-    else if (test_name == "review") begin
-      drain_mode = DRAIN_TOGGLE;
-      run_case("review", 1'b0);
-    end
-    else if (test_name == "idle") begin
-      run_idle();
-    end
-    else if (test_name == "registers") begin
-      run_registers();
-    end
-    else if (test_name == "core_reset") begin
-      run_core_reset();
-    end
-    else if (test_name == "fabric_reset") begin
-      run_fabric_reset();
-    end
-    else if (test_name == "both_resets") begin
-      run_both_resets();
-    end
-    else if (test_name == "group_stall") begin
-      run_group_stall();
-    end
-    else if (test_name == "mixed") begin
-      run_mixed();
-    end
-    else if (test_name == "close_tokens") begin
-      run_close_tokens();
-    end
-    else begin
-      fail($sformatf("unknown test %s", test_name));
+    for (int start = 0; start < test_name.len();) begin
+      int stop;
+      stop = start;
+      while (stop < test_name.len() && test_name[stop] != ",") begin
+        stop++;
+      end
+      run_test(test_name.substr(start, stop - 1));
+      start = stop + 1;
     end
 
     wait_core(20);
