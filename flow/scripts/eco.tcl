@@ -224,48 +224,32 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 set route_args [list \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
 
-# A pin of an untouched net can lose its access point next to a new cell
-# (DRT-1231). The error carries only its code, so the pins are read from the
-# router's own log. In full-2 the router stopped so in its second pass, and
-# each failed attempt left its partial wiring in the database: the next
-# attempt's first pass began with more violations (4,094, then 4,480, 4,863 and
-# 5,260), and the fourth ended with 1,157 that its last 18 passes did not move.
-# So the incremental route is tried once. If it stops or leaves violations,
-# every signal net's wire is destroyed, the guides are kept, and the whole block
-# is routed again in detail, which gives the router every pin's access afresh.
-utl::teeStringBegin
-set failed [catch {detailed_route {*}$route_args} message]
-set route_log [utl::teeStringEnd]
-set pin_names [lmap {match pin_name} [regexp -all -inline {DRT-1231\][^\n]*Pin (\S+)} $route_log] {set pin_name}]
-if {$failed && ![llength $pin_names]} {
-  error $message
+# The whole block is routed again in detail from its guides. An incremental
+# route stopped on a pin without access point (DRT-1231) of an untouched net next
+# to a new cell in full-2 (three pins) and in full-3 (one pin). In full-2 each
+# failed attempt also left its partial wiring behind, and the fourth ended with
+# 1,157 violations that its last 18 passes did not move. Destroying every signal
+# wire and keeping the guides gives the router every pin's access afresh: in
+# full-3 that route ended clean after an incremental attempt had stopped.
+set without_guides 0
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+  if {![llength [$net getGuides]] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr without_guides
+  }
 }
-if {$failed || [drt::detailed_route_num_drvs]} {
-  if {$failed} {
-    utl::warn FLW 996 "incremental route stopped at [llength [lsort -unique $pin_names]] pins without access point: [lsort -unique $pin_names]"
-  } else {
-    utl::warn FLW 996 "incremental route left [drt::detailed_route_num_drvs] violations"
-  }
-  set without_guides 0
-  set destroyed 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
-    }
-    if {![llength [$net getGuides]] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      incr without_guides
-    }
-  }
-  if {$without_guides} {
-    utl::error FLW 987 "$without_guides nets have no routing guides for the full route"
-  }
-  utl::info FLW 986 "$destroyed wires destroyed, whole block routed again from its guides"
-  detailed_route {*}$route_args
+if {$without_guides} {
+  utl::error FLW 987 "$without_guides nets have no routing guides for the full route"
 }
+utl::info FLW 986 "$destroyed wires destroyed, whole block routed again from its guides"
+detailed_route {*}$route_args
 
 # The route must be clean, the ECO is no use otherwise
 set violations [drt::detailed_route_num_drvs]
