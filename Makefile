@@ -61,7 +61,8 @@ early: place
 # Full build to GDS, the timing ECO on the routed block, then the sign-off command
 # and our own checks on the ECO's block; fails if any of them fails. If the ECO
 # fails, sign-off and the checks still run, on the routed block before it, so that
-# every check has a figure.
+# every check has a figure. The checks run with -k, so that one failing check
+# does not keep the others from their figures (full-3 stopped at the clock tree).
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_ARGS ?=
 signoff: final
@@ -69,6 +70,6 @@ signoff: final
 	$(MAKE) eco || { status=1; variant=base; echo "signoff: the ECO failed, judging the routed block before it"; }; \
 	results=$(BUILD_DIR)/results/asap7/croaker_wge/$$variant; \
 	signoff run $(CONFIG) -D variant=$$variant -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) checks CHECK_DB=$$results/6_final.odb CHECK_SPEF=$$results/6_final.spef \
+	$(MAKE) -k checks CHECK_DB=$$results/6_final.odb CHECK_SPEF=$$results/6_final.spef \
 	  RULES_DB=$$results/6_final.odb || status=1; \
 	exit $$status
