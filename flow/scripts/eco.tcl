@@ -101,14 +101,6 @@ utl::info FLW 989 "$renamed nets renamed apart from their cells, [llength $turne
 source $::env(CROAKER_FLOW)/scripts/rules.tcl
 global_route -start_incremental
 
-# Slew and load on the routed parasitics. The tree step repairs on placement
-# estimates, which read the scan-enable net of the drain unit's leaf gates well
-# under the limit, while the routed block had it at 441.6 ps against 320 at the
-# slow corner (full-2). Clock nets are held, so this buffers signal nets only.
-repair_design
-puts "ECO after the electrical repair"
-report_timing_by_corner
-
 repair_timing -setup -setup_margin 0 -skip_buffering -verbose
 
 # Hold repair can go on adding a buffer an iteration on endpoints that it no
