@@ -156,6 +156,7 @@ SLVT share                      PASS, 20.1% of 84,822 cells (28%)
 core flops behind clock gates   PASS, 8,913 of 8,935 (99.8%)
 idle ratio                      PASS, 8.4% (1.175 mW idle against 14.030 mW, standard cells)
 rule report                     FAIL, trunk 1, padding 0, reserved tracks 0
+damaged inputs                  PASS, every check fails on its damaged input
 =============================== ==============================================================
 
 The one trunk run is on the same side-branch net as in full-2::
