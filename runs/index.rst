@@ -24,11 +24,12 @@ bench-2   7a407bc    RTL bench, mutants   n/a        n/a        n/a       n/a   
 full-2    c8eeba0    sign-off, no ECO     +3.3       0          -59.2     0          0         28,963     full-2.rst
 full-3    2d4a3f3    ECO and sign-off     +2.6       0          +1.0      0          0         29,042     full-3.rst
 bench-3   0679b74    RTL bench, mutants   n/a        n/a        n/a       n/a        n/a       n/a        bench-3.rst
+full-4    d033dbf*   ECO, SIGNOFF PASS    +4.2       0          +1.6      0          0         29,028     full-4.rst
 ========= ========== ==================== ========== ========== ========= ========== ========= ========== ====================
 
 An asterisk marks flow stages of that commit run on an older netlist or placement. For
-full-1 the hold column is the flow's own extraction at SS; for full-1e, full-2 and full-3 it is
+full-1 the hold column is the flow's own extraction at SS; for full-1e, full-2, full-3 and full-4 it is
 sign-off's worst over both modes (shift at SS for full-1e, shift at FF for full-2, func
-and shift at FF for full-3; full-2's ECO failed, so its block is judged before the ECO),
+and shift at FF for full-3, shift at FF for full-4; full-2's ECO failed, so its block is judged before the ECO),
 and the DRC column the router's count. A plus sign after a commit means that the run also had uncommitted edits of a unit
 then in progress; the record says which.

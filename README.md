@@ -8,14 +8,15 @@ the 27 x 4 x 4 weight gradients of each accumulation group on a 128-bit drain po
 AHB-Lite slave on the fabric clock holds configuration and status. The block is one flat level
 on ASAP7, with 14 SRAM macros, at 800 MHz at the slow corner (SS, 0.63 V, 100 C).
 
-The design is not signed off. Run full-3, `make signoff` end to end from a clean checkout,
-fails sign-off only on clock skew (88.7 ps against 80), once its two pending rows for
-slack and electrical, under which nothing failed any more, are removed. The open items
-stand in `signoff/pending`.
+Run full-4 signs the block off: `signoff run` printed SIGNOFF PASS, with 27 checks
+passed, on the block that `make signoff` built at commit d033dbf. Our own clock-tree
+script still reads an insertion delay over its 350 ps limit at the slow corner, and the
+rule report finds six runs of one clock trunk net on M4, where only M6 and M7 may carry
+it. These and the other open items stand in `signoff/pending`.
 
-![Routed block of run full-3 after its ECO: partial unit (purple) along the north row of partial SRAMs, MAC array (red) in the centre and west, loader (blue) and front end (green, yellow) by the south SRAMs, control (orange), kernel-map SRAMs at the east edge](doc/layout.png)
+![Routed block of run full-4 after its ECO: partial unit (purple) along the north row of partial SRAMs, MAC array (red) in the centre and west, loader (blue) and front end (green, yellow) by the south SRAMs, control (orange), kernel-map SRAMs at the east edge](doc/layout.png)
 
-Cells and macros of the routed block of run full-3 after its ECO (wires not drawn), by
+Cells and macros of the routed block of run full-4 after its ECO (wires not drawn), by
 `flow/scripts/layout_picture.py`.
 
 ## Targets and measured results
@@ -25,34 +26,34 @@ test: the bench run close_tokens lost a tile event, and commit 7a407bc makes the
 space its tokens by a credit (runs/bench-2.rst). Later RTL changes need a reason from a
 report, a review or a failing test.
 
-Run full-3 ran `make signoff` from a fresh clone of commit 2d4a3f3 on eleven threads, with
-the RTL of 7a407bc. It built the block, ran the timing ECO, sign-off on the ECO's block and
-our checks (runs/full-3.rst). The SRAM views are typical only, so every figure that rests
-on them is an estimate.
+Run full-3 was the first to run `make signoff` end to end from a fresh clone and an empty
+build folder (commit 2d4a3f3, runs/full-3.rst). Beyond two stale pending rows, it failed
+sign-off on clock skew alone (88.7 ps). Run full-4 (commit d033dbf, runs/full-4.rst) balances the tree's leaf drivers
+and puts the SRAM clock buffers on the tree before it is built. Its build folder started
+from a copy of full-3's placement, whose stage keys are the same at both commits, and
+the flow ran again from the clock tree. The SRAM views are typical only, so every figure
+that rests on them is an estimate.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock setup, every mode and corner | >= 0 | met, +2.6 ps at func SS | full-3, 2d4a3f3 |
-| hold, every mode and corner | >= 0 | met, +1.0 ps at FF (func and shift) | full-3, 2d4a3f3 |
-| slew and capacitance | Liberty limits | met, worst slew 274.1 ps against 320 at SS; every port buffered | full-3, 2d4a3f3 |
-| tile pass overhead (`pass_overhead_cycles`) | <= 64 cycles | 37 | full-3, 2d4a3f3 |
-| synthesised cells | about 50,000 planned; own check 75,000 logic cells | 78,318 (72,403 logic) | full-3, 2d4a3f3 |
-| outline, 1.5:1 at 53% starting utilization | fixed at RTL freeze | core 280.26 x 186.84 um, die 284.58 x 191.16 um | full-3, 2d4a3f3 |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 19 of 20 | sign-off function checks, 0679b74 (runs/bench-3.rst) |
+| core clock setup, every mode and corner | >= 0 | met, +4.2 ps at func SS | full-4, d033dbf |
+| hold, every mode and corner | >= 0 | met, +1.6 ps at shift FF, +3.9 ps at func FF | full-4, d033dbf |
+| slew and capacitance | Liberty limits | met, worst slew 300.9 ps against 320 at SS; every port buffered | full-4, d033dbf |
+| core clock skew | <= 80 ps | 61.8 ps SS, 59.0 ps TT, 61.5 ps FF (own script); sign-off reads 57.9 ps | full-4, d033dbf |
+| core clock insertion delay | <= 350 ps | 315.8 to 377.6 ps at SS (missed); 196.4 to 257.9 ps at FF (own script); sign-off's mean latency 312.9 ps | full-4, d033dbf |
+| tile pass overhead (`pass_overhead_cycles`) | <= 64 cycles | 37 | full-4, d033dbf |
+| synthesised cells | about 50,000 planned; own check 75,000 logic cells | 78,318 (72,403 logic) | full-3 and full-4 |
+| outline, 1.5:1 at 53% starting utilization | fixed at RTL freeze | core 280.26 x 186.84 um, die 284.58 x 191.16 um | full-3 and full-4 |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 19 of 20 | full-4; sign-off function checks at 0679b74 (runs/bench-3.rst) |
 | line and branch coverage | 90% | 98.91% lines, 98.32% branches | sign-off function checks, 0679b74 |
-| core clock insertion delay | <= 350 ps | 278.4 to 373.7 ps at SS (missed, one register at the maximum); 175.5 to 251.5 ps at FF | full-3, own script |
-| core clock skew | <= 80 ps | 95.3 ps SS, 80.0 ps TT, 76.0 ps FF (missed at SS); sign-off reads 88.7 ps | full-3, own script |
-| SLVT share | <= 28% of cells | 20.1% | full-3 |
-| core flops behind clock gates | >= 90% | 99.8% | full-3 |
-| idle standard-cell power against full load | <= 15% | 8.4% (1.175 mW against 14.030 mW) | full-3 |
-| scan shift through the 8 chains | every bit | every chain passes, 9,080 flops | full-3 |
-| global route overflow, routing DRC | 0 | 0 overflow; 0 violations after the ECO's route | full-3 |
-| LVS, equivalence with synthesis and RTL, gate-level simulation | clean | all pass | full-3, 2d4a3f3 |
-| static IR drop | <= 3% | 0.54% (3.77 mV) | full-3 |
-| manufacturability rules on wires | 0 | trunk 1 (2.1 um on M3), padding 0, reserved tracks 0 | full-3 |
-
-Sign-off on full-3's ECO block: SIGNOFF FAIL, 24 passed; failed: slack and electrical, each
-only on its pending row; open: goals (clock skew).
+| SLVT share | <= 28% of cells | 19.8% | full-4 |
+| core flops behind clock gates | >= 90% | 99.8% | full-4 |
+| idle standard-cell power against full load | <= 15% | 8.7% (1.230 mW against 14.140 mW) | full-4 |
+| scan shift through the 8 chains | every bit | every chain passes, 9,080 flops | full-4 |
+| global route overflow, routing DRC | 0 | 0 overflow; 0 violations after the ECO's route | full-4 |
+| LVS, equivalence with synthesis and RTL, gate-level simulation | clean | all pass | full-4, d033dbf |
+| static IR drop | <= 3% | 0.70% (4.93 mV) | full-4 |
+| manufacturability rules on wires | 0 | trunk 6 (2.3 to 8.0 um on M4, one side-branch net), padding 0, reserved tracks 0 | full-4 |
 
 ## Using the repository
 
