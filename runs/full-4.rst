@@ -93,7 +93,8 @@ on this block's netlists.
 Own checks
 ----------
 
-``make signoff`` ran our checks with -k on the ECO's block.
+``make signoff`` ran our checks with -k on the ECO's block. It ended at 19:03 and exited
+non-zero, because the clock-tree check and the rule report failed.
 
 =============================== ==============================================================
 check                           result
@@ -105,6 +106,7 @@ SLVT share                      PASS, 19.8% of 84,619 cells (28%)
 core flops behind clock gates   PASS, 8,913 of 8,935 (99.8%)
 idle ratio                      PASS, 8.7% (1.230 mW idle against 14.140 mW, standard cells)
 rule report                     FAIL, trunk 6, padding 0, reserved tracks 0
+damaged inputs                  PASS, every check fails on its damaged input
 =============================== ==============================================================
 
 ::
