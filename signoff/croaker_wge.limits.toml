@@ -70,3 +70,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_pass_overhead_cycles"
 max = 64
+
+# Outline fixed at RTL freeze: 1.5:1 core at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 54399
+max = 54401
