@@ -53,25 +53,33 @@ population count of an offset fits in 9 bits and a kernel-map base in 13 bits.
 
 The first synthesis counted 94,516 cells, of which 55,600 were the 24 FP32 adders of a
 near/far dual-path design. With one rounding path per add (two full cycles are
-available), the count fell to 77,808 cells, 71,872 without buffers and ties
-(run place-1). The measured split is:
+available), the count fell to about 78,000. Synthesis of the frozen RTL (run full-3, and
+the same netlist in full-4) gives 78,332 cells, 72,403 of them logic once the 5,838
+buffers, 77 ties and 14 SRAMs are taken out. The hierarchical report splits them as
+follows, buffers included:
 
-======================= ============ ==============================================
-unit                    cells        note
-======================= ============ ==============================================
-MAC array               about 34,000 16 cells of about 2,130 (adder 1,500 to 1,840)
-partial unit and drain  about 26,000 8 lanes with one adder each, forwarding, drain
-tile loader             about 7,200  popcounts, population order, descriptor tables
-mask scanner, gather    about 3,400
-control, clock gates    about 1,000
-======================= ============ ==============================================
+======================= ========== ================================================
+unit                    cells      note
+======================= ========== ================================================
+MAC array               37,091     16 cells, each an FP8 multiply and an FP32 add
+partial unit and drain  28,117     8 lanes with one FP32 add each, forwarding, drain
+tile loader             7,417      popcounts, population order, descriptor tables
+mask scanner            3,041
+tile buffers            1,222      SRAM wrappers and their registers
+control                 946        register file, event queue, synchronizers
+operand gather          476
+clock gates, reset      20
+======================= ========== ================================================
 
-One column of the array costs about 8,500 cells, so three columns would give about
-67,000 cells, nearer the planned 50,000 than four. Three columns need the arithmetic
-order across cells to be specified and modelled first, and the RTL refuses them until
-then, so ``COLUMNS`` stays at 4 and the size stands as a listed miss. The standard
-cells take about 9,400 um2 instead of the 7,800 um2 first estimated, so the core at 53%
-is about 279 x 186 um. The 166.6 um kernel-map macros then leave about 20 um of
+The 24 FP32 adders alone come to 40,686 cells, and the 16 FP8 multipliers to 3,776. The
+planned size is therefore about 78,000 cells, not the 50,000 first estimated. One column
+of the array is four cells and about 9,300 cells in all, so three columns would still
+leave about 69,000, over a third above the first estimate, and gives up a quarter of the throughput (16 MACs a cycle is the target), so
+``COLUMNS`` stays at 4. The sign-off size limit of 100,000 cells is a ceiling at twice the
+first estimate, since synthesis settings alone move the count by about half, and our own
+size check holds the synthesised logic cells to 75,000. The standard cells take about
+9,400 um2 instead of the 7,800 um2 first estimated, so the core at 53% is about
+279 x 186 um. The 166.6 um kernel-map macros then leave about 20 um of
 height.
 
 Clocking
