@@ -216,32 +216,50 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 set route_args [list \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
 
-# The whole block is routed again in detail from its guides. An incremental
+# Every signal wire is routed again in detail from its guides. An incremental
 # route stopped on a pin without access point (DRT-1231) of an untouched net next
 # to a new cell in full-2 (three pins) and in full-3 (one pin). In full-2 each
 # failed attempt also left its partial wiring behind, and the fourth ended with
 # 1,157 violations that its last 18 passes did not move. Destroying every signal
 # wire and keeping the guides gives the router every pin's access afresh: in
 # full-3 that route ended clean after an incremental attempt had stopped.
-set without_guides 0
-set destroyed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
+# The clock nets keep their wires, so that the tree measured before the ECO is
+# the one signed off.
+proc eco_destroy_wires {keep_clock} {
+  set without_guides 0
+  set destroyed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || ($keep_clock && [$net getSigType] eq "CLOCK")} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+    if {![llength [$net getGuides]] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr without_guides
+    }
   }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
+  if {$without_guides} {
+    utl::error FLW 987 "$without_guides nets have no routing guides for the full route"
   }
-  if {![llength [$net getGuides]] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    incr without_guides
-  }
+  return $destroyed
 }
-if {$without_guides} {
-  utl::error FLW 987 "$without_guides nets have no routing guides for the full route"
+set destroyed [eco_destroy_wires 1]
+utl::info FLW 986 "$destroyed signal wires destroyed and routed again from their guides, clock wires kept"
+
+# Should the route stop or leave violations with the clock wires in place, the
+# clock nets are routed again from their guides with the rest.
+set failed [catch {detailed_route {*}$route_args} message]
+if {$failed || [drt::detailed_route_num_drvs]} {
+  if {!$failed} {
+    set message "[drt::detailed_route_num_drvs] violations"
+  }
+  utl::warn FLW 985 "route with the clock wires kept failed ($message), routing every net again"
+  set destroyed [eco_destroy_wires 0]
+  utl::info FLW 986 "$destroyed wires destroyed, whole block routed again from its guides"
+  detailed_route {*}$route_args
 }
-utl::info FLW 986 "$destroyed wires destroyed, whole block routed again from its guides"
-detailed_route {*}$route_args
 
 # The route must be clean, the ECO is no use otherwise
 set violations [drt::detailed_route_num_drvs]
