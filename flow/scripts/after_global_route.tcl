@@ -1,8 +1,9 @@
 # After global routing: the clock trunk again, on M6 and M7 only
 
-# A route restricted to the trunk nets replaces their guides and leaves every
-# other net's as it is. It does not see the other nets' demand, which is small
-# on M6 and M7 (11% and under 1% after the first pass).
+# The router's clock range reaches a net only if it drives no register, so the
+# trunk nets, found from the clock ports down to the clock gates, are routed
+# again on M6 and M7 by name. A route restricted to them replaces their guides
+# and leaves every other net's as it is.
 set trunk [trunk_nets]
 set_routing_layers -signal M2-M7 -clock M6-M7
 foreach net $trunk {
@@ -11,11 +12,15 @@ foreach net $trunk {
 global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/congestion_trunk.rpt -verbose
 utl::info FLW 980 "[llength $trunk] clock trunk nets rerouted on M6 and M7"
 
-# Trunk guides by layer, pin access included
-set layers {}
-foreach net $trunk {
+# Guides of every clock net by layer, pin access included
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set group [expr {$net in $trunk ? "trunk" : "other"}]
   foreach guide [$net getGuides] {
-    dict incr layers [[$guide getLayer] getName]
+    dict incr layers($group) [[$guide getLayer] getName]
   }
 }
-utl::info FLW 981 "trunk guides by layer: $layers"
+utl::info FLW 981 "trunk guides by layer: $layers(trunk)"
+utl::info FLW 982 "other clock guides by layer: $layers(other)"

@@ -1,13 +1,18 @@
-# Ahead of global routing: rules, then clock layers for the first pass
+# Ahead of global routing: rules, clock layers, layer adjustments
 
 source $::env(CROAKER_FLOW)/scripts/rules.tcl
 
-# The router applies its clock layers to every clock net that drives no register,
-# which includes the roots of the trees below the 200-odd leaf gates. Held to M6
-# and M7 they piled up over the loader (usage 202 against 15 tracks in one cell)
-# and the route overflowed. The first pass therefore routes every clock net on
-# the signal layers, and the trunk alone is rerouted on M6 and M7 afterwards.
-set_routing_layers -signal M2-M7 -clock M2-M7
+# Clock layers
+# The router gives its clock range to every clock net that drives no register,
+# which here is the trunk and the whole tree above the leaf drivers. On M2 to M4
+# those nets were the slow part of the tree: in full-4 a 193 um net of the
+# partial unit's tree ran on M3 and M4 and took 45 ps from its driver to its
+# last leaf driver. Held to M6 and M7 from the start, the register arrivals
+# estimated from the global route of full-4's tree fell from 387.8-458.2 ps
+# (mean 406.3) to 343.8-385.4 ps (mean 360.9) at the slow corner, with no
+# overflow. Earlier trees, whose leaf gates had trees of their own, piled up
+# over the loader on M6 and M7 and overflowed.
+set_routing_layers -signal M2-M7 -clock M6-M7
 
 # Layer adjustments
 # The first detailed route ended its first pass with 34,075 violations, most of
