@@ -2,9 +2,10 @@
 
 source $::env(CROAKER_FLOW)/scripts/rules.tcl
 
-# The platform estimates clock wires at 51 ohm/um. Upper clock nets are routed on
-# M6 and M7 and leaf nets low, so we take M5's values as the middle.
-set_wire_rc -clock -layer M5
+# The platform estimates clock wires at 51 ohm/um. Every clock net above the leaf
+# drivers is routed on M6 and M7 (before_global_route.tcl), so the tree is built
+# and balanced on M6's values. The leaf nets run low but span 20 um at most.
+set_wire_rc -clock -layer M6
 
 # First-row gates
 # The four gates go in a square at the die centre, where the trunk from the south
@@ -97,8 +98,9 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 963 "$sram_count SRAM clock pins behind buffers of their own on the tree"
 
-# Leaf drivers
+# Leaf drivers, and the scan chains again in their groups
 source $::env(CROAKER_FLOW)/scripts/clock_leaves.tcl
+source $::env(CROAKER_FLOW)/scripts/scan_restitch.tcl
 
 # Each gate's enable now drives every copy of the gate, up to 27 of them, so its
 # net is buffered again. Clocks are still ideal here, so the clock nets are left
