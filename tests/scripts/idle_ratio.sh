@@ -129,7 +129,7 @@ for run in ("idle", "workload"):
         text = handle.read()
     groups = {}
     for name in ("Sequential", "Combinational", "Clock", "Macro"):
-        match = re.search(r"^%s\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)" % name, text, re.M)
+        match = re.search(r"^%s[ \t]+(\S+)[ \t]+(\S+)[ \t]+(\S+)[ \t]+(\S+)" % name, text, re.M)
         if not match:
             print("FAIL: no %s line in the %s power report (%s/%s.power.log)" % (name, run, build, run))
             sys.exit(1)
