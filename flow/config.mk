@@ -73,10 +73,10 @@ export CROAKER_LEAF_SPAN_UM = 20
 export CROAKER_LEAF_GATE = ICGx3_ASAP7_75t_SL
 export CROAKER_LEAF_BUFFER = BUFx6f_ASAP7_75t_SL
 export CROAKER_FIRST_ROW_GATE = ICGx4_ASAP7_75t_SL
-# Early branches below the trunk are delayed to within this many ps of the
-# latest, about half the 25 ps of one delay buffer (scripts/clock_balance.tcl)
+# Early branches below the trunk are delayed while they stay within this many ps
+# above the latest (scripts/clock_balance.tcl)
 export CROAKER_DELAY_BUFFER = BUFx4_ASAP7_75t_L
-export CROAKER_BALANCE_PS = 13
+export CROAKER_BALANCE_PS = 3
 export HOLD_SLACK_MARGIN = 10
 # Gate cloning in the repair after the tree cloned the side clock buffer and left
 # the copy's input unconnected, so a leaf buffer and its registers lost their

@@ -3,10 +3,14 @@
 # With the tree built net by net, the branches below the four first-row gates
 # and the side branch end at different depths, since the partial unit spans the
 # die while the front end sits near the centre. We delay the early branches at
-# their inputs, a buffer at a time, until each branch's mean register arrival
-# at the slow corner is within CROAKER_BALANCE_PS of the latest branch as built.
-# That margin is about half a delay buffer, so that no branch overtakes the
-# latest. The delay buffers stand on the trunk beside the first-row gates.
+# their inputs, a buffer at a time, while one more buffer keeps a branch's mean
+# register arrival at the slow corner within CROAKER_BALANCE_PS above the latest
+# branch as built. A buffer adds about 25 ps, and each branch's own last step is
+# taken as its next. On full-4's placement with the tree of e4d2e36, a branch
+# 14.1 ps early took one more and ended 11.4 ps after the latest, which then set
+# the insertion delay. What is left early here is taken up by the leaf balance
+# below, in finer steps. The delay buffers stand on the trunk beside the
+# first-row gates.
 
 # Register clock pins below a net, through buffers and gates. The tree builder's
 # dummy loads are buffers that drive nothing.
@@ -77,6 +81,11 @@ set side [$block findInst core_clk_side_buffer]
 dict set branches side [list [$side findITerm A] [branch_registers [[$side findITerm Y] getNet]]]
 
 set added 0
+set step {}
+dict for {branch facts} $branches {
+  dict set step $branch 25.0
+}
+set previous {}
 for {set round 1} {$round <= 12} {incr round} {
   set means {}
   dict for {branch facts} $branches {
@@ -92,12 +101,16 @@ for {set round 1} {$round <= 12} {incr round} {
   utl::info FLW 990 "balance round $round, mean register arrival: [join $summary {, }] ps"
   set inserted 0
   dict for {branch mean} $means {
-    if {$latest - $mean > $::env(CROAKER_BALANCE_PS)} {
+    if {[dict exists $previous $branch] && $mean - [dict get $previous $branch] > 1.0} {
+      dict set step $branch [expr {$mean - [dict get $previous $branch]}]
+    }
+    if {$mean + [dict get $step $branch] <= $latest + $::env(CROAKER_BALANCE_PS)} {
       delay_input [lindex [dict get $branches $branch] 0] $delay_master $added
       incr added
       incr inserted
     }
   }
+  set previous $means
   if {!$inserted} {
     break
   }
