@@ -135,7 +135,28 @@ $side_buffer setLocation [expr {$centre_x + 40 * $site_width}] [expr {$row_y + (
 $side_buffer setPlacementStatus PLACED
 lappend tree_nets $side_net
 
-# The tree builder gets only the port nets and the first-row gates' nets. Each
+# Root
+# The five sinks left on the port's net stand within 3 um of one another, and the
+# tree builder still put two buffer levels over them, 47 ps at the slow corner
+# in full-4. One buffer beside them drives them instead, and the port's net is
+# not handed to the tree builder.
+set root_buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]] core_clk_root_buffer]
+set root_net [odb::dbNet_create $block core_clk_root]
+$root_net setSigType CLOCK
+foreach iterm [$core_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    $iterm disconnect
+    $iterm connect $root_net
+  }
+}
+[$root_buffer findITerm A] connect $core_net
+[$root_buffer findITerm Y] connect $root_net
+$root_buffer setLocation [expr {$centre_x - 40 * $site_width}] [expr {$row_y + (($centre_y - $row_y) / $row_height) * $row_height}]
+$root_buffer setPlacementStatus PLACED
+set tree_nets [lsearch -all -inline -not -exact $tree_nets $core_net]
+
+# The tree builder gets only fabric_clk's port net, the first-row gates' nets and
+# the side branch. Each
 # leaf driver drives its group without a tree of its own.
 set clock_nets {}
 foreach net $tree_nets {
