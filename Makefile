@@ -3,6 +3,7 @@
 # make ci         what CI runs on every landing (about 20 minutes on 8 threads)
 # make signoff    rebuild to GDS from a clean tree and run the full sign-off
 # make views      hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC)
+# make rule-report  doc/rules-report.rst from the judged block and the idle run
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -16,6 +17,7 @@ include flow/flow.mk
 include tests/checks.mk
 include flow/views.mk
 include flow/eco.mk
+include flow/report.mk
 
 SYNTH_NETLIST := $(RESULTS)/1_2_yosys.v
 PLACED_DB := $(RESULTS)/3_5_place_dp.odb
@@ -63,6 +65,8 @@ early: place
 # fails, sign-off and the checks still run, on the routed block before it, so that
 # every check has a figure. The checks run with -k, so that one failing check
 # does not keep the others from their figures (full-3 stopped at the clock tree).
+# The rule report and the hand-off views are then written from the block that
+# was judged.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_ARGS ?=
 signoff: final
@@ -72,4 +76,6 @@ signoff: final
 	signoff run $(CONFIG) -D variant=$$variant -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k checks CHECK_DB=$$results/6_final.odb CHECK_SPEF=$$results/6_final.spef \
 	  RULES_DB=$$results/6_final.odb || status=1; \
+	$(MAKE) -k rule-report rule-report-bad RULES_DB=$$results/6_final.odb || status=1; \
+	$(MAKE) -k views VIEWS_DB=$$results/6_final.odb VIEWS_STAGE= || status=1; \
 	exit $$status

@@ -3,17 +3,24 @@ read_db $::env(VIEWS_DB)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
-# Netlist without fill, decap and tap cells
+# Netlists without the cells that have no signal pin (fill, decap, taps), as
+# sign-off writes its final netlist, and a second one with supplies for LVS
 set physical {}
 foreach library [[ord::get_db] getLibs] {
   foreach master [$library getMasters] {
-    set type [$master getType]
-    if {$type in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL} || [string match ENDCAP* $type]} {
+    set signals 0
+    foreach terminal [$master getMTerms] {
+      if {[$terminal getSigType] ni {POWER GROUND}} {
+        incr signals
+      }
+    }
+    if {$signals == 0} {
       lappend physical [$master getName]
     }
   }
 }
 write_verilog -remove_cells $physical $::env(VIEWS_VERILOG)
+write_verilog -include_pwr_gnd -remove_cells $physical $::env(VIEWS_PG_VERILOG)
 
 # Reserved M7 tracks, from the technology LEF as the rule script lays them
 set lef [open $::env(TECH_LEF)]

@@ -35,3 +35,16 @@ set_clock_latency -source 0 [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
 write_timing_model -library_name croaker_wge_$corner -cell_name croaker_wge $::env(VIEWS_LIB)
+
+# The supplies come out as signal inputs. Like the kit's SRAM models, the block's
+# model leaves them to the LEF.
+set model [open $::env(VIEWS_LIB)]
+set text [read $model]
+close $model
+set removed [regsub -all {\n *pin\("(VDD|VSS)"\) \{[^\}]*\}} $text {} text]
+if {$removed != 2} {
+  utl::error FLW 996 "expected the supply pins VDD and VSS in the model, found $removed"
+}
+set model [open $::env(VIEWS_LIB) w]
+puts -nonewline $model $text
+close $model

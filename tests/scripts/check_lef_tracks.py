@@ -2,9 +2,10 @@
 """Reserved M7 tracks in the block's abstract LEF must be free from edge to edge.
 
     tests/scripts/check_lef_tracks.py BLOCK.lef [--tech TECH.lef] [--pitch UM --offset UM --width UM --spacing UM]
+        [--supply VDD --supply VSS --supply-layer M9]
 
-Exit status 0 when every reserved track is free, 1 when a shape lies on one,
-2 when an input can't be read.
+Exit status 0 when every reserved track is free (and each named supply is a PIN
+with ports on the supply layer alone), 1 when not, 2 when an input can't be read.
 """
 
 import argparse
@@ -171,7 +172,7 @@ def read_macro(path, wanted):
 
 
 def read_macro_body(stream, name):
-    macro = {"size": None, "origin": (Decimal(0), Decimal(0)), "shapes": []}
+    macro = {"size": None, "origin": (Decimal(0), Decimal(0)), "shapes": [], "pins": {}}
     where = "MACRO %s" % name
     section = None
     pin = None
@@ -197,8 +198,11 @@ def read_macro_body(stream, name):
         if token == "PIN":
             pin = stream.next()
             section = "PIN"
+            macro["pins"][pin] = {"use": "SIGNAL", "direction": None, "ports": 0}
             continue
         if token in ("PORT", "OBS"):
+            if token == "PORT":
+                macro["pins"][pin]["ports"] += 1
             section = token
             layer = None
             continue
@@ -209,6 +213,8 @@ def read_macro_body(stream, name):
             macro["origin"] = (number(words[1], where), number(words[2], where))
         elif words[0] == "LAYER":
             layer = words[1]
+        elif words[0] in ("USE", "DIRECTION") and section == "PIN" and len(words) > 1:
+            macro["pins"][pin][words[0].lower()] = words[1]
         elif words[0] in ("RECT", "POLYGON", "VIA") and section in ("PORT", "OBS"):
             owner = "OBS" if section == "OBS" else "PIN %s" % pin
             values = words[3:] if len(words) > 1 and words[1] == "MASK" else words[1:]
@@ -222,6 +228,52 @@ def read_macro_body(stream, name):
             macro["shapes"].append((owner, layer, [min(xs), min(ys), max(xs), max(ys)]))
 
 
+def pin_summary(macro, supplies, supply_layer):
+    """Signal pins by side and layer, and the faults of the named supply pins."""
+    left, bottom = -macro["origin"][0], -macro["origin"][1]
+    right, top = left + macro["size"][0], bottom + macro["size"][1]
+    boxes = {}
+    for owner, layer, values in macro["shapes"]:
+        if owner.startswith("PIN ") and layer != "VIA":
+            boxes.setdefault(owner[4:], []).append((layer, values))
+    sides = {}
+    faults = []
+    for name, pin in sorted(macro["pins"].items()):
+        shapes = boxes.get(name, [])
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        if not shapes:
+            faults.append("PIN %s has no shape" % name)
+            continue
+        layer, box = shapes[0]
+        if box[0] <= left:
+            side = "W"
+        elif box[2] >= right:
+            side = "E"
+        elif box[1] <= bottom:
+            side = "S"
+        elif box[3] >= top:
+            side = "N"
+        else:
+            side = "inside"
+        key = "%s %s" % (side, "/".join(sorted({shape[0] for shape in shapes})))
+        sides[key] = sides.get(key, 0) + 1
+    for name in supplies:
+        pin = macro["pins"].get(name)
+        if pin is None:
+            faults.append("no PIN %s" % name)
+            continue
+        layers = {shape[0] for shape in boxes.get(name, [])}
+        if pin["use"] not in ("POWER", "GROUND"):
+            faults.append("PIN %s has USE %s" % (name, pin["use"]))
+        if layers != {supply_layer}:
+            faults.append("PIN %s has ports on %s, not on %s alone" % (
+                name, " ".join(sorted(layers)) or "no layer", supply_layer))
+    counts = ", ".join("%s %d" % (key, count) for key, count in sorted(sides.items()))
+    supply_counts = ", ".join("%s %d rectangles" % (name, len(boxes.get(name, []))) for name in supplies)
+    return counts, supply_counts, faults
+
+
 def main():
     parser = argparse.ArgumentParser(description="Reserved M7 tracks must be free in the abstract LEF.")
     parser.add_argument("lef")
@@ -233,6 +285,8 @@ def main():
     parser.add_argument("--offset", type=Decimal)
     parser.add_argument("--width", type=Decimal)
     parser.add_argument("--spacing", type=Decimal)
+    parser.add_argument("--supply", action="append", default=[], help="supply PIN that must be on --supply-layer")
+    parser.add_argument("--supply-layer", default="M9")
     args = parser.parse_args()
 
     try:
@@ -310,10 +364,24 @@ def main():
             where = "lies %s um from the wire on" % gap.normalize()
         print("FAIL: %s %s reserved track %d at x = %s um" % (shape, where, track, x.normalize()))
 
+    sides, supply_counts, faults = pin_summary(macro, args.supply, args.supply_layer)
+    print("lef_pins: %d pins; signal pins by side and layer: %s" % (len(macro["pins"]), sides))
+    if args.supply:
+        print("lef_pins: supplies on %s: %s" % (args.supply_layer, supply_counts))
+    for fault in faults:
+        print("FAIL: %s" % fault)
+    obstructions = {}
+    for owner, layer, values in macro["shapes"]:
+        if owner == "OBS":
+            obstructions[layer] = obstructions.get(layer, 0) + 1
+    print("lef_obs: %s" % ", ".join("%s %d" % item for item in sorted(obstructions.items())))
+
     print("lef_tracks: MACRO %s, %d reserved %s tracks (pitch %s, offset %s, every %d), %d OBS and %d PIN rectangles on %s" % (
         name, tracks, args.layer, pitch, offset, args.every, counts["OBS"], counts["PIN"], args.layer))
     if offending:
         print("FAIL: %d %s rectangles lie on reserved tracks" % (offending, args.layer))
+        return 1
+    if faults:
         return 1
     print("PASS: every reserved %s track is free from edge to edge" % args.layer)
     return 0

@@ -1,4 +1,5 @@
-# Abstract with M7 shapes on reserved tracks 0 to 4 (x = 0.032 + k * 0.256 um)
+# Abstract with M7 shapes on reserved tracks 0 to 4 (x = 0.032 + k * 0.256 um),
+# VDD on M8 instead of M9 and no VSS pin
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
@@ -26,6 +27,14 @@ MACRO croaker_wge
         RECT  1.04 0.96 1.072 1 ;
     END
   END drain_valid
+  PIN VDD
+    DIRECTION INOUT ;
+    USE POWER ;
+    PORT
+      LAYER M8 ;
+        RECT  0 0.7 2 0.8 ;
+    END
+  END VDD
   OBS
     LAYER M4 ;
        RECT  0 0.1 2 0.124 ;
