@@ -1,0 +1,225 @@
+Integration notes
+=================
+
+Croaker-WGE is delivered as one hard block, ``croaker_wge``, that the chip places 48
+times. It is a flat ASAP7 block with 14 SRAM macros inside, its fill and drain ports face
+the tile DMA on the west edge, and everything else enters from the south edge. The
+figures on this page are those of run full-4 (the block after its timing ECO, built at
+commit d033dbf). That block is not signed off: sign-off passed, but our own checks read
+an insertion delay over its limit at the slow corner and six short trunk runs on M4 (see
+the last section).
+
+Outline and pins
+----------------
+
+The die is 284.58 x 191.16 um, and the core sits 2.16 um inside it on every side. The
+block uses M1 to M7 for signals and M8 and M9 for power. Signal pins are 0.024 x 0.084 um
+shapes at the die edge, on M4 on the west edge and on M5 on the south edge. The positions
+below are pin centres, read from the full-4 database, measured from the die's lower left
+corner.
+
+============== =================================================== ===== ====== ===== ========================
+interface      ports                                               pins  edge   layer position (um)
+============== =================================================== ===== ====== ===== ========================
+fill           fill_valid, fill_ready, fill_data[127:0]            130   west   M4    y 67.21 to 86.51
+drain          drain_valid, drain_ready, drain_data[127:0],        131   west   M4    y 134.60 to 173.20
+               drain_last
+AHB-Lite       ahb_hsel, ahb_haddr[11:0], ahb_htrans[1:0],         86    south  M5    x 6.25 to 106.09
+               ahb_hwrite, ahb_hsize[2:0], ahb_hwdata[31:0],
+               ahb_hready, ahb_hreadyout, ahb_hresp,
+               ahb_hrdata[31:0]
+clocks         core_clk, fabric_clk                                2     south  M5    x 83.05 and 100.81
+resets         core_rst_n, fabric_rst_n                            2     south  M5    x 100.91 and 100.72
+scan and test  scan_en, scan_in[7:0]                               9     south  M5    x 9.23 to 10.00
+               scan_out[7:0], test_mode                            9     south  M5    x 92.84 to 100.62
+============== =================================================== ===== ====== ===== ========================
+
+Every input is timed as driven by a BUFx4 and every output into 10 fF, and every port
+has a buffer of its own beside its pin.
+
+Reserved M7 tracks
+------------------
+
+Every fourth M7 track belongs to the chip. Counted from the technology LEF's M7 pitch
+(0.064 um) and its default offset of half a pitch, the reserved tracks are the vertical
+lines at x = 0.032 + 0.256 k um from the die's west edge, 1,112 of them across the block.
+No shape of the block lies on them, so the chip can route over the block on those tracks
+from the south edge to the north edge. The LEF abstract shows them free, because its
+obstructions are written from the real shapes and ``tests/scripts/check_lef_tracks.py``
+fails on any M7 shape within spacing of a reserved track. The block itself carries only
+1,617 um of M7 wire (run full-4).
+
+Power
+-----
+
+The supply pins are the block's M9 straps, 13 for VDD and 13 for VSS, each 1.6 um wide and
+186.86 um long over the core. They are placed on a 21.6 um pitch, with the first VSS
+strap centred at x = 7.16 um and the first VDD strap at x = 10.36 um. The chip's grid
+must reach every strap.
+
+For IR analysis the SRAMs are counted at the powers of the sign-off limits, 33.2 mW in
+all:
+
+================== ===== =================
+macro              count power each (mW)
+================== ===== =================
+fakeram7_256x32    6     1.2
+fakeram7_64x256    6     3.0
+fakeram7_2048x39   2     4.0
+================== ===== =================
+
+With these, sign-off reads a total power of 70.60 mW and a worst static drop of 4.93 mV
+(0.70%) on VDD and 3.77 mV (0.54%) on VSS at 0.7 V, measured from the M9 pins (run
+full-4). The block's limit is 3% on each rail. The chip grid's drop up to the pins adds
+to the block's own, so the block takes 0.70% of a rail's budget, and a chip that holds the
+whole path to 3% has 2.3% left for its own grid.
+
+Idle, with the clock running, the engine enabled and no tile queued, the standard cells
+draw 1.230 mW against 14.140 mW in the sustained workload at the typical corner (8.7%),
+and 99.8% of the core flops sit behind a clock gate (run full-4).
+
+Clocks
+------
+
+============ ================ ================================================
+clock        period           use
+============ ================ ================================================
+core_clk     1.25 ns          datapath, 800 MHz at the slow corner
+fabric_clk   2.5 ns           AHB-Lite slave and registers, asynchronous to core_clk
+both, shift  10 ns            scan shift
+============ ================ ================================================
+
+The core_clk tree starts at the south pin and runs on M6 and M7 to four clock gates at
+the die centre. Insertion delay and skew at the core_clk registers (8,935 of them), from
+our clock-tree script, and the mean clock arrival that sign-off reads, are:
+
+======== ============================= ========= ============== ================
+corner   core_clk arrival min, mean,   skew      sign-off mean, sign-off mean,
+         max (ps)                      (ps)      core_clk (ps)  fabric_clk (ps)
+======== ============================= ========= ============== ================
+slow     315.8, 335.3, 377.6           61.8      312.9          77.1
+typical  240.6, 257.3, 299.6           59.0      240.4          58.7
+fast     196.4, 215.3, 257.9           61.5      201.3          48.5
+======== ============================= ========= ============== ================
+
+The limits are 350 ps of insertion delay and 80 ps of skew. The latest register misses
+the insertion limit at the slow corner by 27.6 ps (run full-4). Every port budget counts
+from the mean arrival, so a neighbouring engine should be balanced against the mean
+arrival rather than the earliest or latest register.
+
+Timing views and port budgets
+-----------------------------
+
+``make views`` writes the hand-off views: GDS, the LEF abstract, Liberty models at the
+slow, typical and fast corners, the netlist, SPEF and SDC. They must be written from the
+block that sign-off judged, the ECO's (``build/flow/results/asap7/croaker_wge/eco``).
+Each Liberty model is written in a session of its own, with the tree inside the block in
+its arcs and no source latency, which the chip supplies. Note what the views leave out:
+
+- The kit's SRAM views are typical only. Their cells are derated by 10% at every corner,
+  instead of the 5% of the standard cells, and every figure that rests on an SRAM path is
+  an estimate.
+- The kit's extraction rules hold one RC corner, so every corner's model reads the same
+  extraction.
+- No views have been written from the full-4 block. The last views were those of run
+  full-1.
+
+The port budgets are the external delays that the block was closed against, counted from
+the mean clock arrival at the registers, with a setup uncertainty of 35 ps on core_clk and
+75 ps on fabric_clk, a hold uncertainty of 8 ps and 5% on-chip variation:
+
+=================== ======== ============== =============== ===============================
+ports               clock    input max, min output max, min modes
+=================== ======== ============== =============== ===============================
+fill_*, drain_*     core     560, 0 ps      500, 0 ps       func and shift
+ahb_*               fabric   1,250, 0 ps    1,100, 0 ps     func and shift
+fabric_rst_n        fabric   1,250, 0 ps                    func and shift
+core_rst_n          core     5 ns, 0                        shift (test_mode bypass)
+scan_in*, scan_out* own      a third of the period          func and shift
+=================== ======== ============== =============== ===============================
+
+Every fill and drain port is registered at the west edge with no logic before the flop,
+except drain_ready, which drives the hold enable of the drain output register through one
+mux level. The functional fill, drain and AHB-Lite budgets are the specification's. The
+shift-mode rows and the reset and scan budgets are our own, because the locked limits
+leave them out.
+
+Resets
+------
+
+Every reset inside the block is synchronous, because no ASAP7 scan flop has an
+asynchronous reset, so both clocks must run while a reset is held. core_rst_n may fall and
+rise at any time and is synchronized inside by two flops. fabric_rst_n may fall at any
+time but must rise on a fabric_clk edge, as AHB-Lite requires of HRESETn, and is timed
+like an AHB input.
+
+============== ============== ============================== ===================================
+reset          minimum        testbench                      after release
+============== ============== ============================== ===================================
+core_rst_n     16 core_clk    exactly 16 core periods,       the fill port takes a beat once
+                              falling at a random phase      enable has crossed, at most three
+                                                             core cycles after the synchronized
+                                                             reset ends
+fabric_rst_n   4 fabric_clk   low over 4 rising edges,       a transfer in the first fabric_clk
+                              released on a falling edge     cycle is served, and CONTROL is 0,
+                                                             so the engine stays disabled
+both           16 core_clk    16 and 4 in mid-traffic, then  as above, and the engine is enabled
+               and            8 rounds of random order and   by a write to CONTROL
+               4 fabric_clk   length (16 to 40 core, 4 to 12
+                              fabric cycles)
+============== ============== ============================== ===================================
+
+At power-up the testbench holds both resets low for 20 core cycles with both clocks
+running, releases fabric_rst_n on a fabric_clk edge and core_rst_n 0.37 of a core period
+later, and makes its first access 24 core cycles after that. A sequence with each reset
+at its minimum length, together and from any state, is allowed by the interface
+specification (Resets), and the testbench run both_resets applies them so.
+
+A core reset alone clears the engine, and fill_ready and drain_valid are low from the
+third core_clk edge after core_rst_n falls until it has been high for three edges, so a
+transfer can still happen at the first two edges. The registers keep their values. A
+fabric reset alone returns the registers to their reset values and stops the engine at
+the next tile boundary, and ahb_hreadyout is high and ahb_hresp low while it is low.
+
+Scan and test
+-------------
+
+Scan is full, with eight chains stitched by location after placement. The chains exist
+only in the layout netlist, and the RTL ties scan_out low, so a chip simulation of the RTL
+sees no chain.
+
+===== ========================= ========== ====== ===============
+chain ports                     clock      flops  output
+===== ========================= ========== ====== ===============
+0     scan_in[0], scan_out[0]   fabric_clk 145    inverted
+1     scan_in[1], scan_out[1]   core_clk   1,276  not inverted
+2     scan_in[2], scan_out[2]   core_clk   1,276  not inverted
+3     scan_in[3], scan_out[3]   core_clk   1,277  inverted
+4     scan_in[4], scan_out[4]   core_clk   1,276  not inverted
+5     scan_in[5], scan_out[5]   core_clk   1,277  inverted
+6     scan_in[6], scan_out[6]   core_clk   1,276  not inverted
+7     scan_in[7], scan_out[7]   core_clk   1,277  inverted
+===== ========================= ========== ====== ===============
+
+In shift both clocks run at 10 ns (100 MHz) with scan_en and test_mode high. The
+first-row and leaf clock gates take scan_en on their test enable, so every flop is clocked
+in shift. test_mode bypasses the core reset synchronizer, so core_rst_n drives the core
+resets directly in test, and it has a budget of half the shift period for that. In
+functional mode scan_en and test_mode must both be held at 0, and the functional timing
+assumes so.
+
+What was run
+------------
+
+Run full-4 passed the sign-off command (27 checks, SIGNOFF PASS) on the ECO's block,
+with setup +4.2 ps at the slow corner, hold +1.6 ps, no routing or DRC violation and LVS
+clean. Our own checks passed the scan shift through all eight chains (300 or 301 bits
+each), the four-state simulation, the SLVT share (19.8%), the gated flops and the idle
+ratio. Two checks failed: the insertion delay at the slow corner (377.6 ps against 350 ps)
+and the trunk rule, with six runs of 2.3 to 8.0 um on M4 on one clock net. The
+generated rule report (``make rule-report``) gives the current counts.
+
+These were not run on the full-4 block: the hand-off views and the LEF track check on
+them, a comparison of the Liberty models with the block's own timing, any capture or ATPG
+pattern beyond the shift simulation, and dynamic IR drop. Timing with a neighbouring engine
+or the chip's own clock tree has not been done.
