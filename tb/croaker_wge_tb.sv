@@ -17,6 +17,14 @@ module croaker_wge_tb;
   localparam int EVENT_DELAY_MIN = 10;
   localparam int EVENT_DELAY_MAX = 16;
 
+  // A tile with pairs always has its last offset's sum just ahead of its token, so its event
+  // waits for that write and comes 15 or 16 cycles after the token, never sooner.
+  localparam int EVENT_DELAY_AFTER_SUM = EVENT_DELAY_MAX - 1;
+
+  // Core cycles an event can wait in the full queue for the one ahead of it to cross, which
+  // the interface bounds at 24 fabric cycles
+  localparam int QUEUE_WAIT_MAX = 48;
+
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CONTROL = 12'h004;
   localparam logic [11:0] ADDR_STATUS = 12'h008;
@@ -210,6 +218,11 @@ module croaker_wge_tb;
   int           offset_count;
   int           sum_count;
   real          e5m2_table [256];
+
+  // Tile events read back from the registers, by TILES_DONE
+  bit           event_seen [16];
+  logic [31:0]  event_pass [16];
+  logic [31:0]  event_tag [16];
 
   // Register bus
   // Transfers of one burst of back-to-back accesses
@@ -1101,6 +1114,12 @@ module croaker_wge_tb;
     end
   endtask
 
+  // Lowest count of a tile taken in the cycle after the previous tile's token, whose own token
+  // then waits for that tile's event
+  function automatic int waiting_pass_floor(int previous);
+    return ((tile_pairs[previous] == 0) ? EVENT_DELAY_MIN : EVENT_DELAY_AFTER_SUM) + 1;
+  endfunction
+
   task automatic check_counters(int tiles, int groups, logic [15:0] tag);
     check_register(ADDR_TILES_DONE, tiles, 32'hFFFF_FFFF, "TILES_DONE");
     check_register(ADDR_GROUPS_DONE, groups, 32'hFFFF_FFFF, "GROUPS_DONE");
@@ -1589,6 +1608,7 @@ module croaker_wge_tb;
   // group end followed by an empty tile. Their tokens reach the partial unit a few cycles
   // apart, while the first still waits for its writes.
   task automatic run_close_tokens();
+    logic [31:0] value;
     enable_engine();
     drain_mode = DRAIN_HOLD;
     queue_tile(SHAPE_TINY, 1'b1);
@@ -1604,6 +1624,11 @@ module croaker_wge_tb;
     wait_drained(20000);
     wait_fabric(40);
     check_counters(4, 3, tile_tags[3]);
+
+    // The empty tile is taken right after the other one's token and waits for its event
+    ahb_read(ADDR_LAST_PASS_CYCLES, value);
+    $display("close_tokens: tile 3 pass cycles %0d", value);
+    check_pass_cycles(value, 3, waiting_pass_floor(2));
   endtask
 
   // Short tiles right behind long ones. The short tile is full long before the long one
@@ -1650,7 +1675,8 @@ module croaker_wge_tb;
       if (short_end + 3 >= long_end + pass_cycles_alone(long_tile)) begin
         fail($sformatf("short tile %0d was not full before long tile %0d ended", short_tile, long_tile));
       end
-      check_pass_cycles(value, short_tile, EVENT_DELAY_MIN + 1);
+      $display("short_after_long: tile %0d of %0d pairs pass cycles %0d", short_tile, tile_pairs[short_tile], value);
+      check_pass_cycles(value, short_tile, waiting_pass_floor(long_tile));
     end
 
     wait_drained(60000);
@@ -1660,15 +1686,76 @@ module croaker_wge_tb;
     check_pass_cycles(value, last);
   endtask
 
+  // Reads TILES_DONE, LAST_PASS_CYCLES and LAST_TILE_TAG back to back until TILES_DONE reaches
+  // last. Events cross at least eight fabric cycles apart, so every event is seen in some
+  // window where TILES_DONE reads the same before and after its other two registers.
+  task automatic record_events(int last, int limit);
+    logic [31:0] count;
+    int lists;
+    for (int n = 0; n < 16; n++) begin
+      event_seen[n] = 1'b0;
+    end
+    count = 0;
+    lists = 0;
+    while (int'(count) < last) begin
+      ahb_count = 0;
+      for (int k = 0; k < 5; k++) begin
+        ahb_request(1'b0, ADDR_TILES_DONE, 32'h0);
+        ahb_request(1'b0, ADDR_LAST_PASS_CYCLES, 32'h0);
+        ahb_request(1'b0, ADDR_LAST_TILE_TAG, 32'h0);
+      end
+      ahb_request(1'b0, ADDR_TILES_DONE, 32'h0);
+      ahb_run();
+      for (int k = 0; k < 5; k++) begin
+        logic [31:0] window_count;
+        window_count = ahb_list_rdata[3*k];
+        if (window_count == ahb_list_rdata[3*k+3] && window_count >= 1 && int'(window_count) <= last) begin
+          if (!event_seen[window_count]) begin
+            event_seen[window_count] = 1'b1;
+            event_pass[window_count] = ahb_list_rdata[3*k+1];
+            event_tag[window_count] = ahb_list_rdata[3*k+2];
+          end
+          else if (event_pass[window_count] !== ahb_list_rdata[3*k+1] || event_tag[window_count] !== ahb_list_rdata[3*k+2]) begin
+            fail($sformatf("LAST_PASS_CYCLES or LAST_TILE_TAG changed with TILES_DONE at %0d", window_count));
+          end
+        end
+      end
+      for (int k = 0; k < 16; k++) begin
+        if (ahb_list_error[k]) begin
+          fail($sformatf("read of %h got ERROR", ahb_list_addr[k]));
+        end
+      end
+      count = ahb_list_rdata[15];
+      if (int'(count) > last) begin
+        fail($sformatf("TILES_DONE reads %0d, expected no more than %0d", count, last));
+      end
+      lists++;
+      if (lists > limit) begin
+        stop_now($sformatf("TILES_DONE reads %0d after %0d reads, expected %0d", count, 16 * limit, last));
+      end
+    end
+    for (int n = 1; n <= last; n++) begin
+      if (!event_seen[n]) begin
+        fail($sformatf("tile event %0d of %0d never read back", n, last));
+      end
+    end
+  endtask
+
   // Tile events pile up in the core while the fabric clock is stopped. Two events fill the
   // queue, the third tile's token waits in its slot, and the fourth tile is filled behind it,
   // so the fill port stops with both halves full. Once the clock runs again every tile must
-  // be counted and drained. A second stop, longer than 0xFFFF core cycles, leaves the waiting
-  // tile's count saturated.
+  // be counted, with its own count and tag, and drained. A second stop, longer than 0xFFFF
+  // core cycles, leaves the waiting tile's count saturated.
+  // The clock is stopped because at 400 MHz the queue never fills. An event leaves the head
+  // within ten core cycles, before the next one can follow it, and only the two tiles in the
+  // buffer halves can send events that close together.
   task automatic run_queue_full();
     int base;
+    int fill_base;
     longint header_mark;
     longint drain_mark;
+    longint restart_cycle;
+    longint held_full;
     logic [31:0] value;
 
     enable_engine();
@@ -1677,6 +1764,7 @@ module croaker_wge_tb;
     ahb_write(ADDR_CONTROL, 32'h3);
     wait_fabric(4);
     base = tile_pairs.size();
+    fill_base = fill_end_cycles.size();
     header_mark = headers_taken;
     drain_mark = drain_beats_taken;
     fabric_hold = 1'b1;
@@ -1684,7 +1772,7 @@ module croaker_wge_tb;
     queue_tile(SHAPE_TINY, 1'b1);
     queue_tile(SHAPE_EMPTY, 1'b0);
     queue_tile(SHAPE_SPARSE, 1'b0);
-    queue_tile(SHAPE_TINY, 1'b1);
+    queue_tile(SHAPE_EMPTY, 1'b1);
     queue_tile(SHAPE_EDGE, 1'b1);
     wait_core(4 * 400 + tile_pairs[base+2] + 2000);
     if (headers_taken != header_mark + 4) begin
@@ -1693,12 +1781,36 @@ module croaker_wge_tb;
     if (drain_beats_taken != drain_mark + BEATS_PER_GROUP) begin
       fail($sformatf("%0d drain beats with the event queue full, expected the first group", drain_beats_taken - drain_mark));
     end
+
+    // Every event read back as it crosses
     fabric_hold = 1'b0;
+    @(posedge fabric_clk);
+    restart_cycle = core_cycle;
+    record_events(5, 200);
+    for (int n = 1; n <= 5; n++) begin
+      if (event_seen[n] && event_tag[n] !== {16'h0, tile_tags[base+n-1]}) begin
+        fail($sformatf("event %0d has tag %h, expected %h of tile %0d", n, event_tag[n], tile_tags[base+n-1], base + n - 1));
+      end
+      $display("queue_full: event %0d pass cycles %0d", n, event_pass[n]);
+    end
+
+    // The first two tiles and the last go out alone, each filled long after the tile before
+    // it was added in. The third tile is full three cycles after its last beat and taken
+    // then, and its token leaves once the first event has crossed, within 24 fabric cycles
+    // of the restart. The fourth, an empty tile, waits for the third tile's event and then
+    // for room in the queue.
+    held_full = fill_end_cycles[fill_base + 2] + 3;
+    $display("queue_full: third tile full at core cycle %0d, fabric clock back at %0d", held_full, restart_cycle);
+    check_pass_cycles(event_pass[1], base, 0, 0);
+    check_pass_cycles(event_pass[2], base + 1, 0, 0);
+    check_pass_cycles(event_pass[3], base + 2, int'(restart_cycle - held_full), int'(restart_cycle - held_full) + QUEUE_WAIT_MAX);
+    check_pass_cycles(event_pass[4], base + 3, waiting_pass_floor(base + 2), EVENT_DELAY_MAX + 1 + QUEUE_WAIT_MAX);
+    check_pass_cycles(event_pass[5], base + 4, 0, 0);
     wait_drained(20000);
     wait_fabric(40);
     check_counters(5, 3, tile_tags[base+4]);
     ahb_read(ADDR_LAST_PASS_CYCLES, value);
-    check_pass_cycles(value, base + 4);
+    check_pass_cycles(value, base + 4, 0, 0);
 
     // Saturation
     ahb_write(ADDR_CONTROL, 32'h3);
