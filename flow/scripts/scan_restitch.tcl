@@ -36,22 +36,39 @@ proc scan_sinks {net buffers_name} {
   return $sinks
 }
 
-# The input pin on net from which the scan_out buffer is reached, through
-# buffers that repair may have put in front of it
-proc scan_out_entry {net out_buffer} {
+# Whether the scan_out buffer is reached from net, through buffers that repair
+# may have put in front of it
+proc reaches_scan_out {net out_buffer} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
     set inst [$iterm getInst]
     if {$inst eq $out_buffer} {
-      return $iterm
+      return 1
     }
-    if {[string match BUF* [[$inst getMaster] getName]] && [scan_out_entry [[$inst findITerm Y] getNet] $out_buffer] ne ""} {
-      return $iterm
+    if {[string match BUF* [[$inst getMaster] getName]] && [reaches_scan_out [[$inst findITerm Y] getNet] $out_buffer]} {
+      return 1
     }
   }
-  return ""
+  return 0
+}
+
+# Buffers left driving nothing, from net upwards
+proc remove_dangling_buffers {net} {
+  set removed 0
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
+    set driver [[lindex [$net getITerms] 0] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set above [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+    set net $above
+  }
+  return $removed
 }
 
 proc leaf_driver {inst} {
@@ -108,8 +125,7 @@ for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index
   if {[llength $sinks] > 1} {
     utl::error FLW 971 "scan chain $index branches after [llength $flops] flops"
   }
-  set out_entry [scan_out_entry $net $out_buffer]
-  if {$out_entry eq ""} {
+  if {![reaches_scan_out $net $out_buffer]} {
     utl::error FLW 972 "scan chain $index does not end at its scan_out buffer after [llength $flops] flops"
   }
   set previous_driver ""
@@ -152,11 +168,16 @@ for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index
   }
 
   # Cut the links, then stitch in the new order. A buffer on a link goes once
-  # nothing else hangs on it; the list runs from the flops upwards.
+  # nothing else hangs on it; the list runs from the flops upwards. The
+  # scan_out buffer is taken off its net, never a buffer in front of it, since
+  # such a buffer can also drive the last flop's own logic.
   foreach flop $flops {
     [$flop findITerm SI] disconnect
   }
-  $out_entry disconnect
+  set out_input [$out_buffer findITerm A]
+  set old_out_net [$out_input getNet]
+  $out_input disconnect
+  incr removed [remove_dangling_buffers $old_out_net]
   foreach buffer $buffers {
     set below [[$buffer findITerm Y] getNet]
     if {[llength [$below getITerms]] > 1 || [llength [$below getBTerms]]} {
@@ -177,7 +198,7 @@ for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index
     }
     set previous_driver $driver
   }
-  $out_entry connect $previous
+  $out_input connect $previous
   utl::info FLW 973 "scan chain $index: [llength $order] flops in [dict size $groups] leaf groups"
 }
 if {$index != 8} {
