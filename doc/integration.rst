@@ -4,10 +4,10 @@ Integration notes
 Croaker-WGE is delivered as one hard block, ``croaker_wge``, that the chip places 48
 times. It is a flat ASAP7 block with 14 SRAM macros inside, its fill and drain ports face
 the tile DMA on the west edge, and everything else enters from the south edge. The
-figures on this page are those of run full-4 (the block after its timing ECO, built at
-commit d033dbf). That block is not signed off: sign-off passed, but our own checks read
-an insertion delay over its limit at the slow corner and six short trunk runs on M4 (see
-the last section).
+figures on this page are those of run full-6 (the block after its timing ECO, built at
+commit 88cbbd1) unless a line names another run. That block is not signed off: sign-off
+fails on one hold path from scan_in[4] and on the slew of one scan-enable net, and the
+rule report finds short runs of one clock trunk net on M4 (see the last section).
 
 Outline and pins
 ----------------
@@ -90,20 +90,21 @@ both, shift  10 ns            scan shift
 ============ ================ ================================================
 
 The core_clk tree starts at the south pin and runs on M6 and M7 to four clock gates at
-the die centre. Insertion delay and skew at the core_clk registers (8,935 of them), from
-our clock-tree script, and the mean clock arrival that sign-off reads, are:
+the die centre, and every net of the tree above the leaf clock drivers is routed on M6 and
+M7 as well. Insertion delay and skew at the core_clk registers (8,935 of them), from our
+clock-tree script, are:
 
-======== ============================= ========= ============== ================
-corner   core_clk arrival min, mean,   skew      sign-off mean, sign-off mean,
-         max (ps)                      (ps)      core_clk (ps)  fabric_clk (ps)
-======== ============================= ========= ============== ================
-slow     315.8, 335.3, 377.6           61.8      312.9          77.1
-typical  240.6, 257.3, 299.6           59.0      240.4          58.7
-fast     196.4, 215.3, 257.9           61.5      201.3          48.5
-======== ============================= ========= ============== ================
+======== ============================= =========
+corner   core_clk arrival min, mean,   skew
+         max (ps)                      (ps)
+======== ============================= =========
+slow     283.6, 300.9, 325.8           42.2
+typical  214.1, 229.1, 254.1           40.0
+fast     175.2, 190.3, 216.9           41.7
+======== ============================= =========
 
-The limits are 350 ps of insertion delay and 80 ps of skew. The latest register misses
-the insertion limit at the slow corner by 27.6 ps (run full-4). Every port budget counts
+The limits are 350 ps of insertion delay and 80 ps of skew, so the latest register has
+24.2 ps in hand at the slow corner. Every port budget counts
 from the mean arrival, so a neighbouring engine should be balanced against the mean
 arrival rather than the earliest or latest register.
 
@@ -121,8 +122,9 @@ its arcs and no source latency, which the chip supplies. Note what the views lea
   an estimate.
 - The kit's extraction rules hold one RC corner, so every corner's model reads the same
   extraction.
-- No views have been written from the full-4 block. The last views were those of run
-  full-1.
+- The models come from the func constraints only, so scan_en and test_mode have no arcs,
+  and they leave out the block's 5% on-chip variation, which the chip must add to their
+  checks.
 
 The port budgets are the external delays that the block was closed against, counted from
 the mean clock arrival at the registers, with a setup uncertainty of 35 ps on core_clk and
@@ -184,7 +186,9 @@ the next tile boundary, and ahb_hreadyout is high and ahb_hresp low while it is 
 Scan and test
 -------------
 
-Scan is full, with eight chains stitched by location after placement. The chains exist
+Scan is full, with eight chains stitched by location after placement and ordered again
+by leaf clock driver when the clock tree is built, so that neighbours in a chain share
+their clock. The chains exist
 only in the layout netlist, and the RTL ties scan_out low, so a chip simulation of the RTL
 sees no chain.
 
@@ -211,15 +215,14 @@ assumes so.
 What was run
 ------------
 
-Run full-4 passed the sign-off command (27 checks, SIGNOFF PASS) on the ECO's block,
-with setup +4.2 ps at the slow corner, hold +1.6 ps, no routing or DRC violation and LVS
-clean. Our own checks passed the scan shift through all eight chains (300 or 301 bits
-each), the four-state simulation, the SLVT share (19.8%), the gated flops and the idle
-ratio. Two checks failed: the insertion delay at the slow corner (377.6 ps against 350 ps)
-and the trunk rule, with six runs of 2.3 to 8.0 um on M4 on one clock net. The
-generated rule report (``make rule-report``) gives the current counts.
+Run full-6 ran the sign-off command on the ECO's block. Equivalence, LVS, DRC, gate-level
+simulation and power passed, with setup +10.1 ps at the slow corner. Two items failed:
+hold on the path from scan_in[4] into the fabric-reset synchronizer (-6.9 ps at FF) and
+the slew of one MAC cell's scan-enable net (347.1 ps against 320). Our own checks passed
+the scan shift through all eight chains, the four-state simulation, the clock tree at
+every corner, the SLVT share (20.9%) and the gated flops. The rule report on run full-5's
+routed block found five trunk runs of 2.8 to 7.5 um on M4 on one clock net.
 
-These were not run on the full-4 block: the hand-off views and the LEF track check on
-them, a comparison of the Liberty models with the block's own timing, any capture or ATPG
-pattern beyond the shift simulation, and dynamic IR drop. Timing with a neighbouring engine
-or the chip's own clock tree has not been done.
+These were not run: sign-off with --release, any capture or ATPG pattern beyond the shift
+simulation, dynamic IR drop, and timing with a neighbouring engine or the chip's own
+clock tree. No chip tool has read the LEF or the Liberty models.

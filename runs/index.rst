@@ -25,7 +25,14 @@ full-2    c8eeba0    sign-off, no ECO     +3.3       0          -59.2     0     
 full-3    2d4a3f3    ECO and sign-off     +2.6       0          +1.0      0          0         29,042     full-3.rst
 bench-3   0679b74    RTL bench, mutants   n/a        n/a        n/a       n/a        n/a       n/a        bench-3.rst
 full-4    d033dbf*   ECO, SIGNOFF PASS    +4.2       0          +1.6      0          0         29,028     full-4.rst
+clock-2   e4d2e36*   tree step, glob. rte n/a        n/a        n/a       0          n/a       n/a        clock-2.rst
+bench-4   3b867b8    RTL bench, mutants   n/a        n/a        n/a       n/a        n/a       n/a        bench-4.rst
+full-5    4c2a369    ECO, SIGNOFF FAIL    +4.3       0          +2.3      0          0         28,749     full-5.rst
+full-6    88cbbd1*   ECO, SIGNOFF FAIL    +10.1      0          -6.9      0          0         n/a        full-6.rst
 ========= ========== ==================== ========== ========== ========= ========== ========= ========== ====================
+
+CI (`.ci/run` on a fresh clone with an empty HOME) took 21 min 25 s at 0d03d16, with
+the flow of full-5 running beside it.
 
 An asterisk marks flow stages of that commit run on an older netlist or placement. For
 full-1 the hold column is the flow's own extraction at SS; for full-1e, full-2, full-3 and full-4 it is

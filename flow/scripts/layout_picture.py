@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Draw the placed block as a PNG, with macros and cells coloured by unit.
+"""Draw the placed block as a PNG, with macros and cells coloured by unit and
+the clock trunk's wires on top (M6 and M7 in black, any other layer in red).
 
 Two steps, because odb and KLayout's view live in different Pythons:
     openroad -python -exit flow/scripts/layout_picture.py dump DB.odb BOXES.json
@@ -19,7 +20,10 @@ COLOURS = {
     "u_partial": 0x9467bd,
     "u_control": 0xff7f0e,
     "other": 0xc0c0c0,
+    "trunk": 0x000000,
+    "trunk_low": 0xff0000,
 }
+PORTS = ["core_clk", "fabric_clk"]
 
 
 def unit_of(name):
@@ -27,6 +31,61 @@ def unit_of(name):
         if name.startswith(unit + "/") or name.startswith(unit + "."):
             return unit
     return "other"
+
+
+def trunk_nets(block):
+    """Nets from the clock ports down to the clock gates through buffers and
+    inverters, as flow/scripts/rules.tcl finds them."""
+    trunk = []
+
+    def search(net):
+        reaches = False
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            name = inst.getMaster().getName()
+            if name.startswith("ICG"):
+                reaches = True
+            elif name.startswith(("BUF", "INV", "CKINV", "HB")):
+                for output in inst.getITerms():
+                    if output.isOutputSignal() and output.getNet() is not None and search(output.getNet()):
+                        reaches = True
+        if reaches:
+            trunk.append(net)
+        return reaches
+
+    for port in PORTS:
+        bterm = block.findBTerm(port)
+        if bterm is not None and bterm.getNet() is not None:
+            search(bterm.getNet())
+    return trunk
+
+
+def wire_segments(net, scale):
+    """Straight runs of a routed net, as [layer, x0, y0, x1, y1] in um."""
+    import odb
+
+    segments = []
+    if net.getWire() is None:
+        return segments
+    decoder = odb.dbWireDecoder()
+    decoder.begin(net.getWire())
+    previous = None
+    while True:
+        op = decoder.next()
+        if op == odb.dbWireDecoder.END_DECODE:
+            break
+        if op in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+            x, y = decoder.getPoint()[:2]
+            layer = decoder.getLayer().getName()
+            if previous is not None and previous[2] == layer and (x, y) != previous[:2]:
+                segments.append([layer, previous[0] / scale, previous[1] / scale, x / scale, y / scale])
+            previous = (x, y, layer)
+        elif op in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                    odb.dbWireDecoder.VWIRE):
+            previous = None
+    return segments
 
 
 def dump(database, out):
@@ -48,6 +107,14 @@ def dump(database, out):
         kind = "macro" if master.isBlock() else unit_of(inst.getName())
         boxes.setdefault(kind, []).append(
             [box.xMin() / scale, box.yMin() / scale, box.xMax() / scale, box.yMax() / scale])
+
+    # Trunk wires, widened to show at the picture's scale
+    half = 0.35
+    for net in trunk_nets(block):
+        for layer, x0, y0, x1, y1 in wire_segments(net, scale):
+            kind = "trunk" if layer in ("M6", "M7") else "trunk_low"
+            boxes.setdefault(kind, []).append(
+                [min(x0, x1) - half, min(y0, y1) - half, max(x0, x1) + half, max(y0, y1) + half])
     with open(out, "w") as handle:
         json.dump(boxes, handle)
 
@@ -66,7 +133,7 @@ def draw(boxes_file, picture):
     x0, y0, x1, y1 = boxes.pop("die")
     top.shapes(die_layer).insert(kdb.DBox(x0, y0, x1, y1))
 
-    order = ["other"] + UNITS + ["macro"]
+    order = ["other"] + UNITS + ["macro", "trunk", "trunk_low"]
     layers = {}
     for number, kind in enumerate(order, start=1):
         layers[kind] = layout.layer(number, 0)

@@ -8,52 +8,91 @@ the 27 x 4 x 4 weight gradients of each accumulation group on a 128-bit drain po
 AHB-Lite slave on the fabric clock holds configuration and status. The block is one flat level
 on ASAP7, with 14 SRAM macros, at 800 MHz at the slow corner (SS, 0.63 V, 100 C).
 
-Run full-4 signs the block off: `signoff run` printed SIGNOFF PASS, with 27 checks
-passed, on the block that `make signoff` built at commit d033dbf. Our own clock-tree
-script still reads an insertion delay over its 350 ps limit at the slow corner, and the
-rule report finds six runs of one clock trunk net on M4, where only M6 and M7 may carry
-it. These and the other open items stand in `signoff/pending`.
+The block is not signed off yet, and release 1.0 is not made. The closing run full-6
+(commit 88cbbd1, runs/full-6.rst) built the block with the shallower clock tree and ran
+sign-off on its ECO's block: equivalence, LVS, DRC, gate-level simulation and power pass,
+but two items fail. One hold path from scan_in[4] into the second stage of the
+fabric-reset synchronizer misses by 6.9 ps at the fast corner, and 35 scan-enable pins
+in one MAC cell reach a slew of 347 ps against 320. Our own checks pass, the clock tree
+with 325.8 ps of insertion delay and 42.2 ps of skew at the slow corner, except the rule
+report, which finds short runs of one clock trunk net on M4. The open items stand below
+and in `signoff/pending`.
 
-![Routed block of run full-4 after its ECO: partial unit (purple) along the north row of partial SRAMs, MAC array (red) in the centre and west, loader (blue) and front end (green, yellow) by the south SRAMs, control (orange), kernel-map SRAMs at the east edge](doc/layout.png)
+![Routed block of run full-6 after its ECO: partial unit (purple) along the north row of partial SRAMs, MAC array (red) in the centre and west, loader (blue) and front end (green, yellow) by the south SRAMs, control (orange), kernel-map SRAMs at the east edge, clock trunk in black (red where it leaves M6 and M7)](doc/layout.png)
 
-Cells and macros of the routed block of run full-4 after its ECO (wires not drawn), by
-`flow/scripts/layout_picture.py`.
+Cells, macros and the clock trunk's wires of the routed block of run full-6 after its
+ECO, drawn by `flow/scripts/layout_picture.py`.
 
 ## Targets and measured results
 
 The RTL was frozen at commit 85c1781. One change followed, for a reason from a failing
 test: the bench run close_tokens lost a tile event, and commit 7a407bc makes the scanner
-space its tokens by a credit (runs/bench-2.rst). Later RTL changes need a reason from a
-report, a review or a failing test.
+space its tokens by a credit (runs/bench-2.rst). The SRAM views are typical only, so every
+figure that rests on them is an estimate.
 
-Run full-3 was the first to run `make signoff` end to end from a fresh clone and an empty
-build folder (commit 2d4a3f3, runs/full-3.rst). Beyond two stale pending rows, it failed
-sign-off on clock skew alone (88.7 ps). Run full-4 (commit d033dbf, runs/full-4.rst) balances the tree's leaf drivers
-and puts the SRAM clock buffers on the tree before it is built. Its build folder started
-from a copy of full-3's placement, whose stage keys are the same at both commits, and
-the flow ran again from the clock tree. The SRAM views are typical only, so every figure
-that rests on them is an estimate.
+The closing run full-6 started from a copy of full-5's synthesis, floorplan and
+placement, which full-5 built from an empty build folder at 4c2a369 with the same stage
+keys. full-5 itself failed sign-off on a fault of the scan restitch, fixed in 88cbbd1
+(runs/full-5.rst).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock setup, every mode and corner | >= 0 | met, +4.2 ps at func SS | full-4, d033dbf |
-| hold, every mode and corner | >= 0 | met, +1.6 ps at shift FF, +3.9 ps at func FF | full-4, d033dbf |
-| slew and capacitance | Liberty limits | met, worst slew 300.9 ps against 320 at SS; every port buffered | full-4, d033dbf |
-| core clock skew | <= 80 ps | 61.8 ps SS, 59.0 ps TT, 61.5 ps FF (own script); sign-off reads 57.9 ps | full-4, d033dbf |
-| core clock insertion delay | <= 350 ps | 315.8 to 377.6 ps at SS (missed); 196.4 to 257.9 ps at FF (own script); sign-off's mean latency 312.9 ps | full-4, d033dbf |
-| tile pass overhead (`pass_overhead_cycles`) | <= 64 cycles | 37 | full-4, d033dbf |
-| synthesised cells | about 50,000 planned; own check 75,000 logic cells | 78,318 (72,403 logic) | full-3 and full-4 |
-| outline, 1.5:1 at 53% starting utilization | fixed at RTL freeze | core 280.26 x 186.84 um, die 284.58 x 191.16 um | full-3 and full-4 |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 19 of 20 | full-4; sign-off function checks at 0679b74 (runs/bench-3.rst) |
-| line and branch coverage | 90% | 98.91% lines, 98.32% branches | sign-off function checks, 0679b74 |
-| SLVT share | <= 28% of cells | 19.8% | full-4 |
-| core flops behind clock gates | >= 90% | 99.8% | full-4 |
-| idle standard-cell power against full load | <= 15% | 8.7% (1.230 mW against 14.140 mW) | full-4 |
-| scan shift through the 8 chains | every bit | every chain passes, 9,080 flops | full-4 |
-| global route overflow, routing DRC | 0 | 0 overflow; 0 violations after the ECO's route | full-4 |
-| LVS, equivalence with synthesis and RTL, gate-level simulation | clean | all pass | full-4, d033dbf |
-| static IR drop | <= 3% | 0.70% (4.93 mV) | full-4 |
-| manufacturability rules on wires | 0 | trunk 6 (2.3 to 8.0 um on M4, one side-branch net), padding 0, reserved tracks 0 | full-4 |
+| core clock setup, every mode and corner | >= 0 | met, +10.1 ps at func SS | full-6, 88cbbd1 |
+| hold, every mode and corner | >= 0 | missed, -6.9 ps at FF in both modes on scan_in[4]; the next worst +4.5 ps | full-6, 88cbbd1 |
+| slew and capacitance | Liberty limits | missed, 35 scan-enable pins at up to 347.1 ps against 320 at SS | full-6, 88cbbd1 |
+| core clock skew | <= 80 ps | 42.2 ps SS, 40.0 ps TT, 41.7 ps FF (own script) | full-6, 88cbbd1 |
+| core clock insertion delay | <= 350 ps | 283.6 to 325.8 ps at SS, 175.2 to 216.9 ps at FF (own script) | full-6, 88cbbd1 |
+| tile pass overhead (`pass_overhead_cycles`) | <= 64 cycles | 37 | full-6, 88cbbd1 |
+| synthesised cells | 100,000 (sign-off); own check 75,000 logic cells | 78,318 (72,403 logic) | full-5 |
+| outline, 1.5:1 at 53% starting utilization | die 54,400.3 um2, fixed at RTL freeze | core 280.26 x 186.84 um, die 284.58 x 191.16 um | full-5 and full-6 |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 19 of 20 | full-6, 88cbbd1 |
+| line and branch coverage | 90% | 98.91% lines, 98.32% branches | full-6, 88cbbd1 |
+| SLVT share | <= 28% of cells | 20.9% of 80,754 | full-6, 88cbbd1 |
+| core flops behind clock gates | >= 90% | 99.8% | full-6, 88cbbd1 |
+| scan shift through the 8 chains | every bit | every chain passes, 9,080 flops | full-6, 88cbbd1 |
+| global route overflow, routing DRC | 0 | 0 overflow; 0 violations after the ECO's route | full-6, 88cbbd1 |
+| LVS, equivalence with synthesis, DRC | clean | pass | full-6, 88cbbd1 |
+| manufacturability rules on wires | 0 | trunk runs on M4 of one side-branch net (five in full-5), padding 0, reserved tracks 0 | full-5 |
+
+Sign-off's function checks on the bench of 3b867b8 (runs/bench-4.rst) and the closing run's own
+checks are in the records. Power, IR drop and the idle ratio of full-6 are in its record
+where they were read.
+
+## Open items and known weaknesses
+
+- Hold: scan_in[4] into u_control/u_sync_fabric_reset/q misses by 6.9 ps at FF. The
+  ECO's hold passes time scan_in with the flow's constraints, not sign-off's port budget.
+- Slew: the scan-enable net of one MAC cell's product register, 347.1 ps against 320 at
+  SS. Slew is repaired only at the tree step, on placement estimates.
+- Rule 1: the detailed router steps one side-branch trunk net down to M4 for 2.8 to
+  7.5 um in five places, though its guides hold only M6 and M7 (runs/clock-2.rst).
+- Release: sign-off with --release was not run, and the views of full-6 were built by
+  hand beside its sign-off run.
+- Weaknesses: mutants 22 and 108 (first-row gate enables held at 1) change no port, so the
+  sign-off bench cannot catch them, while tests/unit/top/gates_tb.sv does. The bench run
+  queue_full stops fabric_clk to fill the event queue, which never fills at 400 MHz, and
+  its ceilings on the held tiles are loose (runs/bench-4.rst).
+
+## Hand-off views
+
+`make views` writes them from the block that sign-off judges (the ECO's, in
+`build/flow/results/asap7/croaker_wge/eco`) into `build/views`, and `make signoff` ends
+with it. Nothing of it is committed.
+
+| file | content |
+|---|---|
+| `croaker_wge.gds` | the block's layout |
+| `croaker_wge.lef` | abstract: size, pins with layers, M9 supply pins, obstructions from the real shapes, reserved M7 tracks free from edge to edge (checked by `tests/scripts/check_lef_tracks.py`) |
+| `croaker_wge.v`, `croaker_wge.pg.v` | the scan-inserted netlist that LVS and gate-level simulation read, without and with supplies |
+| `croaker_wge_slow.lib`, `_typical.lib`, `_fast.lib` | timing models, each written with one corner loaded, from the func constraints without driving cells or loads |
+| `croaker_wge.spef` | parasitics of the final block (the kit has one RC corner) |
+| `croaker_wge_func.sdc`, `croaker_wge_shift.sdc` | the constraints by mode, as sign-off reads them |
+
+`tests/scripts/compare_views.py` compares a handful of each model's arcs with the block's
+own timing at every corner and fails beyond 5 ps. `doc/integration.rst` tells the chip
+team how to place, route, time and power the block, and `doc/rules-report.rst`
+(generated by `make rule-report`) gives the manufacturability rules' counts and the idle
+figures.
 
 ## Using the repository
 
@@ -66,7 +105,8 @@ command is the project's sign-off: only its SIGNOFF PASS counts as signed off.
 |---|---|
 | `make ci` | the test command: lock, model tests, unit benches, the mutant proof, top-level bench with mutants, synthesis and placement, size and floorplan checks, early sign-off |
 | `make place` | synthesis, floorplan and placement into `build/flow` |
-| `make signoff` | full build to GDS, the timing ECO, then the whole sign-off run and our own checks (`make checks`) on the ECO's block |
+| `make signoff` | full build to GDS, the timing ECO, then the whole sign-off run, our own checks (`make checks`), the rule report and the views on the ECO's block |
+| `make rule-report` | `doc/rules-report.rst` from the judged block and the idle run |
 | `make eco` | timing ECO on the routed block alone, as the flow variant `eco` (sign-off takes `-D variant=eco`) |
 | `make views` | hand-off views: GDS, LEF with the reserved M7 tracks free, Liberty per corner, netlist, SPEF, SDC |
 
@@ -80,4 +120,5 @@ Each flow stage is redone when the content of its inputs changes, not their date
 - `doc/interface.rst`: ports, registers, formats and arithmetic
 - `doc/microarchitecture.rst`: contracts between the units
 - `doc/design_review.rst`: the review table
+- `doc/integration.rst`: integration notes for the chip team
 - `runs/`: run table and records
