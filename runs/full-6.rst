@@ -20,6 +20,9 @@ Sign-off
     FAIL  slack        30 of 36 items passed, 393 s
             fail hold/func/FF: -0.006882 ns (at least 0), scan_in[4] to u_control/u_sync_fabric_reset/q$_SDFF_PP0_/SI; 1 of 20380 endpoints miss
     PASS  power        4 of 4 items passed, 507 s
+    PASS  gatesim      24 of 24 items passed, 895 s
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF FAIL croaker_wge (not signed off): 25 passed; failed: slack, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 The restitch fault of full-5 is gone: equivalence with synthesis passes. Two items fail:
 
@@ -48,6 +51,9 @@ insertion, own script SS                285.1 to 326.7 ps                283.6 t
 insertion, own script TT / FF (max)     255.1 / 217.5 ps                 254.1 / 216.9 ps
 skew, own script SS / TT / FF           41.6 / 39.6 / 41.9 ps            42.2 / 40.0 / 41.7 ps
 tree step hold buffers, ECO cells       3,729, 406                       3,727, 379
+sign-off mean latency, skew             281.2 ps, 38.0 ps                280.7 ps, 37.6 ps
+power, IR drop                          not read                         70.31 mW, 0.54% (3.80 mV)
+area (cells and SRAMs)                  28,749 um2                       28,745 um2
 ======================================= ================================ ===============================
 
 Five worst paths, from sign-off's reports::
@@ -67,6 +73,20 @@ Five worst paths, from sign-off's reports::
                     +6.2 ps u_scanner/issue_pair[4] -> u_buffers/u_kmap_1/u_macro
                     +7.6 ps u_loader/stream_count[4] -> u_buffers/u_mask_1/u_macro
                     +7.8 ps u_loader/kmap_wdata[14] -> u_buffers/u_kmap_1/u_macro
+
+Views
+-----
+
+``make views`` on the ECO's block, run by hand beside the sign-off run, ended with exit 0::
+
+    lef_pins: 371 pins; signal pins by side and layer: S M5 108, W M4 261
+    lef_pins: supplies on M9: VDD 13 rectangles, VSS 13 rectangles
+    lef_tracks: MACRO croaker_wge, 1112 reserved M7 tracks (pitch 0.064, offset 0.032, every 4), 39539 OBS and 0 PIN rectangles on M7
+    PASS: every reserved M7 track is free from edge to edge
+    PASS: every compared arc within 5 ps at fast, slow, typical
+
+The 108 compared arcs differ from the block's own timing by 3.9 ps at most. The LEF
+check and the comparison both failed on their damaged cases for the planted reasons.
 
 Own checks
 ----------

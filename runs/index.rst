@@ -28,7 +28,7 @@ full-4    d033dbf*   ECO, SIGNOFF PASS    +4.2       0          +1.6      0     
 clock-2   e4d2e36*   tree step, glob. rte n/a        n/a        n/a       0          n/a       n/a        clock-2.rst
 bench-4   3b867b8    RTL bench, mutants   n/a        n/a        n/a       n/a        n/a       n/a        bench-4.rst
 full-5    4c2a369    ECO, SIGNOFF FAIL    +4.3       0          +2.3      0          0         28,749     full-5.rst
-full-6    88cbbd1*   ECO, SIGNOFF FAIL    +10.1      0          -6.9      0          0         n/a        full-6.rst
+full-6    88cbbd1*   ECO, SIGNOFF FAIL    +10.1      0          -6.9      0          0         28,745     full-6.rst
 ========= ========== ==================== ========== ========== ========= ========== ========= ========== ====================
 
 CI (`.ci/run` on a fresh clone with an empty HOME) took 21 min 25 s at 0d03d16, with

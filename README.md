@@ -51,12 +51,13 @@ keys. full-5 itself failed sign-off on a fault of the scan restitch, fixed in 88
 | core flops behind clock gates | >= 90% | 99.8% | full-6, 88cbbd1 |
 | scan shift through the 8 chains | every bit | every chain passes, 9,080 flops | full-6, 88cbbd1 |
 | global route overflow, routing DRC | 0 | 0 overflow; 0 violations after the ECO's route | full-6, 88cbbd1 |
-| LVS, equivalence with synthesis, DRC | clean | pass | full-6, 88cbbd1 |
+| LVS, equivalence with synthesis and RTL, DRC, gate-level simulation | clean | pass (gate-level 24 of 24) | full-6, 88cbbd1 |
+| static IR drop, power | <= 3% | 0.54% (3.80 mV), 70.31 mW | full-6, 88cbbd1 |
+| hand-off views | built, models within 5 ps of the block | built; 108 arcs within 3.9 ps; reserved M7 tracks free in the LEF | full-6, 88cbbd1 |
 | manufacturability rules on wires | 0 | trunk runs on M4 of one side-branch net (five in full-5), padding 0, reserved tracks 0 | full-5 |
 
 Sign-off's function checks on the bench of 3b867b8 (runs/bench-4.rst) and the closing run's own
-checks are in the records. Power, IR drop and the idle ratio of full-6 are in its record
-where they were read.
+checks are in the records.
 
 ## Open items and known weaknesses
 
