@@ -68,15 +68,15 @@ fakeram7_64x256    6     3.0
 fakeram7_2048x39   2     4.0
 ================== ===== =================
 
-With these, sign-off reads a total power of 70.60 mW and a worst static drop of 4.93 mV
-(0.70%) on VDD and 3.77 mV (0.54%) on VSS at 0.7 V, measured from the M9 pins (run
-full-4). The block's limit is 3% on each rail. The chip grid's drop up to the pins adds
-to the block's own, so the block takes 0.70% of a rail's budget, and a chip that holds the
-whole path to 3% has 2.3% left for its own grid.
+With these, sign-off reads a total power of 70.31 mW and a worst static drop of 3.80 mV
+(0.54%) at 0.7 V, measured from the M9 pins. The block's limit is 3% on each rail. The
+chip grid's drop up to the pins adds to the block's own, so the block takes 0.54% of a
+rail's budget, and a chip that holds the whole path to 3% has about 2.4% left for its
+own grid.
 
 Idle, with the clock running, the engine enabled and no tile queued, the standard cells
-draw 1.230 mW against 14.140 mW in the sustained workload at the typical corner (8.7%),
-and 99.8% of the core flops sit behind a clock gate (run full-4).
+draw 1.150 mW against 13.860 mW in the sustained workload at the typical corner (8.3%),
+and 99.8% of the core flops sit behind a clock gate.
 
 Clocks
 ------
@@ -220,8 +220,8 @@ simulation and power passed, with setup +10.1 ps at the slow corner. Two items f
 hold on the path from scan_in[4] into the fabric-reset synchronizer (-6.9 ps at FF) and
 the slew of one MAC cell's scan-enable net (347.1 ps against 320). Our own checks passed
 the scan shift through all eight chains, the four-state simulation, the clock tree at
-every corner, the SLVT share (20.9%) and the gated flops. The rule report on run full-5's
-routed block found five trunk runs of 2.8 to 7.5 um on M4 on one clock net.
+every corner, the SLVT share (20.9%), the gated flops and the idle ratio (8.3%). The rule
+report found seven trunk runs of 2.0 to 5.1 um on M4 on one clock net.
 
 These were not run: sign-off with --release, any capture or ATPG pattern beyond the shift
 simulation, dynamic IR drop, and timing with a neighbouring engine or the chip's own

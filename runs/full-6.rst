@@ -92,5 +92,19 @@ Own checks
 ----------
 
 Scan shift through the 8 chains (9,080 flops), four-state, the clock tree at all three
-corners, the SLVT share (20.9% of 80,754 cells) and the gated flops (99.8%) passed on the
-ECO's block.
+corners, the SLVT share (20.9% of 80,754 cells), the gated flops (99.8%) and the idle
+ratio passed on the ECO's block::
+
+    idle: standard cells 1.150 mW (sequential 0.135, combinational 0.594, clock 0.421), macros 23.300 mW, 100.0% of pins annotated
+    workload: standard cells 13.860 mW (sequential 3.340, combinational 8.370, clock 2.150), macros 23.900 mW, 100.0% of pins annotated
+    idle ratio 8.3% (limit 15%)
+
+The rule report failed on rule 1 alone::
+
+    rule 1: clknet_2_1_0_core_clk_side runs 5.145 um on M4
+    RULES trunk_layer 7
+    RULES padding 0
+    RULES reserved_track 0
+
+All seven runs, 2.0 to 5.1 um on M4, are on the side branch's net again, as in full-4
+and full-5 (clock-2).

@@ -54,7 +54,8 @@ keys. full-5 itself failed sign-off on a fault of the scan restitch, fixed in 88
 | LVS, equivalence with synthesis and RTL, DRC, gate-level simulation | clean | pass (gate-level 24 of 24) | full-6, 88cbbd1 |
 | static IR drop, power | <= 3% | 0.54% (3.80 mV), 70.31 mW | full-6, 88cbbd1 |
 | hand-off views | built, models within 5 ps of the block | built; 108 arcs within 3.9 ps; reserved M7 tracks free in the LEF | full-6, 88cbbd1 |
-| manufacturability rules on wires | 0 | trunk runs on M4 of one side-branch net (five in full-5), padding 0, reserved tracks 0 | full-5 |
+| manufacturability rules on wires | 0 | trunk 7 (2.0 to 5.1 um on M4, one side-branch net), padding 0, reserved tracks 0 | full-6, 88cbbd1 |
+| idle standard-cell power against full load | <= 15% | 8.3% (1.150 mW against 13.860 mW) | full-6, 88cbbd1 |
 
 Sign-off's function checks on the bench of 3b867b8 (runs/bench-4.rst) and the closing run's own
 checks are in the records.
@@ -65,8 +66,8 @@ checks are in the records.
   ECO's hold passes time scan_in with the flow's constraints, not sign-off's port budget.
 - Slew: the scan-enable net of one MAC cell's product register, 347.1 ps against 320 at
   SS. Slew is repaired only at the tree step, on placement estimates.
-- Rule 1: the detailed router steps one side-branch trunk net down to M4 for 2.8 to
-  7.5 um in five places, though its guides hold only M6 and M7 (runs/clock-2.rst).
+- Rule 1: the detailed router steps one side-branch trunk net down to M4 for 2.0 to
+  5.1 um in seven places, though its guides hold only M6 and M7 (runs/clock-2.rst).
 - Release: sign-off with --release was not run, and the views of full-6 were built by
   hand beside its sign-off run.
 - Weaknesses: mutants 22 and 108 (first-row gate enables held at 1) change no port, so the
