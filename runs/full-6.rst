@@ -108,3 +108,7 @@ The rule report failed on rule 1 alone::
 
 All seven runs, 2.0 to 5.1 um on M4, are on the side branch's net again, as in full-4
 and full-5 (clock-2).
+
+``make rule-report`` on the same block and idle run wrote doc/rules-report.rst with the
+same counts and exited non-zero on rule 1, and its damaged case failed as it must. The
+damaged-input run of the idle-ratio check had not ended when this record was written.
