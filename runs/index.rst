@@ -32,7 +32,8 @@ full-6    88cbbd1*   ECO, SIGNOFF FAIL    +10.1      0          -6.9      0     
 ========= ========== ==================== ========== ========== ========= ========== ========= ========== ====================
 
 CI (`.ci/run` on a fresh clone with an empty HOME) took 21 min 25 s at 0d03d16, with
-the flow of full-5 running beside it.
+the flow of full-5 running beside it, and 20 min 55 s at a3ddae6, beside full-6's own
+checks.
 
 An asterisk marks flow stages of that commit run on an older netlist or placement. For
 full-1 the hold column is the flow's own extraction at SS; for full-1e, full-2, full-3 and full-4 it is
