@@ -18,6 +18,9 @@ ECO_THREADS ?= $(NUM_CORES)
 # buffers up to the cap, leaving the worst at +4.2 ps; 10 ps asks less of it.
 # The buffer cap stops a hold repair that has stalled.
 ECO_HOLD_MARGIN_PS ?= 10
+# Input ports get a margin of their own (eco.tcl, hold on input ports): sign-off
+# read the path from scan_in[4] 17.3 ps worse than the ECO had left it (full-6).
+ECO_PORT_HOLD_MARGIN_PS ?= 25
 ECO_MAX_BUFFER_PERCENT ?= 1
 
 ECO_ORFS = $(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS)
@@ -31,7 +34,7 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.key $(if $(ECO_DB),,$(STAMPS)/final.done)
 	@test -f $(ECO_SPEF) || { echo "eco: no SPEF at $(ECO_SPEF)"; exit 1; }
 	$(ECO_ORFS) run RUN_SCRIPT=$(SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_DB=$(ECO_INPUT) ECO_SPEF=$(abspath $(ECO_SPEF)) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) \
-	  ECO_MAX_BUFFER_PERCENT=$(ECO_MAX_BUFFER_PERCENT)
+	  ECO_MAX_BUFFER_PERCENT=$(ECO_MAX_BUFFER_PERCENT) ECO_PORT_HOLD_MARGIN_PS=$(ECO_PORT_HOLD_MARGIN_PS)
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_ORFS) do-6_report do-gds
 	touch $@

@@ -6,11 +6,18 @@
 # and leaves every other net's as it is.
 set trunk [trunk_nets]
 set_routing_layers -signal M2-M7 -clock M6-M7
+
+# M6 under the straps (strap_rows.tcl): the trunk's route gets no M6 capacity
+# in the gcell rows that an M6 strap crosses
+source $::env(CROAKER_FLOW)/scripts/strap_rows.tcl
+set strap_rows [strap_rows_reserve]
 foreach net $trunk {
   grt::add_net_to_route $net
 }
 global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/congestion_trunk.rpt -verbose
 utl::info FLW 980 "[llength $trunk] clock trunk nets rerouted on M6 and M7"
+
+strap_rows_check $trunk $strap_rows
 
 # Guides of every clock net by layer, pin access included
 foreach net [[ord::get_db_block] getNets] {

@@ -101,6 +101,20 @@ utl::info FLW 989 "$renamed nets renamed apart from their cells, [llength $turne
 source $::env(CROAKER_FLOW)/scripts/rules.tcl
 global_route -start_incremental
 
+# Slew and load
+# The tree step is the last to repair slew, on placement estimates. In full-6 the
+# routed scan-enable branch of one MAC cell's product register reached 347.1 ps
+# at 35 pins against 320, and the loader's mask register up to 343.8 ps; the
+# flow's final report and sign-off read the same figures. Repaired here on the
+# extracted parasitics, with a tenth of the limit to spare for the routes of
+# the new buffers.
+proc eco_design_violations {} {
+  return "slew [sta::max_slew_violation_count], load [sta::max_capacitance_violation_count]"
+}
+utl::info FLW 978 "before the design repair: [eco_design_violations]"
+repair_design -slew_margin 10 -cap_margin 10
+utl::info FLW 978 "after the design repair: [eco_design_violations]"
+
 repair_timing -setup -setup_margin 0 -skip_buffering -verbose
 
 # Hold repair can go on adding a buffer an iteration on endpoints that it no
@@ -131,6 +145,45 @@ set_propagated_clock [all_clocks]
 puts "ECO shift mode, before its hold pass"
 report_timing_by_corner
 eco_repair_hold shift
+
+# Hold on input ports
+# Port budgets count from the register nearest the mean clock arrival. Sign-off
+# picks it with one corner loaded; this session holds two and picks the register
+# nearest the mean at both, which in full-6 was clocked 5.9 ps later at the fast
+# corner than sign-off's. With the new hold buffers' routes, sign-off read the
+# path from scan_in[4] 17.3 ps worse than this session had left it (-6.9
+# against +10.4 ps). Every input whose hold slack at the fast corner is under
+# ECO_PORT_HOLD_MARGIN_PS gets a buffer in front of the endpoint, a few rounds at
+# most, where the endpoint's setup slack at the slow corner leaves room for it.
+# Shift mode holds both test controls high, so the chain inputs are timed too.
+proc eco_port_hold {} {
+  set margin $::env(ECO_PORT_HOLD_MARGIN_PS)
+  set inserted {}
+  foreach port [all_inputs -no_clocks] {
+    set port_name [get_full_name $port]
+    for {set round 0} {$round < 8} {incr round} {
+      set paths [find_timing_paths -from $port -path_delay min -corner fast -group_path_count 1]
+      if {![llength $paths]} {
+        break
+      }
+      set path [lindex $paths 0]
+      set slack [get_property $path slack]
+      if {$slack >= $margin} {
+        break
+      }
+      set endpoint [get_property $path endpoint]
+      set setup_paths [find_timing_paths -to $endpoint -path_delay max -corner slow -group_path_count 1]
+      if {[llength $setup_paths] && [get_property [lindex $setup_paths 0] slack] < 50} {
+        utl::warn FLW 977 "$port_name: hold slack $slack ps at [get_full_name $endpoint], whose setup slack leaves no room for a buffer"
+        break
+      }
+      set buffer [insert_buffer -load_pins $endpoint -buffer_cell BUFx2_ASAP7_75t_L -buffer_name port_hold -net_name port_hold_net]
+      lappend inserted "$port_name ([format %.1f $slack] ps at [get_full_name $endpoint])"
+    }
+  }
+  utl::info FLW 976 "[llength $inserted] buffers on input hold paths under $margin ps: $inserted"
+}
+eco_port_hold
 
 # Back to the flow's mode, scan_en free again, for a last sizing pass on setup
 # and a hold pass on whatever the sizing moved
