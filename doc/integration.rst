@@ -4,10 +4,11 @@ Integration notes
 Croaker-WGE is delivered as one hard block, ``croaker_wge``, that the chip places 48
 times. It is a flat ASAP7 block with 14 SRAM macros inside, its fill and drain ports face
 the tile DMA on the west edge, and everything else enters from the south edge. The
-figures on this page are those of run full-6 (the block after its timing ECO, built at
-commit 88cbbd1) unless a line names another run. That block is not signed off: sign-off
-fails on one hold path from scan_in[4] and on the slew of one scan-enable net, and the
-rule report finds short runs of one clock trunk net on M4 (see the last section).
+figures on this page are those of release 1.0, the block of run full-8 after its timing
+ECO (built from an empty folder at commit 06b139d, signed off with --release at commit
+0b31cfa), unless a line names another run. The sign-off command passed on it with
+--release; one project rule is missed, since our rule report finds two short clock trunk
+runs below M6 (see the last section).
 
 Outline and pins
 ----------------
@@ -75,7 +76,7 @@ rail's budget, and a chip that holds the whole path to 3% has about 2.4% left fo
 own grid.
 
 Idle, with the clock running, the engine enabled and no tile queued, the standard cells
-draw 1.150 mW against 13.860 mW in the sustained workload at the typical corner (8.3%),
+draw 1.140 mW against 13.860 mW in the sustained workload at the typical corner (8.2%),
 and 99.8% of the core flops sit behind a clock gate.
 
 Clocks
@@ -98,9 +99,9 @@ clock-tree script, are:
 corner   core_clk arrival min, mean,   skew
          max (ps)                      (ps)
 ======== ============================= =========
-slow     283.6, 300.9, 325.8           42.2
-typical  214.1, 229.1, 254.1           40.0
-fast     175.2, 190.3, 216.9           41.7
+slow     283.5, 301.0, 325.8           42.3
+typical  214.1, 229.3, 254.2           40.1
+fast     175.2, 190.4, 216.6           41.4
 ======== ============================= =========
 
 The limits are 350 ps of insertion delay and 80 ps of skew, so the latest register has
@@ -215,14 +216,17 @@ assumes so.
 What was run
 ------------
 
-Run full-6 ran the sign-off command on the ECO's block. Equivalence, LVS, DRC, gate-level
-simulation and power passed, with setup +10.1 ps at the slow corner. Two items failed:
-hold on the path from scan_in[4] into the fabric-reset synchronizer (-6.9 ps at FF) and
-the slew of one MAC cell's scan-enable net (347.1 ps against 320). Our own checks passed
-the scan shift through all eight chains, the four-state simulation, the clock tree at
-every corner, the SLVT share (20.9%), the gated flops and the idle ratio (8.3%). The rule
-report found seven trunk runs of 2.0 to 5.1 um on M4 on one clock net.
+Run full-8 built the block from an empty folder at 06b139d. At 0b31cfa the sign-off
+command with --release passed on its ECO's block: 29 checks, among them equivalence with
+synthesis and the RTL, LVS, DRC (on 116 of 580 windows), gate-level simulation, power and
+IR drop, with setup +6.1 ps at the slow corner and hold +0.3 ps at the fast corner in both
+modes. Our own checks passed the scan shift through all eight chains, the four-state
+simulation, the clock tree at every corner, the SLVT share (20.9%) and the gated flops
+(99.8%), and the idle ratio (8.2%). The rule report found two clock trunk runs below M6,
+2.9 um on M5 (clknet_2_1_0_core_clk_side) and 2.9 um on M3 (fabric_clk), which the ECO's
+detailed route made; the routed block before the ECO had none. Padding and the reserved
+M7 tracks read 0.
 
-These were not run: sign-off with --release, any capture or ATPG pattern beyond the shift
+These were not run: any capture or ATPG pattern beyond the shift
 simulation, dynamic IR drop, and timing with a neighbouring engine or the chip's own
 clock tree. No chip tool has read the LEF or the Liberty models.

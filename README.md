@@ -8,20 +8,25 @@ the 27 x 4 x 4 weight gradients of each accumulation group on a 128-bit drain po
 AHB-Lite slave on the fabric clock holds configuration and status. The block is one flat level
 on ASAP7, with 14 SRAM macros, at 800 MHz at the slow corner (SS, 0.63 V, 100 C).
 
-The block is not signed off yet, and release 1.0 is not made. The closing run full-6
-(commit 88cbbd1, runs/full-6.rst) built the block with the shallower clock tree and ran
-sign-off on its ECO's block: equivalence, LVS, DRC, gate-level simulation and power pass,
-but two items fail. One hold path from scan_in[4] into the second stage of the
-fabric-reset synchronizer misses by 6.9 ps at the fast corner, and 35 scan-enable pins
-in one MAC cell reach a slew of 347 ps against 320. Our own checks pass, the clock tree
-with 325.8 ps of insertion delay and 42.2 ps of skew at the slow corner, except the rule
-report, which finds short runs of one clock trunk net on M4. The open items stand below
-and in `signoff/pending`.
+**Release 1.0** is the block built by run full-8 from an empty build folder at commit
+06b139d. At commit 0b31cfa, `signoff run` with `--release` on that block ended SIGNOFF
+PASS (29 checks passed, nothing open to the sign-off command). The release is not closed,
+though: one project rule is missed. Our rule report finds two clock trunk runs below M6
+on the block after its ECO (2.9 um on M5 and 2.9 um on M3, rule 1), where the routed
+block before the ECO had none; the ECO's detailed route keeps the clock wires but rerouted
+pieces of them next to its new cells. That row stands in `signoff/pending`, and every
+other own check passes. full-8's own `make signoff` at 06b139d stopped at a stale pending
+list (sign-off refused two rows written for full-6 under which nothing failed any more),
+so the rows were removed in 0b31cfa and `make signoff` ran again there on full-8's build
+folder, where every stage key was unchanged and nothing was rebuilt. A `make signoff`
+from an empty folder at 0b31cfa itself has not been run. Records: runs/full-8.rst and
+runs/index.rst.
 
-![Routed block of run full-6 after its ECO: partial unit (purple) along the north row of partial SRAMs, MAC array (red) in the centre and west, loader (blue) and front end (green, yellow) by the south SRAMs, control (orange), kernel-map SRAMs at the east edge, clock trunk in black (red where it leaves M6 and M7)](doc/layout.png)
+![Routed block of release 1.0 (run full-8, after its ECO): partial unit (purple) along the north row of partial SRAMs, MAC array (red) in the centre and west, loader (blue) and front end (green, yellow) by the south SRAMs, control (orange), kernel-map SRAMs at the east edge, clock trunk on M6 and M7 in black](doc/layout.png)
 
-Cells, macros and the clock trunk's wires of the routed block of run full-6 after its
-ECO, drawn by `flow/scripts/layout_picture.py`.
+Cells, macros and the clock trunk's wires of the routed block of release 1.0 (run full-8,
+after its ECO), drawn by `flow/scripts/layout_picture.py`; a trunk wire below M6 would be
+red.
 
 ## Targets and measured results
 
@@ -30,50 +35,63 @@ test: the bench run close_tokens lost a tile event, and commit 7a407bc makes the
 space its tokens by a credit (runs/bench-2.rst). The SRAM views are typical only, so every
 figure that rests on them is an estimate.
 
-The closing run full-6 started from a copy of full-5's synthesis, floorplan and
-placement, which full-5 built from an empty build folder at 4c2a369 with the same stage
-keys. full-5 itself failed sign-off on a fault of the scan restitch, fixed in 88cbbd1
-(runs/full-5.rst).
+The release run full-8 built every stage from an empty build folder at 06b139d; its
+sign-off with --release and its own checks ran at 0b31cfa on that folder (above).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock setup, every mode and corner | >= 0 | met, +10.1 ps at func SS | full-6, 88cbbd1 |
-| hold, every mode and corner | >= 0 | missed, -6.9 ps at FF in both modes on scan_in[4]; the next worst +4.5 ps | full-6, 88cbbd1 |
-| slew and capacitance | Liberty limits | missed, 35 scan-enable pins at up to 347.1 ps against 320 at SS | full-6, 88cbbd1 |
-| core clock skew | <= 80 ps | 42.2 ps SS, 40.0 ps TT, 41.7 ps FF (own script) | full-6, 88cbbd1 |
-| core clock insertion delay | <= 350 ps | 283.6 to 325.8 ps at SS, 175.2 to 216.9 ps at FF (own script) | full-6, 88cbbd1 |
-| tile pass overhead (`pass_overhead_cycles`) | <= 64 cycles | 37 | full-6, 88cbbd1 |
-| synthesised cells | 100,000 (sign-off); own check 75,000 logic cells | 78,318 (72,403 logic) | full-5 |
-| outline, 1.5:1 at 53% starting utilization | die 54,400.3 um2, fixed at RTL freeze | core 280.26 x 186.84 um, die 284.58 x 191.16 um | full-5 and full-6 |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 19 of 20 | full-6, 88cbbd1 |
-| line and branch coverage | 90% | 98.91% lines, 98.32% branches | full-6, 88cbbd1 |
-| SLVT share | <= 28% of cells | 20.9% of 80,754 | full-6, 88cbbd1 |
-| core flops behind clock gates | >= 90% | 99.8% | full-6, 88cbbd1 |
-| scan shift through the 8 chains | every bit | every chain passes, 9,080 flops | full-6, 88cbbd1 |
-| global route overflow, routing DRC | 0 | 0 overflow; 0 violations after the ECO's route | full-6, 88cbbd1 |
-| LVS, equivalence with synthesis and RTL, DRC, gate-level simulation | clean | pass (gate-level 24 of 24) | full-6, 88cbbd1 |
-| static IR drop, power | <= 3% | 0.54% (3.80 mV), 70.31 mW | full-6, 88cbbd1 |
-| hand-off views | built, models within 5 ps of the block | built; 108 arcs within 3.9 ps; reserved M7 tracks free in the LEF | full-6, 88cbbd1 |
-| manufacturability rules on wires | 0 | trunk 7 (2.0 to 5.1 um on M4, one side-branch net), padding 0, reserved tracks 0 | full-6, 88cbbd1 |
-| idle standard-cell power against full load | <= 15% | 8.3% (1.150 mW against 13.860 mW) | full-6, 88cbbd1 |
+| sign-off | SIGNOFF PASS | PASS with --release, 29 checks passed, none open | full-8, 06b139d; sign-off at 0b31cfa |
+| core clock setup, every mode and corner | >= 0 | met, +6.1 ps at func SS | full-8, 06b139d; sign-off at 0b31cfa |
+| hold, every mode and corner | >= 0 | met, +0.3 ps at FF in both modes (a scan link into a MAC cell); the next worst +8.2 ps | full-8, 06b139d; sign-off at 0b31cfa |
+| slew and capacitance | Liberty and SDC limits | met, none over 320 ps at SS | full-8, 06b139d; sign-off at 0b31cfa |
+| core clock skew | <= 80 ps | 42.3 ps SS, 40.1 ps TT, 41.4 ps FF (own script) | full-8, 06b139d; sign-off at 0b31cfa |
+| core clock insertion delay | <= 350 ps | 283.5 to 325.8 ps at SS, 175.2 to 216.6 ps at FF (own script) | full-8, 06b139d; sign-off at 0b31cfa |
+| tile pass overhead (`pass_overhead_cycles`) | <= 64 cycles | 37 | full-8, 06b139d; sign-off at 0b31cfa |
+| synthesised cells | 100,000 (sign-off); own check 75,000 logic cells | 78,318 (72,403 logic) | full-8, 06b139d; sign-off at 0b31cfa |
+| outline, 1.5:1 at 53% starting utilization | die 54,400.3 um2, fixed at RTL freeze | core 280.26 x 186.84 um, die 284.58 x 191.16 um | full-8, 06b139d; sign-off at 0b31cfa |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 19 of 20 | full-8, 06b139d; sign-off at 0b31cfa |
+| line and branch coverage | 90% | 98.91% lines, 98.32% branches | full-8, 06b139d; sign-off at 0b31cfa |
+| SLVT share | <= 28% of cells | 20.9% of 80,796 | full-8, 06b139d; sign-off at 0b31cfa |
+| core flops behind clock gates | >= 90% | 99.8% | full-8, 06b139d; sign-off at 0b31cfa |
+| scan shift through the 8 chains | every bit | every chain passes, 9,080 flops | full-8, 06b139d; sign-off at 0b31cfa |
+| global route overflow, routing DRC | 0 | 0 overflow; 0 violations after the ECO's route | full-8, 06b139d; sign-off at 0b31cfa |
+| LVS, equivalence with synthesis and RTL, DRC, gate-level simulation | clean | pass (gate-level 24 of 24) | full-8, 06b139d; sign-off at 0b31cfa |
+| static IR drop, power | <= 3% | 0.54% (3.80 mV), 70.31 mW | full-8, 06b139d; sign-off at 0b31cfa |
+| hand-off views | built, models within 5 ps of the block | built (`make views`, exit 0); 108 arcs within 3.9 ps; LEF with 371 pins, supplies on M9 and all 1,112 reserved M7 tracks free | full-8, 06b139d; sign-off at 0b31cfa |
+| manufacturability rules on wires | 0 | missed: trunk 2 (2.9 um on M5 and 2.9 um on M3, made by the ECO's route; 0 before the ECO), padding 0, reserved tracks 0 | full-8, 06b139d; sign-off at 0b31cfa |
+| idle standard-cell power against full load | <= 15% | 8.2% (1.140 mW against 13.860 mW) | full-8, 06b139d; sign-off at 0b31cfa |
 
 Sign-off's function checks on the bench of 3b867b8 (runs/bench-4.rst) and the closing run's own
 checks are in the records.
 
 ## Open items and known weaknesses
 
-- Hold: scan_in[4] into u_control/u_sync_fabric_reset/q misses by 6.9 ps at FF. The
-  ECO's hold passes time scan_in with the flow's constraints, not sign-off's port budget.
-- Slew: the scan-enable net of one MAC cell's product register, 347.1 ps against 320 at
-  SS. Slew is repaired only at the tree step, on placement estimates.
-- Rule 1: the detailed router steps one side-branch trunk net down to M4 for 2.0 to
-  5.1 um in seven places, though its guides hold only M6 and M7 (runs/clock-2.rst).
-- Release: sign-off with --release was not run, and the views of full-6 were built by
-  hand beside its sign-off run.
+- Rule 1 (trunks on M6 and M7 only): two runs of 2.9 um below M6 on the release block,
+  clknet_2_1_0_core_clk_side on M5 and fabric_clk on M3, both made by the ECO's detailed
+  route; the block before the ECO reads 0 (runs/full-8.rst, signoff/pending). Not mended
+  in this release. A likely fix is to hold the clock wires fixed in the ECO's route, or to
+  reroute the trunk nets by a scripted step after it; neither was tried.
+
+What is thin, not run, or known weak:
+
+- Margins: hold is met by +0.3 ps at FF (u_loader/kmap_waddr[5] into a MAC cell's scan
+  input) and setup by +6.1 ps at SS, on typical-only SRAM views. The chip's own hold check
+  on the models should keep the 4 to 6 ps that flat timing is known to lose against a
+  block timed alone.
+- Release run: full-8 was built from an empty folder at 06b139d; sign-off with --release,
+  the own checks, the rule report and the views ran at 0b31cfa on that folder, which
+  differs from 06b139d only in the pending list, runs/signoff.csv and records. No
+  `make signoff` from an empty folder at 0b31cfa itself was run.
 - Weaknesses: mutants 22 and 108 (first-row gate enables held at 1) change no port, so the
-  sign-off bench cannot catch them, while tests/unit/top/gates_tb.sv does. The bench run
-  queue_full stops fabric_clk to fill the event queue, which never fills at 400 MHz, and
-  its ceilings on the held tiles are loose (runs/bench-4.rst).
+  sign-off bench cannot catch them, while tests/unit/top/gates_tb.sv does. Mutant 6
+  (rtl/tile_loader.sv, bit 1 of `kmap_hold_words - 1` inverted) survives, and by reading
+  the RTL it is equivalent: the counter then runs 2, 3, 0 in place of 2, 1, 0, and only
+  `!= 0` and `== 2` are ever read, so no test can tell the two apart; this was reasoned,
+  not proved. The bench run queue_full stops fabric_clk to fill the event queue, which
+  never fills at 400 MHz, and its ceilings on the held tiles are loose (runs/bench-4.rst).
+- Not run: DRC beyond sign-off's 116 of 580 windows, capture or ATPG patterns beyond the
+  shift simulation, dynamic IR drop, and timing with a neighbouring engine or the chip's
+  clock tree.
 
 ## Hand-off views
 
