@@ -10,8 +10,8 @@ on ASAP7, with 14 SRAM macros, at 800 MHz at the slow corner (SS, 0.63 V, 100 C)
 
 **Release 1.0** is the block built by run full-8 from an empty build folder at commit
 06b139d. At commit 0b31cfa, `signoff run` with `--release` on that block ended SIGNOFF
-PASS (29 checks passed, nothing open to the sign-off command). The release is not closed,
-though: one project rule is missed. Our rule report finds two clock trunk runs below M6
+PASS (29 checks passed, nothing open to the sign-off command). Release 1.0 is not signed
+off as a whole, though: one project rule is missed. Our rule report finds two clock trunk runs below M6
 on the block after its ECO (2.9 um on M5 and 2.9 um on M3, rule 1), where the routed
 block before the ECO had none; the ECO's detailed route keeps the clock wires but rerouted
 pieces of them next to its new cells. That row stands in `signoff/pending`, and every
@@ -89,6 +89,11 @@ What is thin, not run, or known weak:
   `!= 0` and `== 2` are ever read, so no test can tell the two apart; this was reasoned,
   not proved. The bench run queue_full stops fabric_clk to fill the event queue, which
   never fills at 400 MHz, and its ceilings on the held tiles are loose (runs/bench-4.rst).
+- Log message numbers: FLW-0983 and FLW-0984 mean the leaf balance in the tree step's
+  log and the strap rows in the global route's, and FLW-0976 a chain fault in
+  scan_restitch.tcl and the input hold pass in eco.tcl. The numbers were reused by
+  mistake in 58996e1 and 06b139d and are left as they are in this release, since a change
+  would move the route and ECO stage keys of the release block.
 - Not run: DRC beyond sign-off's 116 of 580 windows, capture or ATPG patterns beyond the
   shift simulation, dynamic IR drop, and timing with a neighbouring engine or the chip's
   clock tree.
