@@ -134,6 +134,12 @@ scripted reroute of the trunk nets after it.
 Own checks, rule report and views
 ---------------------------------
 
+The run at 0b31cfa ended with exit 2: sign-off passed, and every own check passed and
+failed on its damaged input as it must, except the rule counts (``make rules``) and the
+rule report, which failed on rule 1 (below). The views step at its end found the view
+files already built by the hand-run below and ran the model comparison again, which
+passed (every compared arc within 5 ps at fast, slow and typical).
+
 From the run at 0b31cfa (``make -k checks`` on the ECO's block)::
 
     PASS: scan shift, 8 chains, 9080 flops
