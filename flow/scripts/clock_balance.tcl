@@ -240,7 +240,7 @@ for {set round 1} {$round <= $leaf_rounds + 1} {incr round} {
     }
     lappend summary [format "%s %.1f to %.1f, target %.1f" $clock [lindex $values 0] [lindex $values end] [dict get $targets $clock]]
   }
-  utl::info FLW 983 "leaf round $round, leaf driver means: [join $summary {; }] ps"
+  utl::info FLW 959 "leaf round $round, leaf driver means: [join $summary {; }] ps"
 
   # Steps that overshot are taken back
   set changes 0
@@ -292,4 +292,4 @@ for {set round 1} {$round <= $leaf_rounds + 1} {incr round} {
   }
   estimate_parasitics -placement
 }
-utl::info FLW 984 "leaf balance: $slowed leaf drivers on a slower master, $delayed delay buffers in front of leaf drivers, $undone steps taken back"
+utl::info FLW 964 "leaf balance: $slowed leaf drivers on a slower master, $delayed delay buffers in front of leaf drivers, $undone steps taken back"

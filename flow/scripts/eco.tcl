@@ -269,6 +269,237 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 set route_args [list \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
 
+# Clock trunk wires held during the route
+# The detailed router rips up the wires of any net near a violation, kept ones
+# too. In full-8 it rerouted a piece of clknet_2_1_0_core_clk_side on M5 and of
+# fabric_clk on M3 next to the new cells, which broke rule 1 on the ECO's block
+# (trunk 2) after the routed block had read 0. The router takes a net whose wire
+# is of type FIXED as it stands and never rips it up, so the trunk nets' wires
+# are written again as FIXED for the route, shape for shape, and set back to
+# ROUTED after it. The rest of the clock tree keeps its wires as before but may
+# be mended next to the new cells.
+
+# A wire's operations as decoded, one list each: the name of the operation, what
+# the comparison reads, then what the encoder needs
+proc wire_ops {wire} {
+  set names [dict create \
+    $odb::dbWireDecoder_PATH path $odb::dbWireDecoder_JUNCTION junction \
+    $odb::dbWireDecoder_SHORT short $odb::dbWireDecoder_VWIRE vwire \
+    $odb::dbWireDecoder_POINT point $odb::dbWireDecoder_POINT_EXT point_ext \
+    $odb::dbWireDecoder_VIA via $odb::dbWireDecoder_TECH_VIA tech_via \
+    $odb::dbWireDecoder_RECT rect $odb::dbWireDecoder_ITERM iterm \
+    $odb::dbWireDecoder_BTERM bterm $odb::dbWireDecoder_RULE rule]
+  # The decoder gives no rectangle in Tcl, so they are read from the raw
+  # entries: an opcode of 14 and its offset, then three operands
+  set rects {}
+  set raw [wire_raw $wire]
+  for {set i 0} {$i < [llength $raw]} {incr i} {
+    if {([lindex $raw $i 0] & 0x1f) == 14} {
+      lappend rects [list [lindex $raw $i 1] [lindex $raw $i+1 1] [lindex $raw $i+2 1] [lindex $raw $i+3 1]]
+    }
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set ops {}
+  # Junction ids count raw entries, so they are read as the index of the
+  # operation that they name
+  set index_of [dict create]
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {![dict exists $names $op]} {
+      utl::error FLW 955 "[[$wire getNet] getName]: wire operation $op not known"
+    }
+    set name [dict get $names $op]
+    switch $name {
+      path {
+        set layer [$decoder getLayer]
+        lappend ops [list path [$layer getName] [$decoder getWireType] $layer]
+      }
+      junction {
+        set value [$decoder getJunctionValue]
+        if {![dict exists $index_of $value]} {
+          utl::error FLW 955 "[[$wire getNet] getName]: junction $value names no point or via"
+        }
+        lappend ops [list junction [dict get $index_of $value] [$decoder getWireType]]
+      }
+      point {
+        dict set index_of [$decoder getJunctionId] [llength $ops]
+        lappend ops [list point [$decoder getPoint] [$decoder getProperty]]
+      }
+      point_ext {
+        dict set index_of [$decoder getJunctionId] [llength $ops]
+        lappend ops [list point_ext [$decoder getPoint_ext] [$decoder getProperty]]
+      }
+      via {
+        dict set index_of [$decoder getJunctionId] [llength $ops]
+        set via [$decoder getVia]
+        lappend ops [list via [$via getName] $via]
+      }
+      tech_via {
+        dict set index_of [$decoder getJunctionId] [llength $ops]
+        set via [$decoder getTechVia]
+        lappend ops [list tech_via [$via getName] $via]
+      }
+      rect {
+        if {![llength $rects]} {
+          utl::error FLW 955 "[[$wire getNet] getName]: more rectangles decoded than raw"
+        }
+        lappend ops [list rect [lindex $rects 0]]
+        set rects [lrange $rects 1 end]
+      }
+      iterm {
+        set iterm [$decoder getITerm]
+        lappend ops [list iterm "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $iterm]
+      }
+      bterm {
+        set bterm [$decoder getBTerm]
+        lappend ops [list bterm [$bterm getName] $bterm]
+      }
+      rule {
+        set rule [$decoder getRule]
+        lappend ops [list rule $rule $rule]
+      }
+      default {
+        utl::error FLW 955 "[[$wire getNet] getName]: wire operation $name not handled"
+      }
+    }
+  }
+  return $ops
+}
+
+# A wire's raw entries, each an opcode and its operand
+proc wire_raw {wire} {
+  set raw {}
+  set count [$wire length]
+  for {set i 0} {$i < $count} {incr i} {
+    lappend raw [list [$wire getOpcode $i] [$wire getData $i]]
+  }
+  return $raw
+}
+
+# Type bits of the entries that start a path (path, short, junction, virtual
+# wire), and the codes of the types
+proc wire_type_bits {opcode} {
+  if {($opcode & 0x1f) in {0 1 2 13}} {
+    return [expr {$opcode & 0xe0}]
+  }
+  return ""
+}
+set ::wire_type_codes [dict create COVER 0x20 FIXED 0x40 ROUTED 0x60]
+
+# The shapes of a wire: its raw entries with the type bits taken out. The
+# router ends some paths with an empty property entry, which the encoder does
+# not write, and which holds no shape.
+proc wire_form {raw} {
+  set form {}
+  foreach entry $raw {
+    lassign $entry opcode data
+    if {($opcode & 0x1f) == 12 && $data == 0} {
+      continue
+    }
+    if {[wire_type_bits $opcode] ne ""} {
+      set opcode [expr {$opcode & 0x1f}]
+    }
+    lappend form [list $opcode $data]
+  }
+  return $form
+}
+
+# Writes the operations into the wire with every path of the given type
+proc wire_encode {wire ops type} {
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  set ids [dict create]
+  set count [llength $ops]
+  for {set i 0} {$i < $count} {incr i} {
+    set op [lindex $ops $i]
+    set rule ""
+    if {[lindex $op 0] in {path junction} && $i + 1 < $count && [lindex $ops $i+1 0] eq "rule"} {
+      set rule [lindex $ops $i+1 2]
+    }
+    switch [lindex $op 0] {
+      path {
+        if {$rule ne ""} {
+          $encoder newPath [lindex $op 3] $type $rule
+          incr i
+        } else {
+          $encoder newPath [lindex $op 3] $type
+        }
+      }
+      junction {
+        set id [dict get $ids [lindex $op 1]]
+        if {$rule ne ""} {
+          $encoder newPath $id $type $rule
+          incr i
+        } else {
+          $encoder newPath $id $type
+        }
+      }
+      point {
+        # With three arguments the Tcl binding takes the third as an extension
+        if {[lindex $op 2] != 0} {
+          utl::error FLW 955 "[[$wire getNet] getName]: point with property [lindex $op 2]"
+        }
+        lassign [lindex $op 1] x y
+        dict set ids $i [$encoder addPoint $x $y]
+      }
+      point_ext {
+        if {[lindex $op 2] != 0} {
+          utl::error FLW 955 "[[$wire getNet] getName]: point with property [lindex $op 2]"
+        }
+        lassign [lindex $op 1] x y ext
+        dict set ids $i [$encoder addPoint $x $y $ext]
+      }
+      via {
+        dict set ids $i [$encoder addVia [lindex $op 2]]
+      }
+      tech_via {
+        dict set ids $i [$encoder addTechVia [lindex $op 2]]
+      }
+      rect {
+        $encoder addRect {*}[lindex $op 1]
+      }
+      iterm {
+        $encoder addITerm [lindex $op 2]
+      }
+      bterm {
+        $encoder addBTerm [lindex $op 2]
+      }
+      rule {
+        utl::error FLW 955 "[[$wire getNet] getName]: rule without a path before it"
+      }
+    }
+  }
+  $encoder end
+}
+
+# Writes each net's wire again with the given type, and fails unless the raw
+# entries read back the same apart from the type, which every path has
+proc wire_retype {nets type} {
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      utl::error FLW 956 "[$net getName] has no wire to set $type"
+    }
+    set form [wire_form [wire_raw $wire]]
+    wire_encode $wire [wire_ops $wire] $type
+    wire_retype_check $net $form $type
+  }
+}
+
+proc wire_retype_check {net form type} {
+  set raw [wire_raw [$net getWire]]
+  if {[wire_form $raw] ne $form} {
+    utl::error FLW 956 "[$net getName]: wire changed when set to $type"
+  }
+  set code [dict get $::wire_type_codes $type]
+  foreach entry $raw {
+    set bits [wire_type_bits [lindex $entry 0]]
+    if {$bits ne "" && $bits != $code} {
+      utl::error FLW 956 "[$net getName]: a path is not $type"
+    }
+  }
+}
+
 # Every signal wire is routed again in detail from its guides. An incremental
 # route stopped on a pin without access point (DRT-1231) of an untouched net next
 # to a new cell in full-2 (three pins) and in full-3 (one pin). In full-2 each
@@ -300,6 +531,14 @@ proc eco_destroy_wires {keep_clock} {
 }
 set destroyed [eco_destroy_wires 1]
 utl::info FLW 986 "$destroyed signal wires destroyed and routed again from their guides, clock wires kept"
+set trunk [trunk_nets]
+set trunk_form [dict create]
+foreach net $trunk {
+  dict set trunk_form [$net getName] [wire_form [wire_raw [$net getWire]]]
+}
+wire_retype $trunk FIXED
+utl::info FLW 957 "[llength $trunk] clock trunk wires set FIXED for the route"
+set trunk_held 1
 
 # Should the route stop or leave violations with the clock wires in place, the
 # clock nets are routed again from their guides with the rest.
@@ -309,6 +548,9 @@ if {$failed || [drt::detailed_route_num_drvs]} {
     set message "[drt::detailed_route_num_drvs] violations"
   }
   utl::warn FLW 985 "route with the clock wires kept failed ($message), routing every net again"
+  # The trunk is routed again too; the rule report then shows where it went
+  wire_retype $trunk ROUTED
+  set trunk_held 0
   set destroyed [eco_destroy_wires 0]
   utl::info FLW 986 "$destroyed wires destroyed, whole block routed again from its guides"
   detailed_route {*}$route_args
@@ -321,6 +563,17 @@ if {$violations} {
 }
 if {![design_is_routed]} {
   utl::error FLW 998 "ECO route left nets unrouted"
+}
+
+# The trunk as it was before the route, set back to ROUTED
+if {$trunk_held} {
+  foreach net $trunk {
+    if {[wire_form [wire_raw [$net getWire]]] ne [dict get $trunk_form [$net getName]]} {
+      utl::error FLW 957 "clock trunk net [$net getName] changed in the route while FIXED"
+    }
+  }
+  wire_retype $trunk ROUTED
+  utl::info FLW 957 "[llength $trunk] clock trunk wires unchanged by the route, set back to ROUTED"
 }
 
 # Fill and supplies

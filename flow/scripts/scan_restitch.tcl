@@ -108,7 +108,7 @@ for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index
     }
   }
   if {$in_net eq "" || $out_buffer eq ""} {
-    utl::error FLW 976 "scan chain $index has no port buffer at one end"
+    utl::error FLW 958 "scan chain $index has no port buffer at one end"
   }
   set buffers {}
   set flops {}
