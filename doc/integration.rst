@@ -4,11 +4,10 @@ Integration notes
 Croaker-WGE is delivered as one hard block, ``croaker_wge``, that the chip places 48
 times. It is a flat ASAP7 block with 14 SRAM macros inside, its fill and drain ports face
 the tile DMA on the west edge, and everything else enters from the south edge. The
-figures on this page are those of release 1.0, the block of run full-8 after its timing
-ECO (built from an empty folder at commit 06b139d, signed off with --release at commit
-0b31cfa), unless a line names another run. The sign-off command passed on it with
---release; one project rule is missed, since our rule report finds two short clock trunk
-runs below M6 (see the last section).
+figures on this page are those of release 1.0, the block of run full-9 after its timing
+ECO (built from an empty folder at commit aa9d5d6 and signed off there with --record and
+with --release), unless a line names another run. The sign-off command passed on it, and
+our rule report reads 0 on all three manufacturability rules (see the last section).
 
 Outline and pins
 ----------------
@@ -76,7 +75,7 @@ rail's budget, and a chip that holds the whole path to 3% has about 2.4% left fo
 own grid.
 
 Idle, with the clock running, the engine enabled and no tile queued, the standard cells
-draw 1.140 mW against 13.860 mW in the sustained workload at the typical corner (8.2%),
+draw 1.139 mW against 13.860 mW in the sustained workload at the typical corner (8.2%),
 and 99.8% of the core flops sit behind a clock gate.
 
 Clocks
@@ -216,16 +215,16 @@ assumes so.
 What was run
 ------------
 
-Run full-8 built the block from an empty folder at 06b139d. At 0b31cfa the sign-off
-command with --release passed on its ECO's block: 29 checks, among them equivalence with
-synthesis and the RTL, LVS, DRC (on 116 of 580 windows), gate-level simulation, power and
-IR drop, with setup +6.1 ps at the slow corner and hold +0.3 ps at the fast corner in both
-modes. Our own checks passed the scan shift through all eight chains, the four-state
-simulation, the clock tree at every corner, the SLVT share (20.9%) and the gated flops
-(99.8%), and the idle ratio (8.2%). The rule report found two clock trunk runs below M6,
-2.9 um on M5 (clknet_2_1_0_core_clk_side) and 2.9 um on M3 (fabric_clk), which the ECO's
-detailed route made; the routed block before the ECO had none. Padding and the reserved
-M7 tracks read 0.
+Run full-9 built the block from an empty folder at aa9d5d6, and at that commit the
+sign-off command passed on its ECO's block with --record and again with --release:
+equivalence with synthesis and the RTL, LVS, DRC (on 116 of 580 windows), gate-level
+simulation, power and IR drop among its checks, with setup +6.1 ps at the slow corner and
+hold +0.3 ps at the fast corner in both modes. Our own checks passed the scan shift
+through all eight chains, the four-state simulation, the clock tree at every corner, the
+SLVT share (20.9%) and the gated flops (99.8%), and the idle ratio (8.2%). The rule
+report reads 0 clock trunk runs below M6, 0 padding faults and 0 wires on the reserved
+M7 tracks. The views were built in that run, and 108 compared arcs of the models lie
+within 3.9 ps of the block's own timing.
 
 These were not run: any capture or ATPG pattern beyond the shift
 simulation, dynamic IR drop, and timing with a neighbouring engine or the chip's own

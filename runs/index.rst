@@ -31,9 +31,11 @@ full-5    4c2a369    ECO, SIGNOFF FAIL    +4.3       0          +2.3      0     
 full-6    88cbbd1*   ECO, SIGNOFF FAIL    +10.1      0          -6.9      0          0         28,745     full-6.rst
 full-7    58996e1    ECO (stopped)        n/a        n/a        n/a       0          0         n/a        full-7.rst
 full-8    06b139d    ECO, SIGNOFF PASS    +6.1       0          +0.3      0          0         28,749     full-8.rst
+full-9    aa9d5d6    ECO, SIGNOFF PASS    +6.1       0          +0.3      0          0         28,749     full-9.rst
 ========= ========== ==================== ========== ========== ========= ========== ========= ========== ====================
 
-CI (`.ci/run` on a fresh clone with an empty HOME) took 21 min 3 s at 715a21c, beside
+CI (`.ci/run` on a fresh clone with an empty HOME) took 23 min 11 s at aa9d5d6, beside
+full-9's flow, 21 min 3 s at 715a21c, beside
 the release run's own checks and views, 23 min 10 s at 58996e1, with
 full-7's flow running beside it, 21 min 25 s at 0d03d16, with
 the flow of full-5 running beside it, and 20 min 55 s at a3ddae6, beside full-6's own
@@ -42,9 +44,11 @@ checks.
 An asterisk marks flow stages of that commit run on an older netlist or placement. For
 full-1 the hold column is the flow's own extraction at SS; for full-1e, full-2, full-3 and full-4 it is
 sign-off's worst over both modes (shift at SS for full-1e, shift at FF for full-2, func
-and shift at FF for full-3, shift at FF for full-4, func and shift at FF for full-6 and full-8; full-2's ECO failed, so its block is judged before the ECO),
+and shift at FF for full-3, shift at FF for full-4, func and shift at FF for full-6, full-8 and full-9; full-2's ECO failed, so its block is judged before the ECO),
 and the DRC column the router's count. A plus sign after a commit means that the run also had uncommitted edits of a unit
 then in progress; the record says which.
 
 full-8's sign-off verdict is that of the run with --release at 0b31cfa on full-8's block
-(runs/full-8.rst); full-7 was stopped inside its ECO and has no sign-off.
+(runs/full-8.rst); full-7 was stopped inside its ECO and has no sign-off. full-9 is the
+release run: its sign-off passed with --record and with --release at aa9d5d6, and its
+rule report reads 0 on all three rules (runs/full-9.rst).

@@ -8,23 +8,21 @@ the 27 x 4 x 4 weight gradients of each accumulation group on a 128-bit drain po
 AHB-Lite slave on the fabric clock holds configuration and status. The block is one flat level
 on ASAP7, with 14 SRAM macros, at 800 MHz at the slow corner (SS, 0.63 V, 100 C).
 
-**Release 1.0** is the block built by run full-8 from an empty build folder at commit
-06b139d. At commit 0b31cfa, `signoff run` with `--release` on that block ended SIGNOFF
-PASS (29 checks passed, nothing open to the sign-off command). Release 1.0 is not signed
-off as a whole, though: one project rule is missed. Our rule report finds two clock trunk runs below M6
-on the block after its ECO (2.9 um on M5 and 2.9 um on M3, rule 1), where the routed
-block before the ECO had none; the ECO's detailed route keeps the clock wires but rerouted
-pieces of them next to its new cells. That row stands in `signoff/pending`, and every
-other own check passes. full-8's own `make signoff` at 06b139d stopped at a stale pending
-list (sign-off refused two rows written for full-6 under which nothing failed any more),
-so the rows were removed in 0b31cfa and `make signoff` ran again there on full-8's build
-folder, where every stage key was unchanged and nothing was rebuilt. A `make signoff`
-from an empty folder at 0b31cfa itself has not been run. Records: runs/full-8.rst and
+**Release 1.0** is the block built by run full-9 from an empty build folder at commit
+aa9d5d6, and it is signed off. `signoff run` ended SIGNOFF PASS on it with `--record`
+(27 checks passed) and again with `--release` (29 passed, the lock among them; run from
+the main checkout at b8d40b2, which adds only the record and a test script to aa9d5d6).
+Every own check passes, and the rule report reads 0 on all three manufacturability
+rules. `make signoff THREADS=11 SIGNOFF_ARGS=--record` at aa9d5d6 ended with exit 0.
+The run was first started with `--record --release` together, which the sign-off
+command refuses ("write it in a run of your own") once the build is done; `make signoff`
+with `--record` then ran in the same folder at the same commit and rebuilt nothing, since
+every stage key was unchanged (runs/full-9.rst). Records: runs/full-9.rst and
 runs/index.rst.
 
-![Routed block of release 1.0 (run full-8, after its ECO): partial unit (purple) along the north row of partial SRAMs, MAC array (red) in the centre and west, loader (blue) and front end (green, yellow) by the south SRAMs, control (orange), kernel-map SRAMs at the east edge, clock trunk on M6 and M7 in black](doc/layout.png)
+![Routed block of release 1.0 (run full-9, after its ECO): partial unit (purple) along the north row of partial SRAMs, MAC array (red) in the centre and west, loader (blue) and front end (green, yellow) by the south SRAMs, control (orange), kernel-map SRAMs at the east edge, clock trunk on M6 and M7 in black](doc/layout.png)
 
-Cells, macros and the clock trunk's wires of the routed block of release 1.0 (run full-8,
+Cells, macros and the clock trunk's wires of the routed block of release 1.0 (run full-9,
 after its ECO), drawn by `flow/scripts/layout_picture.py`; a trunk wire below M6 would be
 red.
 
@@ -35,42 +33,41 @@ test: the bench run close_tokens lost a tile event, and commit 7a407bc makes the
 space its tokens by a credit (runs/bench-2.rst). The SRAM views are typical only, so every
 figure that rests on them is an estimate.
 
-The release run full-8 built every stage from an empty build folder at 06b139d; its
-sign-off with --release and its own checks ran at 0b31cfa on that folder (above).
+Every figure below is from the release run full-9, built from an empty build folder at
+aa9d5d6 (above); the sign-off figures are those of its run with `--record`, which the
+run with `--release` repeated.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS with --release, 29 checks passed, none open | full-8, 06b139d; sign-off at 0b31cfa |
-| core clock setup, every mode and corner | >= 0 | met, +6.1 ps at func SS | full-8, 06b139d; sign-off at 0b31cfa |
-| hold, every mode and corner | >= 0 | met, +0.3 ps at FF in both modes (a scan link into a MAC cell); the next worst +8.2 ps | full-8, 06b139d; sign-off at 0b31cfa |
-| slew and capacitance | Liberty and SDC limits | met, none over 320 ps at SS | full-8, 06b139d; sign-off at 0b31cfa |
-| core clock skew | <= 80 ps | 42.3 ps SS, 40.1 ps TT, 41.4 ps FF (own script) | full-8, 06b139d; sign-off at 0b31cfa |
-| core clock insertion delay | <= 350 ps | 283.5 to 325.8 ps at SS, 175.2 to 216.6 ps at FF (own script) | full-8, 06b139d; sign-off at 0b31cfa |
-| tile pass overhead (`pass_overhead_cycles`) | <= 64 cycles | 37 | full-8, 06b139d; sign-off at 0b31cfa |
-| synthesised cells | 100,000 (sign-off); own check 75,000 logic cells | 78,318 (72,403 logic) | full-8, 06b139d; sign-off at 0b31cfa |
-| outline, 1.5:1 at 53% starting utilization | die 54,400.3 um2, fixed at RTL freeze | core 280.26 x 186.84 um, die 284.58 x 191.16 um | full-8, 06b139d; sign-off at 0b31cfa |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 19 of 20 | full-8, 06b139d; sign-off at 0b31cfa |
-| line and branch coverage | 90% | 98.91% lines, 98.32% branches | full-8, 06b139d; sign-off at 0b31cfa |
-| SLVT share | <= 28% of cells | 20.9% of 80,796 | full-8, 06b139d; sign-off at 0b31cfa |
-| core flops behind clock gates | >= 90% | 99.8% | full-8, 06b139d; sign-off at 0b31cfa |
-| scan shift through the 8 chains | every bit | every chain passes, 9,080 flops | full-8, 06b139d; sign-off at 0b31cfa |
-| global route overflow, routing DRC | 0 | 0 overflow; 0 violations after the ECO's route | full-8, 06b139d; sign-off at 0b31cfa |
-| LVS, equivalence with synthesis and RTL, DRC, gate-level simulation | clean | pass (gate-level 24 of 24) | full-8, 06b139d; sign-off at 0b31cfa |
-| static IR drop, power | <= 3% | 0.54% (3.80 mV), 70.31 mW | full-8, 06b139d; sign-off at 0b31cfa |
-| hand-off views | built, models within 5 ps of the block | built (`make views`, exit 0); 108 arcs within 3.9 ps; LEF with 371 pins, supplies on M9 and all 1,112 reserved M7 tracks free | full-8, 06b139d; sign-off at 0b31cfa |
-| manufacturability rules on wires | 0 | missed: trunk 2 (2.9 um on M5 and 2.9 um on M3, made by the ECO's route; 0 before the ECO), padding 0, reserved tracks 0 | full-8, 06b139d; sign-off at 0b31cfa |
-| idle standard-cell power against full load | <= 15% | 8.2% (1.140 mW against 13.860 mW) | full-8, 06b139d; sign-off at 0b31cfa |
+| sign-off | SIGNOFF PASS | PASS with --record (27 checks passed) and with --release (29 passed), none open | full-9, aa9d5d6 |
+| core clock setup, every mode and corner | >= 0 | met, +6.1 ps at func SS | full-9, aa9d5d6 |
+| hold, every mode and corner | >= 0 | met, +0.3 ps at FF in both modes (a scan link into a MAC cell); the next worst +8.2 ps | full-9, aa9d5d6 |
+| slew and capacitance | Liberty and SDC limits | met, none over 320 ps at SS | full-9, aa9d5d6 |
+| core clock skew | <= 80 ps | 42.3 ps SS, 40.1 ps TT, 41.4 ps FF (own script) | full-9, aa9d5d6 |
+| core clock insertion delay | <= 350 ps | 283.5 to 325.8 ps at SS, 175.2 to 216.6 ps at FF (own script) | full-9, aa9d5d6 |
+| tile pass overhead (`pass_overhead_cycles`) | <= 64 cycles | 37 | full-9, aa9d5d6 |
+| synthesised cells | 100,000 (sign-off); own check 75,000 logic cells | 78,318 (72,403 logic) | full-9, aa9d5d6 |
+| outline, 1.5:1 at 53% starting utilization | die 54,400.3 um2, fixed at RTL freeze | core 280.26 x 186.84 um, die 284.58 x 191.16 um | full-9, aa9d5d6 |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 19 of 20 | full-9, aa9d5d6 |
+| line and branch coverage | 90% | 98.91% lines, 98.32% branches | full-9, aa9d5d6 |
+| SLVT share | <= 28% of cells | 20.9% of 80,796 | full-9, aa9d5d6 |
+| core flops behind clock gates | >= 90% | 99.8% | full-9, aa9d5d6 |
+| scan shift through the 8 chains | every bit | every chain passes, 9,080 flops | full-9, aa9d5d6 |
+| global route overflow, routing DRC | 0 | 0 overflow; 0 violations after the ECO's route | full-9, aa9d5d6 |
+| LVS, equivalence with synthesis and RTL, DRC, gate-level simulation | clean | pass (gate-level 24 of 24) | full-9, aa9d5d6 |
+| static IR drop, power | <= 3% | 0.54% (3.80 mV), 70.31 mW | full-9, aa9d5d6 |
+| hand-off views | built, models within 5 ps of the block | built (`make views`, exit 0); 108 arcs within 3.9 ps; LEF with 371 pins, supplies on M9 and all 1,112 reserved M7 tracks free | full-9, aa9d5d6 |
+| manufacturability rules on wires | 0 | met: trunk 0, padding 0, reserved tracks 0 (doc/rules-report.rst) | full-9, aa9d5d6 |
+| idle standard-cell power against full load | <= 15% | 8.2% (1.139 mW against 13.860 mW) | full-9, aa9d5d6 |
 
 Sign-off's function checks on the bench of 3b867b8 (runs/bench-4.rst) and the closing run's own
 checks are in the records.
 
 ## Open items and known weaknesses
 
-- Rule 1 (trunks on M6 and M7 only): two runs of 2.9 um below M6 on the release block,
-  clknet_2_1_0_core_clk_side on M5 and fabric_clk on M3, both made by the ECO's detailed
-  route; the block before the ECO reads 0 (runs/full-8.rst, signoff/pending). Not mended
-  in this release. A likely fix is to hold the clock wires fixed in the ECO's route, or to
-  reroute the trunk nets by a scripted step after it; neither was tried.
+Nothing that the requirements set is open on release 1.0. The last item, rule 1 on the
+block after its ECO, was closed by aa9d5d6: the ECO's route now holds the clock trunk's
+wires as FIXED, where full-8's route had moved two short pieces of them below M6.
 
 What is thin, not run, or known weak:
 
@@ -78,10 +75,11 @@ What is thin, not run, or known weak:
   input) and setup by +6.1 ps at SS, on typical-only SRAM views. The chip's own hold check
   on the models should keep the 4 to 6 ps that flat timing is known to lose against a
   block timed alone.
-- Release run: full-8 was built from an empty folder at 06b139d; sign-off with --release,
-  the own checks, the rule report and the views ran at 0b31cfa on that folder, which
-  differs from 06b139d only in the pending list, runs/signoff.csv and records. No
-  `make signoff` from an empty folder at 0b31cfa itself was run.
+- Release run: full-9's build, the ECO and the first checks ran under the first
+  `make signoff` from the empty folder; sign-off, the own checks, the rule report and
+  the views ran under the second, at the same commit on that folder, which rebuilt
+  nothing. No single `make signoff` invocation carried the run from the empty folder to
+  its exit code.
 - Weaknesses: mutants 22 and 108 (first-row gate enables held at 1) change no port, so the
   sign-off bench cannot catch them, while tests/unit/top/gates_tb.sv does. Mutant 6
   (rtl/tile_loader.sv, bit 1 of `kmap_hold_words - 1` inverted) survives, and by reading
@@ -89,11 +87,12 @@ What is thin, not run, or known weak:
   `!= 0` and `== 2` are ever read, so no test can tell the two apart; this was reasoned,
   not proved. The bench run queue_full stops fabric_clk to fill the event queue, which
   never fills at 400 MHz, and its ceilings on the held tiles are loose (runs/bench-4.rst).
-- Log message numbers: FLW-0983 and FLW-0984 mean the leaf balance in the tree step's
-  log and the strap rows in the global route's, and FLW-0976 a chain fault in
-  scan_restitch.tcl and the input hold pass in eco.tcl. The numbers were reused by
-  mistake in 58996e1 and 06b139d and are left as they are in this release, since a change
-  would move the route and ECO stage keys of the release block.
+- Log message numbers: FLW-0976, FLW-0983 and FLW-0984 were each used by two scripts
+  from 58996e1 and 06b139d on; aa9d5d6 renumbers the tree step's and scan_restitch.tcl's
+  (FLW-0958, FLW-0959, FLW-0964). Records of full-8 and earlier quote the old numbers.
+- tests/cases/eco/wire_type.tcl, the test of the ECO's wire type procedures, needs a
+  routed database, so CI does not run it; it ran by hand on full-8's routed block (good
+  case passed on 17 trunk nets, bad case failed as it must).
 - Not run: DRC beyond sign-off's 116 of 580 windows, capture or ATPG patterns beyond the
   shift simulation, dynamic IR drop, and timing with a neighbouring engine or the chip's
   clock tree.
