@@ -36,8 +36,10 @@ The run
 
 ``make signoff THREADS=11 SIGNOFF_ARGS="--record --release"`` on a fresh clone of
 aa9d5d6 with an empty build folder, from 08:31. Synthesis, floorplan, placement, clock
-tree, global and detailed route, the final report and the ECO all ran in that folder, and
-the ECO ended at 10:23. The sign-off step then stopped at once, without a verdict::
+tree, global and detailed route, the final report and the ECO all ran in that folder
+(done marks: synthesis 08:34, floorplan 08:37, placement 08:48, clock tree 08:58, route
+09:36, final report 09:45, ECO with its report and GDS 10:32). The sign-off step then
+stopped at once, without a verdict::
 
     SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
 
@@ -46,13 +48,15 @@ make run was stopped in its own checks. ``make signoff THREADS=11
 SIGNOFF_ARGS=--record`` then ran at 10:35 in the same clone and folder, at the same
 commit. Every stage key was unchanged, so make rebuilt nothing; that run is sign-off
 with ``--record``, our own checks, the rule report and the views, on the block built
-from the empty folder. It ended with exit 0 at 11:43, after 67 min 41 s. Sign-off with ``--release``
-ran after it on the same block (below).
+from the empty folder. It ended with exit 0 at 11:43, after 67 min 41 s. Sign-off with
+``--release`` ran after it on the same block (below).
 
-Every stage repeated full-8 exactly, as the flow is deterministic at a fixed thread
-count up to the ECO's route: 3,727 hold buffers at the tree step, the same trunk guides
-(``FLW-0981 trunk guides by layer: M5 63 M6 107 M7 40 M4 61 M3 61 M2 62 M1 62``), and
-the same ECO repairs. Only the ECO's route differs.
+Where compared, the stages up to the ECO's route gave full-8's figures, as the flow is
+deterministic at a fixed thread count: 3,727 hold buffers at the tree step, the same
+trunk guides (``FLW-0981 trunk guides by layer: M5 63 M6 107 M7 40 M4 61 M3 61 M2 62 M1
+62``), and the same ECO repairs (slew 53 to 0, 387 and 12 hold buffers, 21 port
+buffers). The ECO's route differs, as intended; the trial on full-8's block and this
+run's ECO gave the same route figures pass for pass.
 
 The ECO, from its log::
 
