@@ -34,8 +34,8 @@ full-8    06b139d    ECO, SIGNOFF PASS    +6.1       0          +0.3      0     
 full-9    aa9d5d6    ECO, SIGNOFF PASS    +6.1       0          +0.3      0          0         28,749     full-9.rst
 ========= ========== ==================== ========== ========== ========= ========== ========= ========== ====================
 
-CI (`.ci/run` on a fresh clone with an empty HOME) took 23 min 11 s at aa9d5d6, beside
-full-9's flow, 21 min 3 s at 715a21c, beside
+CI (`.ci/run` on a fresh clone with an empty HOME) took 21 min 31 s at e3f46e4, with
+nothing beside it, 23 min 11 s at aa9d5d6, beside full-9's flow, 21 min 3 s at 715a21c, beside
 the release run's own checks and views, 23 min 10 s at 58996e1, with
 full-7's flow running beside it, 21 min 25 s at 0d03d16, with
 the flow of full-5 running beside it, and 20 min 55 s at a3ddae6, beside full-6's own
