@@ -26,9 +26,9 @@ VIEWS = $(VIEWS_NAME).gds $(VIEWS_NAME).lef $(VIEWS_NAME).v $(VIEWS_NAME).spef \
 	$(foreach mode,$(VIEWS_MODES),$(VIEWS_NAME)_$(mode).sdc) \
 	$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_NAME)_$(corner).lib)
 
-.PHONY: views views-compare views-compare-bad lef-tracks-bad
+.PHONY: views views-compare views-compare-bad lef-tracks-bad abstract-bad
 
-views: $(VIEWS) lef-tracks-bad views-compare views-compare-bad
+views: $(VIEWS) lef-tracks-bad abstract-bad views-compare views-compare-bad
 
 ifneq ($(VIEWS_STAGE),)
 $(VIEWS_DB): | $(VIEWS_STAGE)
@@ -45,14 +45,20 @@ $(VIEWS_NAME).spef: $(VIEWS_DB) $(wildcard $(VIEWS_SPEF))
 	@mkdir -p $(VIEWS_DIR)
 	cp $(VIEWS_SPEF) $@
 
-# The LEF is kept only once the reserved tracks are seen free in it and the
-# supply pins are on M9
-$(VIEWS_NAME).lef $(VIEWS_NAME).v $(VIEWS_NAME).pg.v &: $(VIEWS_DB) $(FLOW_DIR)/scripts/views_abstract.tcl tests/scripts/check_lef_tracks.py
+# The LEF is kept only once the reserved tracks are seen free in it, the supply
+# pins are on M9, and it reads cleanly, blocks every routed shape of the block and
+# keeps the spacing rules' clearance to the reserved tracks and the signal pins
+VIEWS_ABSTRACT_CHECK = openroad -python -exit -no_init -threads $(VIEWS_THREADS) tests/scripts/check_abstract.py \
+	--tech $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(VIEWS_DB)
+
+$(VIEWS_NAME).lef $(VIEWS_NAME).v $(VIEWS_NAME).pg.v &: $(VIEWS_DB) $(FLOW_DIR)/scripts/views_abstract.tcl \
+		tests/scripts/check_lef_tracks.py tests/scripts/check_abstract.py
 	@mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
 	$(VIEWS_RUN) RUN_SCRIPT=$(FLOW_DIR)/scripts/views_abstract.tcl RUN_LOG_NAME_STEM=views_abstract \
 	  VIEWS_LEF=$(VIEWS_WORK)/croaker_wge.lef VIEWS_VERILOG=$(VIEWS_NAME).v VIEWS_PG_VERILOG=$(VIEWS_NAME).pg.v
 	$(PYTHON) tests/scripts/check_lef_tracks.py --tech $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	  --supply VDD --supply VSS --supply-layer M9 $(VIEWS_WORK)/croaker_wge.lef | tee $(VIEWS_WORK)/lef_tracks.log | tail -n 20
+	$(VIEWS_ABSTRACT_CHECK) $(VIEWS_WORK)/croaker_wge.lef | tee $(VIEWS_WORK)/abstract.log | tail -n 20
 	mv $(VIEWS_WORK)/croaker_wge.lef $(VIEWS_NAME).lef
 
 # Constraints by mode, as sign-off reads them on this block
@@ -122,3 +128,21 @@ lef-tracks-bad:
 	grep -q '^FAIL: PIN VDD has ports on M8, not on M9 alone' $(VIEWS_WORK)/lef_tracks_bad.log
 	grep -q '^FAIL: no PIN VSS' $(VIEWS_WORK)/lef_tracks_bad.log
 	@echo "LEF check fails on the damaged LEF, as it must"
+
+# The abstract check must fail on a damaged copy of the LEF, for the planted reasons
+abstract-bad: $(VIEWS_NAME).lef
+	awk -f tests/cases/abstract_bad/damage.awk $(VIEWS_NAME).lef > $(VIEWS_WORK)/abstract_bad.lef
+	status=0; \
+	$(VIEWS_ABSTRACT_CHECK) $(VIEWS_WORK)/abstract_bad.lef > $(VIEWS_WORK)/abstract_bad.log 2>&1 || status=$$?; \
+	test $$status = 1
+	grep -q '^FAIL: read_lef says: \[WARNING ODB-[0-9]*\] .*(M10)' $(VIEWS_WORK)/abstract_bad.log
+	grep -q '^FAIL: LAYER LVTN is of type IMPLANT' $(VIEWS_WORK)/abstract_bad.log
+	grep -q '^FAIL: LAYER M10 is not a layer of the technology' $(VIEWS_WORK)/abstract_bad.log
+	grep -q '^FAIL: no OBS or PIN rectangle on M6' $(VIEWS_WORK)/abstract_bad.log
+	grep -q '^FAIL: M7 [^ ]* rectangle .* is not under an obstruction or pin' $(VIEWS_WORK)/abstract_bad.log
+	grep -q '^FAIL: M8 V[DS][DS] rectangle .* is not under an obstruction or pin' $(VIEWS_WORK)/abstract_bad.log
+	grep -q '^FAIL: M7 OBS rectangle [0-9. ]* um is 0.024 um from the wire on reserved track [0-9]* .* the rule asks 0.032 um' $(VIEWS_WORK)/abstract_bad.log
+	grep -q '^FAIL: M5 OBS rectangle [0-9. ]* um is 0.016 um from the way in to PIN .* the rule asks 0.024 um' $(VIEWS_WORK)/abstract_bad.log
+	grep -q '^FAIL: M4 OBS rectangle [0-9. ]* um is 0.024 um from the way in to PIN .* the rule asks 0.072 um' $(VIEWS_WORK)/abstract_bad.log
+	grep -q '^FAIL: M5 VSS rectangle .* asks 0.048 um more than the OBS DESIGNRULEWIDTH 0.024' $(VIEWS_WORK)/abstract_bad.log
+	@echo "abstract check fails on the damaged LEF, as it must"
