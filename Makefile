@@ -65,8 +65,8 @@ early: place
 # fails, sign-off and the checks still run, on the routed block before it, so that
 # every check has a figure. The checks run with -k, so that one failing check
 # does not keep the others from their figures (full-3 stopped at the clock tree).
-# The rule report and the hand-off views are then written from the block that
-# was judged.
+# The rule report, the table of hold-repair cells and the hand-off views are then
+# written from the block that was judged.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_ARGS ?=
 signoff: final
@@ -77,5 +77,6 @@ signoff: final
 	$(MAKE) -k checks CHECK_DB=$$results/6_final.odb CHECK_SPEF=$$results/6_final.spef \
 	  RULES_DB=$$results/6_final.odb || status=1; \
 	$(MAKE) -k rule-report rule-report-bad RULES_DB=$$results/6_final.odb || status=1; \
+	$(MAKE) -k hold-table hold-table-bad || status=1; \
 	$(MAKE) -k views VIEWS_DB=$$results/6_final.odb VIEWS_STAGE= || status=1; \
 	exit $$status
