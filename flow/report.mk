@@ -41,7 +41,8 @@ hold-table:
 	$(HOLD_CELLS) --out $(HOLD_OUT) --max $(HOLD_MAX) | grep -v "^\[WARNING ORD-0039\]"
 
 # The ECO log must be refused when its counts differ from the cells found, when
-# a hold pass printed no count, and when a count line is not understood. No
+# a hold pass printed no count, and when a count line is not understood, and the
+# ECO's list of cells by pass when it names a cell that the ECO did not add. No
 # cell list is written in any of these cases.
 hold-table-bad:
 	@mkdir -p $(HOLD_OUT)/bad
@@ -52,7 +53,9 @@ hold-table-bad:
 	grep -q "^FAIL: ECO log .*counts 396 hold buffers (384 + 12 + 0), the databases hold" $(HOLD_OUT)/bad/counts.log
 	grep -q "^FAIL: .*no_count.log line [0-9]*: hold repair from line [0-9]* printed no count of buffers" $(HOLD_OUT)/bad/no_count.log
 	grep -q "^FAIL: .*unparsed.log line [0-9]*: not understood: .*Inserted 387 hold buffers in 367 nets" $(HOLD_OUT)/bad/unparsed.log
+	! $(HOLD_CELLS) --out $(HOLD_OUT)/bad --eco-passes tests/cases/hold_table_bad/passes.tsv > $(HOLD_OUT)/bad/passes.log 2>&1
+	grep -q "^FAIL: .*passes.tsv lists 1 cells that the ECO's block does not hold as new (hold0)" $(HOLD_OUT)/bad/passes.log
 	test ! -e $(HOLD_OUT)/bad/hold_cells.tsv
 	! $(HOLD_CELLS) --out $(HOLD_OUT)/bad_max --max 100 > $(HOLD_OUT)/bad/max.log 2>&1
 	grep -q "^FAIL: [0-9,]* hold-repair cells, above 100$$" $(HOLD_OUT)/bad/max.log
-	@echo "hold table refuses every damaged ECO log and a count over its bound, as it must"
+	@echo "hold table refuses every damaged ECO log and pass list and a count over its bound, as it must"

@@ -361,6 +361,41 @@ def stage_rows(cells, stage, label_of):
 
 # Stages
 
+def read_pass_list(path):
+    """The ECO's own list of its hold-repair cells, as (pass, name) in order."""
+    entries = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 2 or not fields[0] or not fields[1]:
+                raise InputError("%s line %d: not understood: %s" % (path, number, line.rstrip()))
+            entries.append((fields[0], fields[1]))
+    return entries
+
+
+def listed_eco_rows(args, routed, entries):
+    db = load(os.path.join(args.results, "eco", "6_final.odb"))
+    block = db.getChip().getBlock()
+    cells, clocked = new_hold_cells(block, routed)
+    label_of = {}
+    for label, name in entries:
+        if name in label_of:
+            raise InputError("%s names %s twice" % (args.eco_passes, name))
+        label_of[name] = label
+    found = {inst.getName() for inst, _, _ in cells} | set(clocked)
+    missing = sorted(found - set(label_of))
+    extra = sorted(set(label_of) - found)
+    if missing or extra:
+        raise InputError("%s lists %d cells that the ECO's block does not hold as new (%s) and leaves out %d that it does (%s)"
+                         % (args.eco_passes, len(extra), " ".join(extra[:3]), len(missing), " ".join(missing[:3])))
+    rows = stage_rows(cells, "ECO", label_of.get)
+    holds = {inst.getName() for inst in block.getInsts() if HOLD_NAME.search(inst.getName())}
+    odb.dbDatabase.destroy(db)
+    columns = list(dict.fromkeys(label for label, _ in entries))
+    counts = collections.Counter(label for label, _ in entries)
+    return rows, clocked, holds, columns, counts
+
+
 def eco_rows(args, routed, passes):
     db = load(os.path.join(args.results, "eco", "6_final.odb"))
     block = db.getChip().getBlock()
@@ -405,9 +440,6 @@ def tree_rows(args, logged):
     db = load(os.path.join(args.results, "base", "4_cts.odb"))
     block = db.getChip().getBlock()
     cells, clocked = new_hold_cells(block, placed)
-    if logged != len(cells):
-        raise InputError("tree step log %s counts %d hold buffers, the databases hold %d new hold cells"
-                         % (args.tree_log, logged, len(cells)))
     rows = stage_rows(cells, "tree", lambda name: "tree")
 
     links = collections.Counter()
@@ -492,20 +524,34 @@ def main():
     parser.add_argument("--build", required=True, help="flow build folder")
     parser.add_argument("--out", required=True, help="folder for the cell list")
     parser.add_argument("--eco-log", help="ECO log, by default the build's own")
+    parser.add_argument("--eco-passes", help="the ECO's list of its cells by pass, by default the build's own")
     parser.add_argument("--tree-log", help="tree step log, by default the build's own")
     parser.add_argument("--max", type=int, help="fail above this many cells, tree step and ECO together")
     args = parser.parse_args()
     args.results = os.path.join(args.build, "results", DESIGN)
     logs = os.path.join(args.build, "logs", DESIGN)
+    # A log given on the command line is read even where the ECO wrote its list
+    use_list = args.eco_passes is not None or args.eco_log is None
     args.eco_log = args.eco_log or os.path.join(logs, "eco", "6_0_eco.log")
     args.tree_log = args.tree_log or os.path.join(logs, "base", "4_1_cts.log")
+    args.eco_passes = args.eco_passes or os.path.join(args.build, "reports", DESIGN, "eco", "eco_hold_passes.tsv")
     start = time.time()
 
     try:
-        eco_passes = repair_passes(args.eco_log)
         tree_logged = sum(count for kind, _, count in repair_passes(args.tree_log) if kind == "hold")
         routed = instance_names(os.path.join(args.results, "base", "6_final.odb"))
-        eco, eco_clocked, eco_holds = eco_rows(args, routed, eco_passes)
+        # ECOs before release 1.1 wrote no list; their passes are split by the
+        # counts in the log, which then must add up to the cells found
+        if use_list and os.path.isfile(args.eco_passes):
+            eco, eco_clocked, eco_holds, columns, counts = listed_eco_rows(
+                args, routed, read_pass_list(args.eco_passes))
+            eco_source = "%s: %s" % (args.eco_passes, " + ".join("%s %d" % (label, counts[label]) for label in columns))
+        else:
+            eco_passes = repair_passes(args.eco_log)
+            eco, eco_clocked, eco_holds = eco_rows(args, routed, eco_passes)
+            columns = pass_labels(eco_passes)
+            eco_source = "in its log: " + " + ".join(
+                "%s %d" % (label, count) for label, (_, _, count) in zip(columns, eco_passes))
         tree, tree_clocked, links = tree_rows(args, tree_logged)
     except InputError as error:
         print("FAIL: %s" % error)
@@ -515,12 +561,10 @@ def main():
     tree_names = [row["name"] for row in tree]
     print("Hold-repair cells of %s" % os.path.abspath(args.build))
     print()
-    print("tree step: %s in its log, %s new hold cells, %d of them on clock nets and left out"
-          % (figure(tree_logged), figure(len(tree)), len(tree_clocked)))
-    columns = pass_labels(eco_passes)
-    print("ECO: %s in its log, %s new cells, %d of them on clock nets and left out"
-          % (" + ".join("%s %d" % (label, count) for label, (_, _, count) in zip(columns, eco_passes)),
-             figure(len(eco)), len(eco_clocked)))
+    print("tree step: %s new hold cells, %d of them on clock nets and left out; its log counts %s (the"
+          " resizer's count restarts when it takes a buffer back)" % (figure(len(tree)), len(tree_clocked), figure(tree_logged)))
+    print("ECO: %s new cells, %d of them on clock nets and left out; by pass %s"
+          % (figure(len(eco)), len(eco_clocked), eco_source))
     print("tree step cells kept in the routed block %s, in the ECO's block %s"
           % (figure(sum(name in routed for name in tree_names)), figure(sum(name in eco_holds for name in tree_names))))
     print("scan links in the tree step's block: %s" % ", ".join(
