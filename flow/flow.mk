@@ -32,7 +32,7 @@ SYNTH_INPUTS = $(sort $(wildcard $(REPO_DIR)/rtl/*.sv)) $(FLOW_DIR)/config.mk $(
 FLOORPLAN_INPUTS = $(SCRIPTS)/floorplan.py $(SCRIPTS)/macro_place.tcl $(SCRIPTS)/pins.tcl \
 	$(SCRIPTS)/pdn.tcl $(SCRIPTS)/pdn_stacks.tcl $(SCRIPTS)/scan_swap.tcl
 PLACE_INPUTS = $(SCRIPTS)/rules.tcl $(SCRIPTS)/after_global_place.tcl $(SCRIPTS)/scan_stitch.tcl
-CTS_INPUTS = $(SCRIPTS)/before_cts.tcl $(SCRIPTS)/clock_leaves.tcl $(SCRIPTS)/scan_restitch.tcl $(SCRIPTS)/after_cts.tcl $(SCRIPTS)/clock_balance.tcl \
+CTS_INPUTS = $(SCRIPTS)/before_cts.tcl $(SCRIPTS)/sram_clocks.tcl $(SCRIPTS)/clock_leaves.tcl $(SCRIPTS)/scan_restitch.tcl $(SCRIPTS)/after_cts.tcl $(SCRIPTS)/clock_balance.tcl \
 	$(SCRIPTS)/clock_report.tcl $(SCRIPTS)/timing_by_corner.tcl
 ROUTE_INPUTS = $(SCRIPTS)/before_global_route.tcl $(SCRIPTS)/after_global_route.tcl $(SCRIPTS)/strap_rows.tcl
 FINAL_INPUTS = $(SCRIPTS)/before_final_report.tcl $(SCRIPTS)/after_final_report.tcl

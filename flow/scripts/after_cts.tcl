@@ -15,6 +15,7 @@ source $::env(CROAKER_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+source $::env(CROAKER_FLOW)/scripts/sram_clocks.tcl
 source $::env(CROAKER_FLOW)/scripts/clock_balance.tcl
 source $::env(CROAKER_SDC)
 set_propagated_clock [all_clocks]
@@ -25,6 +26,11 @@ source $::env(CROAKER_FLOW)/scripts/timing_by_corner.tcl
 report_timing_by_corner
 
 # Repair
+# The platform bars every fractional-drive cell (*xp*) to ease congestion, and
+# with them the kit's hold cells. An HB4xp67 gives about three times the delay of
+# a BUFx2 for 1.4 times its area, so only the hold cells of the first threshold
+# voltage are freed, for hold repair to pick.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 repair_timing_helper
 
 # Repair can bring masters that the padding rule has not seen yet
