@@ -5,9 +5,9 @@ CHECK_DB ?= $(RESULTS)/6_final.odb
 CHECK_SPEF ?= $(wildcard $(RESULTS)/6_final.spef)
 CASES := tests/cases
 
-.PHONY: checks checks-bad scan-shift four-state clock-tree vt-share gated-flops idle-ratio
+.PHONY: checks checks-bad scan-shift four-state clock-tree vt-share gated-flops idle-ratio leakage
 
-checks: scan-shift four-state clock-tree vt-share gated-flops idle-ratio rules checks-bad
+checks: scan-shift four-state clock-tree vt-share gated-flops idle-ratio leakage rules checks-bad
 
 scan-shift:
 	$(PYTHON) tests/scripts/scan_shift.py $(CHECK_DB)
@@ -33,6 +33,20 @@ gated-flops:
 idle-ratio:
 	tests/scripts/idle_ratio.sh $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) $(CHECK_DB)
 
+# Standard-cell leakage at the typical corner (sign-off's power corner) and the
+# slow one, each below release 1.0's (run full-9: 0.23585 and 1.69762 mW)
+LEAKAGE_MAX_MW_TT ?= 0.23585
+LEAKAGE_MAX_MW_SS ?= 1.69762
+LEAKAGE = LEAKAGE_DB=$(CHECK_DB) LEAKAGE_SPEF=$(CHECK_SPEF) CROAKER_FLOW=$(abspath flow) \
+	openroad -no_init -no_splash -exit -threads 4 tests/scripts/leakage.tcl
+leakage:
+	status=0; \
+	for corner in TT SS; do \
+	  max=$(LEAKAGE_MAX_MW_TT); test $$corner = SS && max=$(LEAKAGE_MAX_MW_SS); \
+	  LEAKAGE_CORNER=$$corner LEAKAGE_MAX_MW=$$max $(LEAKAGE) | grep "^\(LEAKAGE\|CELLS\|PASS\|FAIL\)" || status=1; \
+	done; \
+	exit $$status
+
 # Each check must still fail on its damaged input, and for the planted reason
 BAD := build/checks/bad
 checks-bad:
@@ -54,4 +68,6 @@ checks-bad:
 	grep -q "^rule 1: .* runs 20.0 um on M3" $(BAD)/rules.log
 	grep -q "^rule 2: .* and damage_neighbour are" $(BAD)/rules.log
 	grep -q "^rule 3: .* covers a reserved M7 track" $(BAD)/rules.log
+	! LEAKAGE_CORNER=TT LEAKAGE_MAX_MW=0.01 $(LEAKAGE) > $(BAD)/leakage.log 2>&1
+	grep -q "^FAIL: standard-cell leakage at TT is .* not below 0.01 mW" $(BAD)/leakage.log
 	@echo "every check fails on its damaged input, as it must"
