@@ -32,6 +32,7 @@ report_timing_by_corner
 # voltage are freed, for hold repair to pick.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 repair_timing_helper
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 
 # Repair can bring masters that the padding rule has not seen yet
 source $::env(CROAKER_FLOW)/scripts/rules.tcl
