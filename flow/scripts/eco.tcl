@@ -123,12 +123,42 @@ repair_timing -setup -setup_margin 0 -skip_buffering -verbose
 # times the result. A trial of the shift pass on full-1's ECO block, without its
 # routing, took the shift-mode hold from -71.2 to +15.5 ps with 17 buffers, and
 # the functional figures read again afterwards were unchanged.
+#
+# Each pass writes the names of its new cells to eco_hold_passes.tsv, which the
+# hold table reads (make hold-table): the resizer's own count restarts whenever
+# it takes a buffer back, so its log line can fall short of the cells.
+set hold_passes [open $::env(REPORTS_DIR)/eco_hold_passes.tsv w]
+proc hold_repair_cells {} {
+  set names [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {(^|/)(port_)?hold[0-9]+$} [$inst getName]]} {
+      dict set names [$inst getName] 1
+    }
+  }
+  return $names
+}
+proc record_hold_pass {pass before} {
+  set count 0
+  foreach name [dict keys [hold_repair_cells]] {
+    if {![dict exists $before $name]} {
+      puts $::hold_passes "$pass\t$name"
+      incr count
+    }
+  }
+  utl::info FLW 947 "$pass: $count hold-repair cells"
+}
+# The kit's hold cells are freed for the hold passes alone, as at the tree step
+# (after_cts.tcl). The other repairs take them for small buffers.
 proc eco_repair_hold {pass} {
+  set before [hold_repair_cells]
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
   if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent $::env(ECO_MAX_BUFFER_PERCENT) -verbose} message]} {
     utl::warn FLW 988 "$pass hold repair stopped: $message"
   }
+  set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+  record_hold_pass $pass $before
 }
-eco_repair_hold functional
+eco_repair_hold "func 1"
 
 # Shift mode
 # The flow times test_mode at 0, so no stage before this one sees the paths that
@@ -183,7 +213,9 @@ proc eco_port_hold {} {
   }
   utl::info FLW 976 "[llength $inserted] buffers on input hold paths under $margin ps: $inserted"
 }
+set before [hold_repair_cells]
 eco_port_hold
+record_hold_pass port $before
 
 # Back to the flow's mode, scan_en free again, for a last sizing pass on setup
 # and a hold pass on whatever the sizing moved
@@ -194,20 +226,65 @@ set_propagated_clock [all_clocks]
 puts "ECO flow mode, after the shift pass"
 report_timing_by_corner
 repair_timing -setup -setup_margin 0 -skip_buffering -verbose
-eco_repair_hold functional
+eco_repair_hold "func 2"
+close $hold_passes
+
+# Leakage
+# Cells on paths with slack go to the next threshold voltage of the same size,
+# as long as the slow corner keeps ECO_POWER_SETUP_MARGIN_PS of setup. Every
+# threshold voltage of a cell has the same outline and pins, so its wires stay.
+proc vt_counts {} {
+  set counts [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> vt]} {
+      dict incr counts $vt
+    }
+  }
+  return $counts
+}
+# The hold cells stay barred and the placed ones are held, because the recovery
+# otherwise takes the hold cells for small buffers: in a trial on full-9's block
+# it put 2,813 of them in place of buffers and hold buffers, and sign-off then
+# read slews up to 414 ps and setup 96 ps short behind them.
+set held_cells {}
+foreach inst [$block getInsts] {
+  if {[string match HB* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held_cells $inst
+  }
+}
+utl::info FLW 946 "before the power recovery: cells by threshold voltage [vt_counts]"
+repair_timing -recover_power 100 -setup_margin $::env(ECO_POWER_SETUP_MARGIN_PS) -verbose
+utl::info FLW 946 "after the power recovery: cells by threshold voltage [vt_counts]"
+foreach inst $held_cells {
+  $inst setDoNotTouch 0
+}
+report_timing_by_corner
 
 # Legalize the new and resized cells alone
+# A cell that changed only its threshold voltage keeps its place and its wires.
+proc same_outline {before after} {
+  regsub {_ASAP7_75t_(SL|L|R)$} $before {} before
+  regsub {_ASAP7_75t_(SL|L|R)$} $after {} after
+  return [expr {$before eq $after}]
+}
 set kept {}
 set added 0
 set resized 0
+set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before_cells $name]} {
     incr added
-  } elseif {[lindex [dict get $before_cells $name] 0] ne [[$inst getMaster] getName]} {
+  } elseif {![same_outline [lindex [dict get $before_cells $name] 0] [[$inst getMaster] getName]]} {
     incr resized
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend kept $inst
+  } else {
+    if {[lindex [dict get $before_cells $name] 0] ne [[$inst getMaster] getName]} {
+      incr swapped
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend kept $inst
+    }
   }
 }
 foreach inst $kept {
@@ -218,7 +295,7 @@ foreach inst $kept {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-utl::info FLW 992 "$added cells added, $resized resized"
+utl::info FLW 992 "$added cells added, $resized resized, $swapped changed threshold voltage alone"
 
 # Wires to redo
 # A net is routed again from scratch when its pins changed or any of its cells
@@ -233,7 +310,12 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     set cell [$inst getName]
-    if {![dict exists $before_cells $cell] || [dict get $before_cells $cell] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    if {![dict exists $before_cells $cell]} {
+      set moved 1
+      break
+    }
+    lassign [dict get $before_cells $cell] master location orient
+    if {![same_outline $master [[$inst getMaster] getName]] || $location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
       set moved 1
       break
     }
@@ -500,13 +582,15 @@ proc wire_retype_check {net form type} {
   }
 }
 
-# Every signal wire is routed again in detail from its guides. An incremental
-# route stopped on a pin without access point (DRT-1231) of an untouched net next
-# to a new cell in full-2 (three pins) and in full-3 (one pin). In full-2 each
-# failed attempt also left its partial wiring behind, and the fourth ended with
-# 1,157 violations that its last 18 passes did not move. Destroying every signal
-# wire and keeping the guides gives the router every pin's access afresh: in
-# full-3 that route ended clean after an incremental attempt had stopped.
+# Route
+# The nets that the ECO changed have lost their wires above, and the rest keep
+# theirs, with the parasitics that the repair read. In full-2 and full-3 such a
+# route stopped on a pin without access point (DRT-1231) of an untouched net
+# next to a new cell, and each failed attempt left its partial wiring behind.
+# The error carries only its code, so the pins are read from the router's log.
+# If the route stops or leaves violations, every signal wire is destroyed, the
+# guides are kept, and the block is routed again in detail, which gives the
+# router every pin's access afresh: in full-3 that route ended clean.
 # The clock nets keep their wires, so that the tree measured before the ECO is
 # the one signed off.
 proc eco_destroy_wires {keep_clock} {
@@ -529,8 +613,6 @@ proc eco_destroy_wires {keep_clock} {
   }
   return $destroyed
 }
-set destroyed [eco_destroy_wires 1]
-utl::info FLW 986 "$destroyed signal wires destroyed and routed again from their guides, clock wires kept"
 set trunk [trunk_nets]
 set trunk_form [dict create]
 foreach net $trunk {
@@ -540,21 +622,39 @@ wire_retype $trunk FIXED
 utl::info FLW 957 "[llength $trunk] clock trunk wires set FIXED for the route"
 set trunk_held 1
 
-# Should the route stop or leave violations with the clock wires in place, the
-# clock nets are routed again from their guides with the rest.
+utl::teeStringBegin
 set failed [catch {detailed_route {*}$route_args} message]
-if {$failed || [drt::detailed_route_num_drvs]} {
-  if {!$failed} {
-    set message "[drt::detailed_route_num_drvs] violations"
-  }
-  utl::warn FLW 985 "route with the clock wires kept failed ($message), routing every net again"
-  # The trunk is routed again too; the rule report then shows where it went
-  wire_retype $trunk ROUTED
-  set trunk_held 0
-  set destroyed [eco_destroy_wires 0]
-  utl::info FLW 986 "$destroyed wires destroyed, whole block routed again from its guides"
-  detailed_route {*}$route_args
+set route_log [utl::teeStringEnd]
+set pin_names [lsort -unique [lmap {match pin_name} [regexp -all -inline {DRT-1231\][^\n]*Pin (\S+)} $route_log] {set pin_name}]]
+if {$failed && ![llength $pin_names]} {
+  error $message
 }
+set route_kind incremental
+if {$failed || [drt::detailed_route_num_drvs]} {
+  if {$failed} {
+    utl::warn FLW 944 "incremental route stopped at [llength $pin_names] pins without access point: $pin_names"
+  } else {
+    utl::warn FLW 944 "incremental route left [drt::detailed_route_num_drvs] violations"
+  }
+  set destroyed [eco_destroy_wires 1]
+  utl::info FLW 986 "$destroyed signal wires destroyed and routed again from their guides, clock wires kept"
+  set route_kind "full, clock wires kept"
+  set failed [catch {detailed_route {*}$route_args} message]
+  if {$failed || [drt::detailed_route_num_drvs]} {
+    if {!$failed} {
+      set message "[drt::detailed_route_num_drvs] violations"
+    }
+    utl::warn FLW 985 "route with the clock wires kept failed ($message), routing every net again"
+    # The trunk is routed again too; the rule report then shows where it went
+    wire_retype $trunk ROUTED
+    set trunk_held 0
+    set destroyed [eco_destroy_wires 0]
+    utl::info FLW 986 "$destroyed wires destroyed, whole block routed again from its guides"
+    set route_kind full
+    detailed_route {*}$route_args
+  }
+}
+utl::info FLW 945 "ECO route: $route_kind"
 
 # The route must be clean, the ECO is no use otherwise
 set violations [drt::detailed_route_num_drvs]
