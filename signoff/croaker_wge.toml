@@ -47,6 +47,24 @@ max = 0.08
 figure = "clock_latency_ns"
 max = 0.35
 
+# Release 1.1: hold with a margin after the ECO's route, and the area and power
+# of release 1.0 (run full-9: 10,531.5 um2, 70.313 mW) taken back
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.002
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 10531.4
+
+[[goal]]
+figure = "power_mw"
+max = 70.31
+
 # Scan is stitched after placement
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
