@@ -227,7 +227,6 @@ puts "ECO flow mode, after the shift pass"
 report_timing_by_corner
 repair_timing -setup -setup_margin 0 -skip_buffering -verbose
 eco_repair_hold "func 2"
-close $hold_passes
 
 # Leakage
 # Cells on paths with slack go to the next threshold voltage of the same size,
@@ -259,6 +258,20 @@ utl::info FLW 946 "after the power recovery: cells by threshold voltage [vt_coun
 foreach inst $held_cells {
   $inst setDoNotTouch 0
 }
+report_timing_by_corner
+
+# The recovery keeps setup but not the slew and load limits: in full-10's first
+# ECO it turned an INVx8 with 43 loads in the drain unit into an INVx1, and the
+# final report read 8,514 pins over the slew limit (716 ps against 320). The
+# design repair mends them, sizing then takes back any setup lost, and a last
+# hold pass follows the sizing.
+utl::info FLW 978 "after the power recovery: [eco_design_violations]"
+repair_design -slew_margin 10 -cap_margin 10
+utl::info FLW 978 "after the second design repair: [eco_design_violations]"
+repair_timing -setup -setup_margin 0 -skip_buffering -verbose
+eco_repair_hold "func 3"
+close $hold_passes
+utl::info FLW 946 "after the second design repair: cells by threshold voltage [vt_counts]"
 report_timing_by_corner
 
 # Legalize the new and resized cells alone
