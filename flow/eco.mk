@@ -22,7 +22,12 @@ ECO_HOLD_MARGIN_PS ?= 10
 # read the path from scan_in[4] 17.3 ps worse than the ECO had left it (full-6).
 ECO_PORT_HOLD_MARGIN_PS ?= 25
 ECO_MAX_BUFFER_PERCENT ?= 1
-# Threshold voltage recovery keeps this much setup slack at the slow corner
+# Threshold voltage recovery on paths with slack, keeping this much setup slack at
+# the slow corner in the session. It is left out unless asked for: in full-10 it
+# took leakage at TT from 0.231 to 0.213 mW, but it changes cells on paths shared
+# with worse ones, and sign-off read setup 11.9 ps short behind it, against 3.0 ps
+# left in the session.
+ECO_POWER_RECOVERY ?= 0
 ECO_POWER_SETUP_MARGIN_PS ?= 10
 
 ECO_ORFS = $(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS)
@@ -37,7 +42,7 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.key $(if $(ECO_DB),,$(STAMPS)/final.done)
 	$(ECO_ORFS) run RUN_SCRIPT=$(SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_DB=$(ECO_INPUT) ECO_SPEF=$(abspath $(ECO_SPEF)) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) \
 	  ECO_MAX_BUFFER_PERCENT=$(ECO_MAX_BUFFER_PERCENT) ECO_PORT_HOLD_MARGIN_PS=$(ECO_PORT_HOLD_MARGIN_PS) \
-	  ECO_POWER_SETUP_MARGIN_PS=$(ECO_POWER_SETUP_MARGIN_PS)
+	  ECO_POWER_SETUP_MARGIN_PS=$(ECO_POWER_SETUP_MARGIN_PS) ECO_POWER_RECOVERY=$(ECO_POWER_RECOVERY)
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_ORFS) do-6_report do-gds
 	touch $@

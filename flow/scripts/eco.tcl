@@ -245,34 +245,38 @@ proc vt_counts {} {
 # otherwise takes the hold cells for small buffers: in a trial on full-9's block
 # it put 2,813 of them in place of buffers and hold buffers, and sign-off then
 # read slews up to 414 ps and setup 96 ps short behind them.
-set held_cells {}
-foreach inst [$block getInsts] {
-  if {[string match HB* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
-    $inst setDoNotTouch 1
-    lappend held_cells $inst
+if {$::env(ECO_POWER_RECOVERY)} {
+  set held_cells {}
+  foreach inst [$block getInsts] {
+    if {[string match HB* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held_cells $inst
+    }
   }
-}
-utl::info FLW 946 "before the power recovery: cells by threshold voltage [vt_counts]"
-repair_timing -recover_power 100 -setup_margin $::env(ECO_POWER_SETUP_MARGIN_PS) -verbose
-utl::info FLW 946 "after the power recovery: cells by threshold voltage [vt_counts]"
-foreach inst $held_cells {
-  $inst setDoNotTouch 0
-}
-report_timing_by_corner
+  utl::info FLW 946 "before the power recovery: cells by threshold voltage [vt_counts]"
+  repair_timing -recover_power 100 -setup_margin $::env(ECO_POWER_SETUP_MARGIN_PS) -verbose
+  utl::info FLW 946 "after the power recovery: cells by threshold voltage [vt_counts]"
+  foreach inst $held_cells {
+    $inst setDoNotTouch 0
+  }
+  report_timing_by_corner
 
-# The recovery keeps setup but not the slew and load limits: in full-10's first
-# ECO it turned an INVx8 with 43 loads in the drain unit into an INVx1, and the
-# final report read 8,514 pins over the slew limit (716 ps against 320). The
-# design repair mends them, sizing then takes back any setup lost, and a last
-# hold pass follows the sizing.
-utl::info FLW 978 "after the power recovery: [eco_design_violations]"
-repair_design -slew_margin 10 -cap_margin 10
-utl::info FLW 978 "after the second design repair: [eco_design_violations]"
-repair_timing -setup -setup_margin 0 -skip_buffering -verbose
-eco_repair_hold "func 3"
+  # The recovery keeps setup but not the slew and load limits: in full-10's first
+  # ECO it turned an INVx8 with 43 loads in the drain unit into an INVx1, and the
+  # final report read 8,514 pins over the slew limit (716 ps against 320). The
+  # design repair mends them, sizing then takes back any setup lost, and a last
+  # hold pass follows the sizing.
+  utl::info FLW 978 "after the power recovery: [eco_design_violations]"
+  repair_design -slew_margin 10 -cap_margin 10
+  utl::info FLW 978 "after the second design repair: [eco_design_violations]"
+  repair_timing -setup -setup_margin 0 -skip_buffering -verbose
+  eco_repair_hold "func 3"
+  utl::info FLW 946 "after the second design repair: cells by threshold voltage [vt_counts]"
+  report_timing_by_corner
+} else {
+  utl::info FLW 946 "threshold-voltage recovery left out (ECO_POWER_RECOVERY 0): cells by threshold voltage [vt_counts]"
+}
 close $hold_passes
-utl::info FLW 946 "after the second design repair: cells by threshold voltage [vt_counts]"
-report_timing_by_corner
 
 # Legalize the new and resized cells alone
 # A cell that changed only its threshold voltage keeps its place and its wires.
