@@ -15,8 +15,8 @@ Outline and pins
 The die is 284.58 x 191.16 um, and the core sits 2.16 um inside it on every side. The
 block uses M1 to M7 for signals and M8 and M9 for power. Signal pins are 0.024 x 0.084 um
 shapes at the die edge, on M4 on the west edge and on M5 on the south edge. The positions
-below are pin centres, read from the full-4 database, measured from the die's lower left
-corner.
+below are pin centres, read from run full-10's block after its ECO (they are release 1.0's
+as well), measured from the die's lower left corner.
 
 ============== =================================================== ===== ====== ===== ========================
 interface      ports                                               pins  edge   layer position (um)
@@ -44,10 +44,47 @@ Every fourth M7 track belongs to the chip. Counted from the technology LEF's M7 
 (0.064 um) and its default offset of half a pitch, the reserved tracks are the vertical
 lines at x = 0.032 + 0.256 k um from the die's west edge, 1,112 of them across the block.
 No shape of the block lies on them, so the chip can route over the block on those tracks
-from the south edge to the north edge. The LEF abstract shows them free, because its
-obstructions are written from the real shapes and ``tests/scripts/check_lef_tracks.py``
-fails on any M7 shape within spacing of a reserved track. The block itself carries only
-1,617 um of M7 wire (run full-4).
+from the south edge to the north edge. The block itself carries 3,865 um of M7 wire
+(run full-10, after its ECO; release 1.0's block, 4,181 um).
+
+LEF abstract
+------------
+
+The abstract gives the chip's placer and router a few obstructions per layer rather than
+the block's shapes:
+
+========== ============================================================================
+layers     obstructions
+========== ============================================================================
+M1 to M3,  one rectangle over the whole die on each layer, and one on each cut layer
+M6, V1     from V1 to V6
+to V6
+M4, M5     the same cover with every signal pin cut out, together with the spacing
+           that a minimum-width wire needs next to it, so that each pin is reached
+           along its own track from outside the die edge
+M7         one band between each pair of neighbouring reserved tracks, held clear of
+           each track by half a wire width and the layer's spacing
+M8         the block's 70 supply straps as they are
+M9         none; the 26 supply straps are the VDD and VSS pins
+========== ============================================================================
+
+The covers and bands carry DESIGNRULEWIDTH equal to the layer's minimum width. They stand
+for minimum-width wires, and the technology LEF (USEMINSPACING OBS OFF) would otherwise
+ask a router for wide-metal spacing next to them, 0.072 um where the block keeps 0.024 um
+beside a pin and 0.032 um beside a reserved track. V7, V8 and the implant and well layers
+carry nothing, so the chip may drop vias onto the free M7 tracks and the M8 gaps.
+
+``make views`` keeps the LEF only when two checks pass on it.
+``tests/scripts/check_lef_tracks.py`` fails on any M7 shape within spacing of a reserved
+track and on a supply pin off M9. ``tests/scripts/check_abstract.py`` reads the technology
+LEF and the abstract in OpenROAD and fails on any warning, on any layer that is not a
+routing or cut layer, on any routed shape of the block (signal and supply wires, their
+vias' metal, and the pins and obstructions of every cell and SRAM) that no obstruction or
+pin of the same layer covers, and on any clearance to a reserved track or a pin's way in
+that is narrower than the rule. The abstract of run full-10's block is 116,767 bytes, against 121 MB
+for release 1.0's, which wrote every shape of the block as an obstruction (2.0 million
+rectangles on M1 alone) and the implant layers too. No chip tool other than OpenROAD's LEF
+reader has read it.
 
 Power
 -----

@@ -32,9 +32,13 @@ full-6    88cbbd1*   ECO, SIGNOFF FAIL    +10.1      0          -6.9      0     
 full-7    58996e1    ECO (stopped)        n/a        n/a        n/a       0          0         n/a        full-7.rst
 full-8    06b139d    ECO, SIGNOFF PASS    +6.1       0          +0.3      0          0         28,749     full-8.rst
 full-9    aa9d5d6    ECO, SIGNOFF PASS    +6.1       0          +0.3      0          0         28,749     full-9.rst
+hold-1    d1b5896*   tree step, ECO trial n/a        n/a        n/a       0          n/a       n/a        hold-1.rst
+full-10   bb9c0b7    ECO, SIGNOFF FAIL    -11.9      -0.040     +9.6      0          0         28,632     full-10.rst
+eco-1     32db777*   ECO trial, part s/o  +5.9       0          +10.0     n/a        0         28,565     full-10.rst
 ========= ========== ==================== ========== ========== ========= ========== ========= ========== ====================
 
-CI (`.ci/run` on a fresh clone with an empty HOME) took 21 min 31 s at e3f46e4, with
+CI (`.ci/run` on a fresh clone with an empty HOME) took 21 min 56 s at a5f856d, beside
+full-10's flow, 21 min 31 s at e3f46e4, with
 nothing beside it, 23 min 11 s at aa9d5d6, beside full-9's flow, 21 min 3 s at 715a21c, beside
 the release run's own checks and views, 23 min 10 s at 58996e1, with
 full-7's flow running beside it, 21 min 25 s at 0d03d16, with
@@ -44,7 +48,7 @@ checks.
 An asterisk marks flow stages of that commit run on an older netlist or placement. For
 full-1 the hold column is the flow's own extraction at SS; for full-1e, full-2, full-3 and full-4 it is
 sign-off's worst over both modes (shift at SS for full-1e, shift at FF for full-2, func
-and shift at FF for full-3, shift at FF for full-4, func and shift at FF for full-6, full-8 and full-9; full-2's ECO failed, so its block is judged before the ECO),
+and shift at FF for full-3, shift at FF for full-4, func and shift at FF for full-6, full-8, full-9, full-10 and eco-1; full-2's ECO failed, so its block is judged before the ECO),
 and the DRC column the router's count. A plus sign after a commit means that the run also had uncommitted edits of a unit
 then in progress; the record says which.
 
@@ -52,3 +56,10 @@ full-8's sign-off verdict is that of the run with --release at 0b31cfa on full-8
 (runs/full-8.rst); full-7 was stopped inside its ECO and has no sign-off. full-9 is the
 release run: its sign-off passed with --record and with --release at aa9d5d6, and its
 rule report reads 0 on all three rules (runs/full-9.rst).
+
+full-10 built every stage up to its final report at a5f856d from an empty folder; its ECO
+and sign-off ran again at bb9c0b7 in the same folder, where those stages' keys were
+unchanged (runs/full-10.rst). eco-1 is 32db777's ECO alone on full-10's routed block,
+judged by sign-off's placement, power, slack, electrical, clocks and goals checks only.
+hold-1 holds the tree-step and ECO trials on full-9's databases that chose release 1.1's
+changes.

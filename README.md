@@ -8,6 +8,19 @@ the 27 x 4 x 4 weight gradients of each accumulation group on a 128-bit drain po
 AHB-Lite slave on the fabric clock holds configuration and status. The block is one flat level
 on ASAP7, with 14 SRAM macros, at 800 MHz at the slow corner (SS, 0.63 V, 100 C).
 
+**Release 1.1** is in progress and not signed off. Its flow changes take back the area
+and power that release 1.0's hold repair and cell mix spent, and give a usable LEF
+abstract; the RTL, the testbench and the targets are unchanged. Run full-10 built it from
+an empty folder at a5f856d and ended SIGNOFF FAIL at bb9c0b7 on setup (-11.9 ps at func
+SS) and slew (5 pins over 320 ps), both after the ECO's threshold-voltage recovery, while
+every other check and goal passed: hold +9.6 ps, 1,140 hold-repair cells against 4,147,
+cell area 10,414.3 um2, power 70.18 mW. The recovery is left out by default from 32db777;
+that ECO, run on full-10's routed block (trial eco-1), passed sign-off's slack, electrical
+and power checks with setup +5.9 ps and hold +10.0 ps. Our rule report reads one clock
+trunk run of 3.7 um on M5 in full-10's routed block, which rule 1 forbids. Release 1.1's
+closing run, one `make signoff` from an empty folder, is still to do (runs/full-10.rst,
+runs/hold-1.rst).
+
 **Release 1.0** is the block built by run full-9 from an empty build folder at commit
 aa9d5d6, and it is signed off. `signoff run` ended SIGNOFF PASS on it with `--record`
 (27 checks passed) and again with `--release` (29 passed, the lock among them; run from
@@ -26,7 +39,7 @@ Cells, macros and the clock trunk's wires of the routed block of release 1.0 (ru
 after its ECO), drawn by `flow/scripts/layout_picture.py`; a trunk wire below M6 would be
 red.
 
-## Targets and measured results
+## Targets and measured results (release 1.0)
 
 The RTL was frozen at commit 85c1781. One change followed, for a reason from a failing
 test: the bench run close_tokens lost a tile event, and commit 7a407bc makes the scanner
@@ -63,23 +76,60 @@ run with `--release` repeated.
 Sign-off's function checks on the bench of 3b867b8 (runs/bench-4.rst) and the closing run's own
 checks are in the records.
 
+## Release 1.1, in progress
+
+Release 1.1's figures so far, from run full-10 (bb9c0b7, with the ECO's threshold-voltage
+recovery) and from trial eco-1 (the ECO of 32db777, without it, on full-10's routed block,
+judged by part of sign-off's checks). signoff/pending lists what full-10 missed.
+
+Release 1.1's own targets, against release 1.0:
+
+| figure | release 1.0 (full-9) | full-10 | eco-1 | target |
+|---|---|---|---|---|
+| hold-repair cells, tree step and ECO | 4,147 (3,727 + 420) | 1,140 (967 + 173) | 1,140 (967 + 173) | at most 2,000 |
+| worst hold at FF, func and shift | +0.3 ps | +9.6 ps | +10.0 ps | at least +2 ps |
+| worst setup at SS | +6.1 ps | -11.9 ps (missed) | +5.9 ps | at least 0 |
+| cell area (sign-off) | 10,531.5 um2 | 10,414.3 um2 | 10,347.8 um2 | below release 1.0 |
+| power (sign-off) | 70.31 mW | 70.18 mW | 70.26 mW | below release 1.0 |
+| standard-cell leakage, TT / SS (own script) | 0.23585 / 1.69762 mW | 0.21310 / 1.56356 mW | 0.23134 / 1.66160 mW | below release 1.0 |
+| SLVT share | 20.9% | 18.2% | 21.7% | at most 28% |
+| ECO route | every signal net, 39 min ECO | 2,655 nets, 36 min ECO | 341 nets, 21 min ECO | only the changed nets |
+| LEF abstract | 121,336,227 bytes | 116,767 bytes | not written | a few obstructions per layer |
+
 ## Open items and known weaknesses
 
-Nothing that the requirements set is open on release 1.0. The last item, rule 1 on the
-block after its ECO, was closed by aa9d5d6: the ECO's route now holds the clock trunk's
-wires as FIXED, where full-8's route had moved two short pieces of them below M6.
+Release 1.1 is open: its closing run has not been made, and full-10 missed setup and
+slew after the ECO's threshold-voltage recovery and rule 1 by one trunk run (signoff/pending).
+Nothing that the requirements set is open on release 1.0.
 
 What is thin, not run, or known weak:
 
-- Margins: hold is met by +0.3 ps at FF (u_loader/kmap_waddr[5] into a MAC cell's scan
-  input) and setup by +6.1 ps at SS, on typical-only SRAM views. The chip's own hold check
-  on the models should keep the 4 to 6 ps that flat timing is known to lose against a
-  block timed alone.
-- Release run: full-9's build, the ECO and the first checks ran under the first
-  `make signoff` from the empty folder; sign-off, the own checks, the rule report and
-  the views ran under the second, at the same commit on that folder, which rebuilt
-  nothing. No single `make signoff` invocation carried the run from the empty folder to
-  its exit code.
+- Closing run: full-10's first `make signoff` built every stage from the empty folder at
+  a5f856d, and its ECO left 8,514 pins over the slew limit, so it was stopped in
+  sign-off. The second invocation, at bb9c0b7 in the same folder, ran the ECO again and
+  everything after it; nothing before the ECO was rebuilt. No single invocation carried
+  release 1.1 from the empty folder to its exit code, which the release asks for.
+- Margins: release 1.0 meets hold by +0.3 ps and setup by +6.1 ps; trial eco-1 by +10.0 and
+  +5.9 ps; all on typical-only SRAM views. The threshold-voltage recovery asked for 10 ps of
+  setup in its session and left 3.0 ps there; it is off by default. The chip's
+  own hold check on the models should keep the 4 to 6 ps that flat timing is known to lose
+  against a block timed alone.
+- Hold cells left at their causes: the tree step of full-10 still spends 677 cells on register
+  data and 289 on scan links (runs/full-10.rst). The fill
+  port's register (`u_loader/fill_data_q`) hangs on the side branch after the mean
+  arrival, the partial unit's input register (`u_partial/in_data`) is on the latest branch,
+  and 915 scan links cross leaf drivers; none of these causes was changed in this release.
+  The kernel-map SRAMs' inputs stay 2 to 8 ps short of hold before repair at the highest
+  tree level allowed to them (runs/hold-1.rst).
+- The incremental ECO route met no pin without access point on full-9's block and on
+  full-10's. Why full-2 and full-3 did was not found; the full route stays as the
+  fallback.
+- The recovery's downsizing cost 435 buffers of design repair after it (full-10).
+  Leakage is our own script's figure (sign-off does not report it). Without the recovery
+  leakage is 1.9% below release 1.0's at TT (eco-1), against 9.6% with it (full-10).
+- The LEF abstract was read by OpenROAD's LEF reader and checked against the block; no
+  chip-level placer or router has used it, and the LEF58 end-of-line keep-out beside the
+  pins (0.025 um against the 0.024 um cut-outs) was not checked.
 - Weaknesses: mutants 22 and 108 (first-row gate enables held at 1) change no port, so the
   sign-off bench cannot catch them, while tests/unit/top/gates_tb.sv does. Mutant 6
   (rtl/tile_loader.sv, bit 1 of `kmap_hold_words - 1` inverted) survives, and by reading
@@ -87,12 +137,11 @@ What is thin, not run, or known weak:
   `!= 0` and `== 2` are ever read, so no test can tell the two apart; this was reasoned,
   not proved. The bench run queue_full stops fabric_clk to fill the event queue, which
   never fills at 400 MHz, and its ceilings on the held tiles are loose (runs/bench-4.rst).
-- Log message numbers: FLW-0976, FLW-0983 and FLW-0984 were each used by two scripts
-  from 58996e1 and 06b139d on; aa9d5d6 renumbers the tree step's and scan_restitch.tcl's
-  (FLW-0958, FLW-0959, FLW-0964). Records of full-8 and earlier quote the old numbers.
 - tests/cases/eco/wire_type.tcl, the test of the ECO's wire type procedures, needs a
   routed database, so CI does not run it; it ran by hand on full-8's routed block (good
-  case passed on 17 trunk nets, bad case failed as it must).
+  case passed on 17 trunk nets, bad case failed as it must). The hold table's, the
+  leakage check's and the abstract check's bad cases need a built block too and run in
+  `make signoff`, not in CI.
 - Not run: DRC beyond sign-off's 116 of 580 windows, capture or ATPG patterns beyond the
   shift simulation, dynamic IR drop, and timing with a neighbouring engine or the chip's
   clock tree.
@@ -106,7 +155,7 @@ with it. Nothing of it is committed.
 | file | content |
 |---|---|
 | `croaker_wge.gds` | the block's layout |
-| `croaker_wge.lef` | abstract: size, pins with layers, M9 supply pins, obstructions from the real shapes, reserved M7 tracks free from edge to edge (checked by `tests/scripts/check_lef_tracks.py`) |
+| `croaker_wge.lef` | abstract: size, pins with layers, M9 supply pins, one cover obstruction per layer on M1 to M6 with the pins cut out, M7 obstructed only between the reserved tracks, the M8 straps, no implant layers (checked by `tests/scripts/check_lef_tracks.py` and `tests/scripts/check_abstract.py`) |
 | `croaker_wge.v`, `croaker_wge.pg.v` | the scan-inserted netlist that LVS and gate-level simulation read, without and with supplies |
 | `croaker_wge_slow.lib`, `_typical.lib`, `_fast.lib` | timing models, each written with one corner loaded, from the func constraints without driving cells or loads |
 | `croaker_wge.spef` | parasitics of the final block (the kit has one RC corner) |
@@ -131,6 +180,7 @@ command is the project's sign-off: only its SIGNOFF PASS counts as signed off.
 | `make place` | synthesis, floorplan and placement into `build/flow` |
 | `make signoff` | full build to GDS, the timing ECO, then the whole sign-off run, our own checks (`make checks`), the rule report and the views on the ECO's block |
 | `make rule-report` | `doc/rules-report.rst` from the judged block and the idle run |
+| `make hold-table` | hold-repair cells by endpoint class and repair pass, at most 2,000 |
 | `make eco` | timing ECO on the routed block alone, as the flow variant `eco` (sign-off takes `-D variant=eco`) |
 | `make views` | hand-off views: GDS, LEF with the reserved M7 tracks free, Liberty per corner, netlist, SPEF, SDC |
 
