@@ -1,8 +1,8 @@
-full-10: release 1.1, hold cells and leakage taken back at their causes
-======================================================================
+full-10: release 1.1's block, SIGNOFF FAIL after the ECO's leakage recovery
+===========================================================================
 
-Release 1.1 is the block of this run. Its changes against release 1.0 (full-9, aa9d5d6)
-are in the flow only; the RTL, the testbench and the constraints are those of release 1.0.
+This run built release 1.1's block, and sign-off failed on it. Its changes against
+release 1.0 (full-9, aa9d5d6) are in the flow only; the RTL, the testbench and the constraints are those of release 1.0.
 
 ================ ==================================================================
 commit           change
@@ -42,8 +42,8 @@ became an INVx1), and the flow's final report on its block read::
     max cap violation count 6
     wns max -1.30
 
-The first invocation was stopped during sign-off, which had then passed structure and
-design only. bb9c0b7 adds a design repair after the recovery, then a sizing pass for
+The first invocation was stopped during sign-off, which had then passed placement, size,
+structure, design and equivalence. bb9c0b7 adds a design repair after the recovery, then a sizing pass for
 setup and a last hold pass. ``make signoff THREADS=11 SIGNOFF_ARGS=--record`` then ran at
 19:22 in the same clone and folder at bb9c0b7. Every stage key up to the final report was
 unchanged, so it ran the ECO again and everything after it. So, as for release 1.0, no
