@@ -53,20 +53,20 @@ All four read the same placement. The hold figures are the tree step's own, befo
 after its repair (both corners loaded, MODE flow); insertion is at the slow corner after
 the repair, from placement parasitics.
 
-============================================ =========== =========== ========== =====================
-trial                                        hold before endpoints   hold cells insertion min/mean/max
-                                             (FF, worst,  under 10 ps            (ps)
-                                             total ps)
-============================================ =========== =========== ========== =====================
-full-9 (BUFx2 only)                          -45.7,      1,831       3,727      297.6 / 312.0 / 334.3
-                                             -15,418
-t1: HB cells; SRAM buffers at the level      -41.3,      964         1,095      311.6 / 323.3 / 340.5
-where their clock arrives earliest           -6,484
-t3: HB cells; SRAM buffers only as high as   -39.6,      848         967        298.8 / 315.4 / 334.3
-their inputs need (d1b5896)                  -5,768
-t4: as t3, with each moved buffer placed     -44.5,      1,588       1,750      297.4 / 312.3 / 334.3
-beside its new driver                        -8,606
-============================================ =========== =========== ========== =====================
+========= ================ ============ ========== =========================
+trial     hold before,     endpoints    hold cells insertion min / mean /
+          FF worst, total  under 10 ps             max (ps)
+========= ================ ============ ========== =========================
+full-9    -45.7, -15,418   1,831        3,727      297.6 / 312.0 / 334.3
+t1        -41.3, -6,484    964          1,095      311.6 / 323.3 / 340.5
+t3        -39.6, -5,768    848          967        298.8 / 315.4 / 334.3
+t4        -44.5, -8,606    1,588        1,750      297.4 / 312.3 / 334.3
+========= ================ ============ ========== =========================
+
+full-9 used BUFx2 cells alone. t1, t3 and t4 free the HB cells for the hold repair. t1 hangs
+each SRAM clock buffer at the level where its clock arrives earliest, t3 (d1b5896) only as
+high as the SRAM's inputs need, and t4 does as t3 but places each moved buffer beside its
+new driver.
 
 Every moved SRAM buffer drives a long wire from a higher tree net, which loads that net:
 in t1 the side branch's registers came 34 ps later before balancing (283.1 to 317.0 ps
