@@ -181,10 +181,16 @@ checkout at 32db777, whose abstract script is d0e3d36's)::
 
 The file is 116,767 bytes, against release 1.0's 121,336,227 (2.0 million obstruction
 rectangles on M1, 0.39 million on M2, 0.27 million on M3, and 51,073 on the four implant
-layers). When this record was written, the second invocation was still in its own checks'
-bad cases, with the rule report, the hold table and the views after them, so its exit
-code and the Liberty models' comparison are not recorded here; the invocation runs
-sign-off's checks first, and its sign-off had already failed.
+layers). ``make views`` inside the second invocation wrote the same LEF, and its
+comparison of the Liberty models with the block passed (108 arcs, within 3.7 ps at every
+corner); the LEF check, the abstract check and the model comparison failed on their
+damaged cases as they must.
+
+The second invocation ended with exit 2 after 1 h 50 min 39 s: sign-off failed, and so
+did our ``rules`` check and ``make rule-report`` on the trunk run. Every other own check,
+the hold table (``PASS: 1,140 hold-repair cells, at most 2,000``), every bad case and the
+views passed. The rule report that it wrote into the clone was not committed;
+doc/rules-report.rst stays release 1.0's.
 
 Trial eco-1: the ECO without the recovery
 -----------------------------------------

@@ -107,7 +107,8 @@ What is thin, not run, or known weak:
 - Closing run: full-10's first `make signoff` built every stage from the empty folder at
   a5f856d, and its ECO left 8,514 pins over the slew limit, so it was stopped in
   sign-off. The second invocation, at bb9c0b7 in the same folder, ran the ECO again and
-  everything after it; nothing before the ECO was rebuilt. No single invocation carried
+  everything after it (nothing before the ECO was rebuilt) and ended with exit 2 on
+  sign-off and on rule 1; its views passed (108 model arcs within 3.7 ps). No single invocation carried
   release 1.1 from the empty folder to its exit code, which the release asks for.
 - Margins: release 1.0 meets hold by +0.3 ps and setup by +6.1 ps; trial eco-1 by +10.0 and
   +5.9 ps; all on typical-only SRAM views. The threshold-voltage recovery asked for 10 ps of
