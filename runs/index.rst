@@ -37,7 +37,8 @@ full-10   bb9c0b7    ECO, SIGNOFF FAIL    -11.9      -0.040     +9.6      0     
 eco-1     32db777*   ECO trial, part s/o  +5.9       0          +10.0     n/a        0         28,565     full-10.rst
 ========= ========== ==================== ========== ========== ========= ========== ========= ========== ====================
 
-CI (`.ci/run` on a fresh clone with an empty HOME) took 21 min 56 s at a5f856d, beside
+CI (`.ci/run` on a fresh clone with an empty HOME) took 20 min 21 s at b3221e1, beside
+full-10's own checks and views, 21 min 56 s at a5f856d, beside
 full-10's flow, 21 min 31 s at e3f46e4, with
 nothing beside it, 23 min 11 s at aa9d5d6, beside full-9's flow, 21 min 3 s at 715a21c, beside
 the release run's own checks and views, 23 min 10 s at 58996e1, with
