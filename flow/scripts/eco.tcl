@@ -630,12 +630,107 @@ proc eco_destroy_wires {keep_clock} {
   }
   return $destroyed
 }
-set trunk [trunk_nets]
-set trunk_form [dict create]
-foreach net $trunk {
-  dict set trunk_form [$net getName] [wire_form [wire_raw [$net getWire]]]
+# Rule 1 on the routed block
+# The rule report counts every trunk run below M6 longer than a pin-access stub
+# (rules.tcl). In full-10 the route before the ECO left one, 3.7 um of
+# clknet_1_0_0_core_clk_side on M5, where its M7 column crosses an M6 strap row:
+# the strap's via stacks up to M8 leave M7 pads beside two of the column's free
+# tracks, and the array clock's root nets, which keep double spacing, ran on
+# the others. Full-9's route of the same net stepped down at the same strap row
+# for 0.96 um, under the stub. Such a trunk net loses its wire here, and so do
+# the other nets with wire on M5 to M7 beside the run, which keep their guides,
+# so that the ECO's route lays them together; the trunk net is left out of the
+# wires held below. The round is repeated after the route, with a wider window,
+# while runs remain, ECO_TRUNK_ROUNDS times at most; what is left goes to the
+# rule report.
+proc trunk_run_neighbours {runs window exclude} {
+  set half [expr {round($window * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+  set boxes {}
+  foreach run $runs {
+    lassign $run name layer length x0 y0 x1 y1
+    lappend boxes [list [expr {$x0 - $half}] [expr {$y0 - $half}] [expr {$x1 + $half}] [expr {$y1 + $half}]]
+  }
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getName] in $exclude} {
+      continue
+    }
+    set near 0
+    foreach segment [wire_segments [$net getWire]] {
+      lassign $segment layer xa ya xb yb
+      if {$layer ni {M5 M6 M7}} {
+        continue
+      }
+      foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {max($xa, $xb) >= $bx0 && min($xa, $xb) <= $bx1 && max($ya, $yb) >= $by0 && min($ya, $yb) <= $by1} {
+          set near 1
+        }
+      }
+      if {$near} {
+        break
+      }
+    }
+    if {$near} {
+      lappend found $net
+    }
+  }
+  return $found
 }
-wire_retype $trunk FIXED
+
+# Takes the wires of the trunk nets with runs, and of their neighbours, for the
+# next route and returns the trunk nets taken
+proc trunk_runs_release {round} {
+  set runs [trunk_layer_runs [trunk_nets]]
+  if {![llength $runs]} {
+    return {}
+  }
+  set names [lsort -unique [lmap run $runs {lindex $run 0}]]
+  set window [expr {1.0 * $round}]
+  set neighbours [trunk_run_neighbours $runs $window $names]
+  set released {}
+  foreach name $names {
+    set net [[ord::get_db_block] findNet $name]
+    odb::dbWire_destroy [$net getWire]
+    lappend released $net
+  }
+  foreach net $neighbours {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set listed [lmap run $runs {format "%s %.3f um on %s" [lindex $run 0] [expr {[lindex $run 2] / double([[ord::get_db_tech] getDbUnitsPerMicron])}] [lindex $run 1]}]
+  utl::info FLW 958 "rule 1, round $round: [llength $runs] trunk runs below M6 ([join $listed {, }]); their nets and [llength $neighbours] nets with wire on M5 to M7 within $window um routed again: [lrange [lmap net $neighbours {$net getName}] 0 19]"
+  return $released
+}
+set trunk_round 1
+set trunk_released [trunk_runs_release $trunk_round]
+
+# Sets the trunk's wires FIXED, apart from the released nets, and returns them
+proc trunk_hold {released} {
+  global trunk_form
+  set held {}
+  set trunk_form [dict create]
+  foreach net [trunk_nets] {
+    if {$net ni $released} {
+      lappend held $net
+      dict set trunk_form [$net getName] [wire_form [wire_raw [$net getWire]]]
+    }
+  }
+  wire_retype $held FIXED
+  return $held
+}
+
+# Fails unless the held wires came through the route unchanged, then sets them
+# back to ROUTED
+proc trunk_unhold {held} {
+  global trunk_form
+  foreach net $held {
+    if {[wire_form [wire_raw [$net getWire]]] ne [dict get $trunk_form [$net getName]]} {
+      utl::error FLW 957 "clock trunk net [$net getName] changed in the route while FIXED"
+    }
+  }
+  wire_retype $held ROUTED
+}
+set trunk [trunk_hold $trunk_released]
 utl::info FLW 957 "[llength $trunk] clock trunk wires set FIXED for the route"
 set trunk_held 1
 
@@ -684,13 +779,29 @@ if {![design_is_routed]} {
 
 # The trunk as it was before the route, set back to ROUTED
 if {$trunk_held} {
-  foreach net $trunk {
-    if {[wire_form [wire_raw [$net getWire]]] ne [dict get $trunk_form [$net getName]]} {
-      utl::error FLW 957 "clock trunk net [$net getName] changed in the route while FIXED"
-    }
-  }
-  wire_retype $trunk ROUTED
+  trunk_unhold $trunk
   utl::info FLW 957 "[llength $trunk] clock trunk wires unchanged by the route, set back to ROUTED"
+}
+
+# Further rounds of rule 1, each with its own route, while trunk runs remain
+while {[llength [trunk_layer_runs [trunk_nets]]] && $trunk_round < $::env(ECO_TRUNK_ROUNDS)} {
+  incr trunk_round
+  set trunk [trunk_hold [trunk_runs_release $trunk_round]]
+  detailed_route {*}$route_args
+  set violations [drt::detailed_route_num_drvs]
+  if {$violations} {
+    utl::error FLW 997 "route of rule 1's round $trunk_round left $violations violations, see eco_route_drc.rpt"
+  }
+  if {![design_is_routed]} {
+    utl::error FLW 998 "route of rule 1's round $trunk_round left nets unrouted"
+  }
+  trunk_unhold $trunk
+}
+set trunk_left [trunk_layer_runs [trunk_nets]]
+if {[llength $trunk_left]} {
+  utl::warn FLW 959 "rule 1: [llength $trunk_left] trunk runs below M6 left after $trunk_round rounds: [lmap run $trunk_left {lrange $run 0 2}]"
+} else {
+  utl::info FLW 959 "rule 1: no trunk run below M6 after $trunk_round rounds"
 }
 
 # Fill and supplies

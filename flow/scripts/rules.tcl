@@ -115,6 +115,51 @@ proc trunk_search {net trunk_name} {
   return $reaches
 }
 
+# A routed wire's straight pieces, as {layer x0 y0 x1 y1} in database units: two
+# points in a row on one layer. Vias and the start of a new path break a piece.
+proc wire_segments {wire} {
+  set segments {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set previous ""
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      lassign [$decoder getPoint] x y
+      set layer [[$decoder getLayer] getName]
+      if {$previous ne "" && [lindex $previous 0] eq $layer} {
+        lappend segments [list $layer {*}[lrange $previous 1 2] $x $y]
+      }
+      set previous [list $layer $x $y]
+    } elseif {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set previous ""
+    }
+  }
+  return $segments
+}
+
+# Rule 1's runs: every straight piece of the nets' wires on a layer other than M6
+# and M7 that is longer than a pin-access stub of 2 um, as
+# {net layer length xmin ymin xmax ymax} in database units. Via stacks and the
+# stubs down to pins stay under that length.
+proc trunk_layer_runs {nets} {
+  set stub [expr {2 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+  set runs {}
+  foreach net $nets {
+    if {[$net getWire] eq "NULL"} {
+      continue
+    }
+    foreach segment [wire_segments [$net getWire]] {
+      lassign $segment layer x0 y0 x1 y1
+      set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      if {$layer ni {M6 M7} && $length > $stub} {
+        lappend runs [list [$net getName] $layer $length [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] \
+                        [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]]
+      }
+    }
+  }
+  return $runs
+}
+
 # The damage script of the report's bad case needs the procedures alone
 if {[info exists ::rules_procedures_only] && $::rules_procedures_only} {
   return
@@ -170,35 +215,10 @@ if {![info exists ::env(RULES_MODE)] || $::env(RULES_MODE) ne "report"} {
 set counts [dict create trunk_layer 0 padding 0 reserved_track 0]
 
 # Rule 1: trunk wiring outside M6 and M7, beyond via stacks and pin-access stubs
-set stub [expr {2 * $dbu}]
-foreach net [trunk_nets] {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
-  }
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set previous ""
-  while {1} {
-    set op [$decoder next]
-    if {$op == $odb::dbWireDecoder_END_DECODE} {
-      break
-    }
-    if {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
-      set point [$decoder getPoint]
-      set layer [[$decoder getLayer] getName]
-      if {$previous ne "" && [lindex $previous 2] eq $layer && $layer ni {M6 M7}} {
-        set length [expr {abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}]
-        if {$length > $stub} {
-          dict incr counts trunk_layer
-          puts "rule 1: [$net getName] runs [expr {double($length) / $dbu}] um on $layer"
-        }
-      }
-      set previous [list {*}[lrange $point 0 1] $layer]
-    } elseif {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
-      set previous ""
-    }
-  }
+foreach run [trunk_layer_runs [trunk_nets]] {
+  lassign $run name layer length
+  dict incr counts trunk_layer
+  puts "rule 1: $name runs [expr {double($length) / $dbu}] um on $layer"
 }
 
 # Rule 2: a padded cell with a neighbour closer than one site in its row
