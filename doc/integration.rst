@@ -4,10 +4,11 @@ Integration notes
 Croaker-WGE is delivered as one hard block, ``croaker_wge``, that the chip places 48
 times. It is a flat ASAP7 block with 14 SRAM macros inside, its fill and drain ports face
 the tile DMA on the west edge, and everything else enters from the south edge. The
-figures on this page are those of release 1.0, the block of run full-9 after its timing
-ECO (built from an empty folder at commit aa9d5d6 and signed off there with --record and
-with --release), unless a line names another run. The sign-off command passed on it, and
-our rule report reads 0 on all three manufacturability rules (see the last section).
+figures on this page are those of release 1.1, the block of run full-11 after its timing
+ECO (built from an empty folder at commit 84e6457 and signed off there with --record, and
+with --release in a run of its own), unless a line names another run. The sign-off
+command passed on it, and our rule report reads 0 on all three manufacturability rules
+(see the last section).
 
 Outline and pins
 ----------------
@@ -15,7 +16,7 @@ Outline and pins
 The die is 284.58 x 191.16 um, and the core sits 2.16 um inside it on every side. The
 block uses M1 to M7 for signals and M8 and M9 for power. Signal pins are 0.024 x 0.084 um
 shapes at the die edge, on M4 on the west edge and on M5 on the south edge. The positions
-below are pin centres, read from run full-10's block after its ECO (they are release 1.0's
+below are pin centres, read from run full-11's block after its ECO (they are release 1.0's
 as well), measured from the die's lower left corner.
 
 ============== =================================================== ===== ====== ===== ========================
@@ -44,8 +45,8 @@ Every fourth M7 track belongs to the chip. Counted from the technology LEF's M7 
 (0.064 um) and its default offset of half a pitch, the reserved tracks are the vertical
 lines at x = 0.032 + 0.256 k um from the die's west edge, 1,112 of them across the block.
 No shape of the block lies on them, so the chip can route over the block on those tracks
-from the south edge to the north edge. The block itself carries 3,865 um of M7 wire
-(run full-10, after its ECO; release 1.0's block, 4,181 um).
+from the south edge to the north edge. The block itself carries 3,600 um of M7 wire
+(run full-11, after its ECO; release 1.0's block, 4,181 um).
 
 LEF abstract
 ------------
@@ -81,7 +82,7 @@ LEF and the abstract in OpenROAD and fails on any warning, on any layer that is 
 routing or cut layer, on any routed shape of the block (signal and supply wires, their
 vias' metal, and the pins and obstructions of every cell and SRAM) that no obstruction or
 pin of the same layer covers, and on any clearance to a reserved track or a pin's way in
-that is narrower than the rule. The abstract of run full-10's block is 116,767 bytes, against 121 MB
+that is narrower than the rule. The abstract of run full-11's block is 116,767 bytes, against 121 MB
 for release 1.0's, which wrote every shape of the block as an obstruction (2.0 million
 rectangles on M1 alone) and the implant layers too. No chip tool other than OpenROAD's LEF
 reader has read it.
@@ -105,14 +106,14 @@ fakeram7_64x256    6     3.0
 fakeram7_2048x39   2     4.0
 ================== ===== =================
 
-With these, sign-off reads a total power of 70.31 mW and a worst static drop of 3.80 mV
-(0.54%) at 0.7 V, measured from the M9 pins. The block's limit is 3% on each rail. The
-chip grid's drop up to the pins adds to the block's own, so the block takes 0.54% of a
-rail's budget, and a chip that holds the whole path to 3% has about 2.4% left for its
-own grid.
+With these, sign-off reads a total power of 70.26 mW and a worst static drop of 4.91 mV
+(0.70%) at 0.7 V, measured from the M9 pins (release 1.0: 70.31 mW, 3.80 mV). The block's
+limit is 3% on each rail. The chip grid's drop up to the pins adds to the block's own, so
+the block takes 0.70% of a rail's budget, and a chip that holds the whole path to 3% has
+about 2.3% left for its own grid.
 
 Idle, with the clock running, the engine enabled and no tile queued, the standard cells
-draw 1.139 mW against 13.860 mW in the sustained workload at the typical corner (8.2%),
+draw 0.948 mW against 13.840 mW in the sustained workload at the typical corner (6.8%),
 and 99.8% of the core flops sit behind a clock gate.
 
 Clocks
@@ -135,13 +136,13 @@ clock-tree script, are:
 corner   core_clk arrival min, mean,   skew
          max (ps)                      (ps)
 ======== ============================= =========
-slow     283.5, 301.0, 325.8           42.3
-typical  214.1, 229.3, 254.2           40.1
-fast     175.2, 190.4, 216.6           41.4
+slow     283.1, 304.2, 332.2           49.1
+typical  216.3, 231.3, 254.5           38.2
+fast     176.7, 191.9, 215.6           38.9
 ======== ============================= =========
 
 The limits are 350 ps of insertion delay and 80 ps of skew, so the latest register has
-24.2 ps in hand at the slow corner. Every port budget counts
+17.8 ps in hand at the slow corner. Every port budget counts
 from the mean arrival, so a neighbouring engine should be balanced against the mean
 arrival rather than the earliest or latest register.
 
@@ -252,17 +253,21 @@ assumes so.
 What was run
 ------------
 
-Run full-9 built the block from an empty folder at aa9d5d6, and at that commit the
-sign-off command passed on its ECO's block with --record and again with --release:
-equivalence with synthesis and the RTL, LVS, DRC (on 116 of 580 windows), gate-level
-simulation, power and IR drop among its checks, with setup +6.1 ps at the slow corner and
-hold +0.3 ps at the fast corner in both modes. Our own checks passed the scan shift
-through all eight chains, the four-state simulation, the clock tree at every corner, the
-SLVT share (20.9%) and the gated flops (99.8%), and the idle ratio (8.2%). The rule
-report reads 0 clock trunk runs below M6, 0 padding faults and 0 wires on the reserved
-M7 tracks. The views were built in that run, and 108 compared arcs of the models lie
-within 3.9 ps of the block's own timing.
+Run full-11 built the block from an empty folder at 84e6457 in one ``make signoff``
+invocation, which ended with exit 0; the sign-off command passed on its ECO's block with
+--record and, in a run of its own, with --release: equivalence with synthesis and the
+RTL, LVS, DRC (on 116 of 580 windows), gate-level simulation, power and IR drop among its
+checks, with setup +5.8 ps at the slow corner and hold +9.6 ps at the fast corner in both
+modes. Our own checks passed the scan shift through all eight chains, the four-state
+simulation, the clock tree at every corner, the SLVT share (21.6%), the gated flops
+(99.8%), the idle ratio (6.8%), the standard-cell leakage against release 1.0's and the
+hold-repair cell count (1,140, at most 2,000). The rule report reads 0 clock trunk runs
+below M6, 0 padding faults and 0 wires on the reserved M7 tracks. The views were built in
+that run, the LEF passed both its checks, and 108 compared arcs of the models lie within
+3.7 ps of the block's own timing. Release 1.0 (run full-9, aa9d5d6) passed sign-off and the
+checks that it then had, with setup +6.1 ps and hold +0.3 ps.
 
 These were not run: any capture or ATPG pattern beyond the shift
 simulation, dynamic IR drop, and timing with a neighbouring engine or the chip's own
-clock tree. No chip tool has read the LEF or the Liberty models.
+clock tree. No chip tool has read the LEF or the Liberty models; only OpenROAD's LEF
+reader, in our abstract check, and our model comparison have.

@@ -35,9 +35,12 @@ full-9    aa9d5d6    ECO, SIGNOFF PASS    +6.1       0          +0.3      0     
 hold-1    d1b5896*   tree step, ECO trial n/a        n/a        n/a       0          n/a       n/a        hold-1.rst
 full-10   bb9c0b7    ECO, SIGNOFF FAIL    -11.9      -0.040     +9.6      0          0         28,632     full-10.rst
 eco-1     32db777*   ECO trial, part s/o  +5.9       0          +10.0     n/a        0         28,565     full-10.rst
+eco-2     ea7de01*   ECO trial, part s/o  +5.8       0          +9.6      n/a        0         28,565     full-11.rst
+full-11   84e6457    ECO, SIGNOFF PASS    +5.8       0          +9.6      0          0         28,565     full-11.rst
 ========= ========== ==================== ========== ========== ========= ========== ========= ========== ====================
 
-CI (`.ci/run` on a fresh clone with an empty HOME) took 20 min 21 s at b3221e1, beside
+CI (`.ci/run` on a fresh clone with an empty HOME) took 25 min 42 s at 84e6457, beside
+full-11's own checks and views, 20 min 21 s at b3221e1, beside
 full-10's own checks and views, 21 min 56 s at a5f856d, beside
 full-10's flow, 21 min 31 s at e3f46e4, with
 nothing beside it, 23 min 11 s at aa9d5d6, beside full-9's flow, 21 min 3 s at 715a21c, beside
@@ -49,7 +52,7 @@ checks.
 An asterisk marks flow stages of that commit run on an older netlist or placement. For
 full-1 the hold column is the flow's own extraction at SS; for full-1e, full-2, full-3 and full-4 it is
 sign-off's worst over both modes (shift at SS for full-1e, shift at FF for full-2, func
-and shift at FF for full-3, shift at FF for full-4, func and shift at FF for full-6, full-8, full-9, full-10 and eco-1; full-2's ECO failed, so its block is judged before the ECO),
+and shift at FF for full-3, shift at FF for full-4, func and shift at FF for full-6, full-8, full-9, full-10, eco-1, eco-2 and full-11; full-2's ECO failed, so its block is judged before the ECO),
 and the DRC column the router's count. A plus sign after a commit means that the run also had uncommitted edits of a unit
 then in progress; the record says which.
 
@@ -64,3 +67,9 @@ unchanged (runs/full-10.rst). eco-1 is 32db777's ECO alone on full-10's routed b
 judged by sign-off's placement, power, slack, electrical, clocks and goals checks only.
 hold-1 holds the tree-step and ECO trials on full-9's databases that chose release 1.1's
 changes.
+
+full-11 is release 1.1's closing run: one ``make signoff`` from an empty folder at
+84e6457 ended SIGNOFF PASS and exit 0, and sign-off with --release passed on its block in
+a run of its own at ce47a42 (runs/full-11.rst). eco-2 is ea7de01's ECO alone on full-10's
+routed block, judged by part of sign-off's checks; full-11's ECO repeated it figure for
+figure.

@@ -8,18 +8,19 @@ the 27 x 4 x 4 weight gradients of each accumulation group on a 128-bit drain po
 AHB-Lite slave on the fabric clock holds configuration and status. The block is one flat level
 on ASAP7, with 14 SRAM macros, at 800 MHz at the slow corner (SS, 0.63 V, 100 C).
 
-**Release 1.1** is in progress and not signed off. Its flow changes take back the area
-and power that release 1.0's hold repair and cell mix spent, and give a usable LEF
-abstract; the RTL, the testbench and the targets are unchanged. Run full-10 built it from
-an empty folder at a5f856d and ended SIGNOFF FAIL at bb9c0b7 on setup (-11.9 ps at func
-SS) and slew (5 pins over 320 ps), both after the ECO's threshold-voltage recovery, while
-every other check and goal passed: hold +9.6 ps, 1,140 hold-repair cells against 4,147,
-cell area 10,414.3 um2, power 70.18 mW. The recovery is left out by default from 32db777;
-that ECO, run on full-10's routed block (trial eco-1), passed sign-off's slack, electrical
-and power checks with setup +5.9 ps and hold +10.0 ps. Our rule report reads one clock
-trunk run of 3.7 um on M5 in full-10's routed block, which rule 1 forbids. Release 1.1's
-closing run, one `make signoff` from an empty folder, is still to do (runs/full-10.rst,
-runs/hold-1.rst).
+**Release 1.1** is the block built by run full-11 from an empty build folder at commit
+84e6457, and it is signed off. One `make signoff THREADS=11 SIGNOFF_ARGS=--record`
+invocation on a fresh clone of 84e6457 built it, ran its timing ECO, ended SIGNOFF PASS
+(27 checks passed) and exit 0 after 3 h 13 min, with every own check and the views
+passing; `signoff run --release` then passed on the same block in a run of its own (29
+checks passed, the lock among them), from the main checkout at ce47a42, which adds to
+84e6457 only that run's runs/signoff.csv and release 1.0's picture under a new name.
+Against release 1.0 it keeps the RTL, the testbench and every target, and takes back what
+the hold repair and the cell mix spent: 1,140 hold-repair cells against 4,147, cell area
+10,347.8 um2 against 10,531.5, power 70.258 mW against 70.313, and standard-cell leakage
+0.23134 mW against 0.23585 at TT. Its LEF abstract is 116 kB against 121 MB. Records:
+runs/full-11.rst (the closing run), runs/full-10.rst and runs/hold-1.rst (the work that
+chose the changes), runs/index.rst.
 
 **Release 1.0** is the block built by run full-9 from an empty build folder at commit
 aa9d5d6, and it is signed off. `signoff run` ended SIGNOFF PASS on it with `--record`
@@ -33,101 +34,107 @@ with `--record` then ran in the same folder at the same commit and rebuilt nothi
 every stage key was unchanged (runs/full-9.rst). Records: runs/full-9.rst and
 runs/index.rst.
 
-![Routed block of release 1.0 (run full-9, after its ECO): partial unit (purple) along the north row of partial SRAMs, MAC array (red) in the centre and west, loader (blue) and front end (green, yellow) by the south SRAMs, control (orange), kernel-map SRAMs at the east edge, clock trunk on M6 and M7 in black](doc/layout.png)
+![Routed block of release 1.1 (run full-11, after its ECO): partial unit (purple) along the north row of partial SRAMs, MAC array (red) in the centre and west, loader (blue) and front end (green, yellow) by the south SRAMs, control (orange), kernel-map SRAMs at the east edge, clock trunk on M6 and M7 in black](doc/layout.png)
 
-Cells, macros and the clock trunk's wires of the routed block of release 1.0 (run full-9,
-after its ECO), drawn by `flow/scripts/layout_picture.py`; a trunk wire below M6 would be
-red.
+Cells, macros and the clock trunk's wires of the routed block of release 1.1 (run
+full-11, after its ECO), drawn by `flow/scripts/layout_picture.py`; a trunk wire below M6
+would be a long red line; the short red marks are its pieces below M6 at its pins, the
+stubs that rule 1 allows. Release 1.0's picture, drawn the same way from full-9's block,
+is doc/layout-1.0.png.
 
-## Targets and measured results (release 1.0)
+## Targets and measured results
 
 The RTL was frozen at commit 85c1781. One change followed, for a reason from a failing
 test: the bench run close_tokens lost a tile event, and commit 7a407bc makes the scanner
 space its tokens by a credit (runs/bench-2.rst). The SRAM views are typical only, so every
 figure that rests on them is an estimate.
 
-Every figure below is from the release run full-9, built from an empty build folder at
-aa9d5d6 (above); the sign-off figures are those of its run with `--record`, which the
-run with `--release` repeated.
+Release 1.1's figures are from its closing run full-11, built from an empty build folder
+at 84e6457, with sign-off's figures from its run with `--record`; release 1.0's are from
+full-9, built the same way at aa9d5d6.
 
-| target | limit | measured | run, commit |
+| target | limit | release 1.1 (full-11, 84e6457) | release 1.0 (full-9, aa9d5d6) |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS with --record (27 checks passed) and with --release (29 passed), none open | full-9, aa9d5d6 |
-| core clock setup, every mode and corner | >= 0 | met, +6.1 ps at func SS | full-9, aa9d5d6 |
-| hold, every mode and corner | >= 0 | met, +0.3 ps at FF in both modes (a scan link into a MAC cell); the next worst +8.2 ps | full-9, aa9d5d6 |
-| slew and capacitance | Liberty and SDC limits | met, none over 320 ps at SS | full-9, aa9d5d6 |
-| core clock skew | <= 80 ps | 42.3 ps SS, 40.1 ps TT, 41.4 ps FF (own script) | full-9, aa9d5d6 |
-| core clock insertion delay | <= 350 ps | 283.5 to 325.8 ps at SS, 175.2 to 216.6 ps at FF (own script) | full-9, aa9d5d6 |
-| tile pass overhead (`pass_overhead_cycles`) | <= 64 cycles | 37 | full-9, aa9d5d6 |
-| synthesised cells | 100,000 (sign-off); own check 75,000 logic cells | 78,318 (72,403 logic) | full-9, aa9d5d6 |
-| outline, 1.5:1 at 53% starting utilization | die 54,400.3 um2, fixed at RTL freeze | core 280.26 x 186.84 um, die 284.58 x 191.16 um | full-9, aa9d5d6 |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 19 of 20 | full-9, aa9d5d6 |
-| line and branch coverage | 90% | 98.91% lines, 98.32% branches | full-9, aa9d5d6 |
-| SLVT share | <= 28% of cells | 20.9% of 80,796 | full-9, aa9d5d6 |
-| core flops behind clock gates | >= 90% | 99.8% | full-9, aa9d5d6 |
-| scan shift through the 8 chains | every bit | every chain passes, 9,080 flops | full-9, aa9d5d6 |
-| global route overflow, routing DRC | 0 | 0 overflow; 0 violations after the ECO's route | full-9, aa9d5d6 |
-| LVS, equivalence with synthesis and RTL, DRC, gate-level simulation | clean | pass (gate-level 24 of 24) | full-9, aa9d5d6 |
-| static IR drop, power | <= 3% | 0.54% (3.80 mV), 70.31 mW | full-9, aa9d5d6 |
-| hand-off views | built, models within 5 ps of the block | built (`make views`, exit 0); 108 arcs within 3.9 ps; LEF with 371 pins, supplies on M9 and all 1,112 reserved M7 tracks free | full-9, aa9d5d6 |
-| manufacturability rules on wires | 0 | met: trunk 0, padding 0, reserved tracks 0 (doc/rules-report.rst) | full-9, aa9d5d6 |
-| idle standard-cell power against full load | <= 15% | 8.2% (1.139 mW against 13.860 mW) | full-9, aa9d5d6 |
+| sign-off | SIGNOFF PASS | PASS with --record (27 checks passed) and with --release (29 passed, the lock among them), none open | PASS with --record (27 passed) and with --release (29 passed), none open |
+| core clock setup, every mode and corner | >= 0 | met, +5.8 ps at func SS (an FP32 add loop) | met, +6.1 ps at func SS |
+| hold, every mode and corner | >= 0 | met, +9.6 ps at FF in both modes (MAC sums into the partial unit's input register) | met, +0.3 ps at FF in both modes |
+| slew and capacitance | Liberty and SDC limits | met, none over 320 ps at SS | met |
+| core clock skew | <= 80 ps | 49.1 ps SS, 38.2 ps TT, 38.9 ps FF (own script) | 42.3, 40.1, 41.4 ps |
+| core clock insertion delay | <= 350 ps | 283.1 to 332.2 ps at SS, 176.7 to 215.6 ps at FF (own script) | 283.5 to 325.8 ps at SS, 175.2 to 216.6 ps at FF |
+| tile pass overhead (`pass_overhead_cycles`) | <= 64 cycles | 37 | 37 |
+| synthesised cells | 100,000 (sign-off); own check 75,000 logic cells | 78,318 (72,403 logic) | the same |
+| outline, 1.5:1 at 53% starting utilization | die 54,400.3 um2, fixed at RTL freeze | core 280.26 x 186.84 um, die 284.58 x 191.16 um | the same |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 19 of 20 | the same |
+| line and branch coverage | 90% | 98.91% lines, 98.32% branches | the same |
+| SLVT share | <= 28% of cells | 21.6% of 77,822 | 20.9% of 80,796 |
+| core flops behind clock gates | >= 90% | 99.8% | 99.8% |
+| scan shift through the 8 chains | every bit | every chain passes, 9,080 flops | the same |
+| global route overflow, routing DRC | 0 | 0 overflow; 0 violations after the ECO's route | the same |
+| LVS, equivalence with synthesis and RTL, DRC, gate-level simulation | clean | pass (gate-level 24 of 24; DRC on 116 of 580 windows) | the same |
+| static IR drop, power | <= 3% | 0.70% (4.91 mV), 70.26 mW | 0.54% (3.80 mV), 70.31 mW |
+| hand-off views | built, models within 5 ps of the block | built by the closing run's `make views`; 108 arcs within 3.7 ps; LEF of 116,767 bytes with 371 pins, supplies on M9 and all 1,112 reserved M7 tracks free | built; 108 arcs within 3.9 ps |
+| manufacturability rules on wires | 0 | met: trunk 0, padding 0, reserved tracks 0 (doc/rules-report.rst) | met: 0, 0, 0 |
+| idle standard-cell power against full load | <= 15% | 6.8% (0.948 mW against 13.840 mW) | 8.2% (1.139 against 13.860 mW) |
 
-Sign-off's function checks on the bench of 3b867b8 (runs/bench-4.rst) and the closing run's own
-checks are in the records.
+Sign-off's function checks on the bench of 3b867b8 (runs/bench-4.rst) and the closing runs'
+own checks are in the records.
 
-## Release 1.1, in progress
+## Release 1.1 against release 1.0
 
-Release 1.1's figures so far, from run full-10 (bb9c0b7, with the ECO's threshold-voltage
-recovery) and from trial eco-1 (the ECO of 32db777, without it, on full-10's routed block,
-judged by part of sign-off's checks). signoff/pending lists what full-10 missed.
+Release 1.1's own targets, measured on its closing run full-11 against release 1.0's
+full-9 (sign-off's figures, except where a row names our own script):
 
-Release 1.1's own targets, against release 1.0:
+| figure | release 1.0 (full-9) | release 1.1 (full-11) | target |
+|---|---|---|---|
+| hold-repair cells, tree step and ECO (`make hold-table`) | 4,147 (3,727 + 420) | 1,140 (967 + 173) | at most 2,000 |
+| worst hold at FF, func and shift | +0.3 ps | +9.6 ps | at least +2 ps |
+| worst setup at SS, every mode | +6.1 ps | +5.8 ps | at least 0 |
+| cell area | 10,531.5 um2 | 10,347.8 um2 | below release 1.0 |
+| power | 70.313 mW | 70.258 mW | below release 1.0 |
+| standard-cell leakage, TT / SS (`make leakage`) | 0.23585 / 1.69762 mW | 0.23134 / 1.66160 mW | below release 1.0 |
+| SLVT share (own script) | 20.9% | 21.6% | at most 28% |
+| ECO route | every signal net, 39 min ECO | 341 changed nets and 81 for rule 1, 27 min ECO | only the changed nets |
+| LEF abstract | 121,336,227 bytes | 116,767 bytes | a few obstructions per layer |
 
-| figure | release 1.0 (full-9) | full-10 | eco-1 | target |
-|---|---|---|---|---|
-| hold-repair cells, tree step and ECO | 4,147 (3,727 + 420) | 1,140 (967 + 173) | 1,140 (967 + 173) | at most 2,000 |
-| worst hold at FF, func and shift | +0.3 ps | +9.6 ps | +10.0 ps | at least +2 ps |
-| worst setup at SS | +6.1 ps | -11.9 ps (missed) | +5.9 ps | at least 0 |
-| cell area (sign-off) | 10,531.5 um2 | 10,414.3 um2 | 10,347.8 um2 | below release 1.0 |
-| power (sign-off) | 70.31 mW | 70.18 mW | 70.26 mW | below release 1.0 |
-| standard-cell leakage, TT / SS (own script) | 0.23585 / 1.69762 mW | 0.21310 / 1.56356 mW | 0.23134 / 1.66160 mW | below release 1.0 |
-| SLVT share | 20.9% | 18.2% | 21.7% | at most 28% |
-| ECO route | every signal net, 39 min ECO | 2,655 nets, 36 min ECO | 341 nets, 21 min ECO | only the changed nets |
-| LEF abstract | 121,336,227 bytes | 116,767 bytes | not written | a few obstructions per layer |
+The hold cells fell because the SRAM clock buffers now hang higher on the register tree,
+as far as their inputs need for hold, and the repair may use the kit's HB4xp67 hold
+cells; no hold cell is left on an SRAM input. The leakage and area fell with them. The
+ECO's threshold-voltage recovery, which took leakage at TT to 0.21310 mW in full-10, is
+left out by default, because sign-off then read setup 11.9 ps short (runs/full-10.rst).
 
 ## Open items and known weaknesses
 
-Release 1.1 is open: its closing run has not been made, and full-10 missed setup and
-slew after the ECO's threshold-voltage recovery and rule 1 by one trunk run (signoff/pending).
-Nothing that the requirements set is open on release 1.0.
+Nothing that the requirements or release 1.1's targets set is open; signoff/pending is
+empty.
 
 What is thin, not run, or known weak:
 
-- Closing run: full-10's first `make signoff` built every stage from the empty folder at
-  a5f856d, and its ECO left 8,514 pins over the slew limit, so it was stopped in
-  sign-off. The second invocation, at bb9c0b7 in the same folder, ran the ECO again and
-  everything after it (nothing before the ECO was rebuilt) and ended with exit 2 on
-  sign-off and on rule 1; its views passed (108 model arcs within 3.7 ps). No single invocation carried
-  release 1.1 from the empty folder to its exit code, which the release asks for.
-- Margins: release 1.0 meets hold by +0.3 ps and setup by +6.1 ps; trial eco-1 by +10.0 and
-  +5.9 ps; all on typical-only SRAM views. The threshold-voltage recovery asked for 10 ps of
-  setup in its session and left 3.0 ps there; it is off by default. The chip's
-  own hold check on the models should keep the 4 to 6 ps that flat timing is known to lose
-  against a block timed alone.
-- Hold cells left at their causes: the tree step of full-10 still spends 677 cells on register
-  data and 289 on scan links (runs/full-10.rst). The fill
-  port's register (`u_loader/fill_data_q`) hangs on the side branch after the mean
-  arrival, the partial unit's input register (`u_partial/in_data`) is on the latest branch,
-  and 915 scan links cross leaf drivers; none of these causes was changed in this release.
-  The kernel-map SRAMs' inputs stay 2 to 8 ps short of hold before repair at the highest
+- Margins: release 1.1 meets setup by +5.8 ps and hold by +9.6 ps (release 1.0: +6.1 and
+  +0.3 ps), on typical-only SRAM views. The chip's own hold check on the models should
+  keep the 4 to 6 ps that flat timing is known to lose against a block timed alone.
+  Power is 0.055 mW under release 1.0's, a thin margin.
+- Leakage recovery: the ECO's threshold-voltage recovery (`ECO_POWER_RECOVERY=1`) took
+  leakage at TT 9.6% under release 1.0's in full-10, but it asked for 10 ps of setup in
+  its session and left 3.0 ps there, sign-off read setup 11.9 ps short, and its
+  downsizing cost 435 buffers of design repair. It is off by default, so release 1.1's
+  leakage is 1.9% under release 1.0's at TT, from the hold cells saved alone. A
+  recovery that times every path through a cell before it changes the cell again was not
+  written. Leakage is our own script's figure; sign-off does not report it.
+- Hold cells left at their causes: the tree step still spends 677 cells on register data
+  and 289 on scan links (runs/full-10.rst; full-11 counts the same). The fill port's
+  register (`u_loader/fill_data_q`) hangs on the side branch after the mean arrival, the
+  partial unit's input register (`u_partial/in_data`) is on the latest branch, and 915
+  scan links cross leaf drivers; none of these causes was changed in this release. The
+  kernel-map SRAMs' inputs stay 2 to 8 ps short of hold before repair at the highest
   tree level allowed to them (runs/hold-1.rst).
-- The incremental ECO route met no pin without access point on full-9's block and on
-  full-10's. Why full-2 and full-3 did was not found; the full route stays as the
+- Rule 1 is met by a repair in the ECO, not by the first route: the route before the
+  ECO still steps one trunk net down to M5 for 3.7 um where its M7 column crosses a strap
+  row beside the array clock's double-spaced root nets (runs/full-11.rst). A block whose
+  ECO falls back to the full route, or whose runs outlast the ECO's three rounds, would
+  show them in the rule report.
+- The incremental ECO route met no pin without access point on full-9's, full-10's and
+  full-11's blocks. Why full-2 and full-3 did was not found; the full route stays as the
   fallback.
-- The recovery's downsizing cost 435 buffers of design repair after it (full-10).
-  Leakage is our own script's figure (sign-off does not report it). Without the recovery
-  leakage is 1.9% below release 1.0's at TT (eco-1), against 9.6% with it (full-10).
 - The LEF abstract was read by OpenROAD's LEF reader and checked against the block; no
   chip-level placer or router has used it, and the LEF58 end-of-line keep-out beside the
   pins (0.025 um against the 0.024 um cut-outs) was not checked.
