@@ -98,7 +98,8 @@ full-9 (sign-off's figures, except where a row names our own script):
 
 The hold cells fell because the SRAM clock buffers now hang higher on the register tree,
 as far as their inputs need for hold, and the repair may use the kit's HB4xp67 hold
-cells; no hold cell is left on an SRAM input. The leakage and area fell with them. The
+cells; no hold cell is left on an SRAM input. No trial made either change alone, so
+their shares are not known. The leakage and area fell with the hold cells. The
 ECO's threshold-voltage recovery, which took leakage at TT to 0.21310 mW in full-10, is
 left out by default, because sign-off then read setup 11.9 ps short (runs/full-10.rst).
 
@@ -129,9 +130,11 @@ What is thin, not run, or known weak:
   tree level allowed to them (runs/hold-1.rst).
 - Rule 1 is met by a repair in the ECO, not by the first route: the route before the
   ECO still steps one trunk net down to M5 for 3.7 um where its M7 column crosses a strap
-  row beside the array clock's double-spaced root nets (runs/full-11.rst). A block whose
-  ECO falls back to the full route, or whose runs outlast the ECO's three rounds, would
-  show them in the rule report.
+  row beside the array clock's double-spaced root nets (runs/full-11.rst). The ECO's
+  round routes those two clock nets again near the run as well, so there the clock wires
+  signed off are not the ones that the tree step measured; sign-off's clocks check and our
+  clock-tree script passed on the result. Runs that outlast the ECO's three rounds would
+  only raise a warning (FLW-0959) in the ECO, and the rule report would then fail.
 - The incremental ECO route met no pin without access point on full-9's, full-10's and
   full-11's blocks. Why full-2 and full-3 did was not found; the full route stays as the
   fallback.
