@@ -93,7 +93,7 @@ The tool's own lines::
 
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         (the clone has no lock beside it, so nothing was compared)
     N/A   antenna      the kit has no antenna rules
     PASS  placement    4 of 4 items passed, 37 s
     PASS  size         2 of 2 items passed, 39 s
@@ -128,7 +128,8 @@ The tool's own lines::
     figures: bench_pass_overhead_cycles=37 synth_cells=78318 die_area_um2=54400 core_area_um2=52364 cell_area_um2=10348 wire_length_um=4.7984e+05 power_mw=70.258 period_ns=1.25 setup_slack_ns=0.005829 hold_slack_ns=0.00958 timed_endpoints=41116 exceptions=15 excepted_endpoints=300 max_delays_ns=42.2
     SIGNOFF PASS croaker_wge: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-(The notes under each check are left out here.) The clone has no lock beside it, so the
+(The notes under each check are left out here, and the lock line is given in our words,
+since it names a folder outside the repository.) The clone has no lock beside it, so the
 lock was compared in the run with --release below. From the run's report: cell area
 10,347.8 um2, power 70.258 mW (leakage 2.058 mW with the SRAMs), static IR drop 0.70%
 (4.91 mV), 0 DRC violations on 116 of 580 windows, 0 router violations, 3,600 um of M7
