@@ -39,7 +39,8 @@ eco-2     ea7de01*   ECO trial, part s/o  +5.8       0          +9.6      n/a   
 full-11   84e6457    ECO, SIGNOFF PASS    +5.8       0          +9.6      0          0         28,565     full-11.rst
 ========= ========== ==================== ========== ========== ========= ========== ========= ========== ====================
 
-CI (`.ci/run` on a fresh clone with an empty HOME) took 25 min 42 s at 84e6457, beside
+CI (`.ci/run` on a fresh clone with an empty HOME) took 25 min 4 s at ff2034a, with
+nothing beside it, 25 min 42 s at 84e6457, beside
 full-11's own checks and views, 20 min 21 s at b3221e1, beside
 full-10's own checks and views, 21 min 56 s at a5f856d, beside
 full-10's flow, 21 min 31 s at e3f46e4, with
