@@ -1,22 +1,38 @@
 #!/usr/bin/env bash
-# Equivalence of the surviving kernel-map counter mutant, and its bad case
+# Equivalence of the surviving kernel-map counter mutant, and its bad cases
 set -uo pipefail
 
 here="$(cd "$(dirname "$0")" && pwd)"
 out="$(mkdir -p "${1:-build/formal/kmap_hold}" && cd "${1:-build/formal/kmap_hold}" && pwd)"
-cp "$here/hold_pair.sv" "$here/hold_pair.sby" "$out/"
-cd "$out"
+cd "$here"
 
-sby -f hold_pair.sby mutant > mutant.log 2>&1
-mutant_status="$(cat hold_pair_mutant/status 2>/dev/null)"
-sby -f hold_pair.sby bad > bad.log 2>&1
-bad_status="$(cat hold_pair_bad/status 2>/dev/null)"
+# hand copy of the counter with a free clock enable
+sby -f -d "$out/hold_pair_mutant" hold_pair.sby mutant > "$out/mutant.log" 2>&1
+pair_mutant="$(cat "$out/hold_pair_mutant/status" 2>/dev/null)"
+sby -f -d "$out/hold_pair_bad" hold_pair.sby bad > "$out/bad.log" 2>&1
+pair_bad="$(cat "$out/hold_pair_bad/status" 2>/dev/null)"
 
-echo "mutant: ${mutant_status:-no status}"
-echo "bad case: ${bad_status:-no status}"
-if [[ "$mutant_status" == PASS* && "$bad_status" == FAIL* ]]; then
-  echo "PASS kmap_hold: the mutant is proved equivalent and the bad case fails"
-  exit 0
+# the loader's own counter against the mutated one
+sby -f -d "$out/unit_mutant" unit.sby mutant > "$out/unit_mutant.log" 2>&1
+unit_mutant="$(cat "$out/unit_mutant/status" 2>/dev/null)"
+sby -f -d "$out/unit_bad" unit.sby bad > "$out/unit_bad.log" 2>&1
+unit_bad="$(cat "$out/unit_bad/status" 2>/dev/null)"
+
+echo "copy, mutant: ${pair_mutant:-no status}"
+echo "copy, bad case: ${pair_bad:-no status}"
+echo "loader, mutant: ${unit_mutant:-no status}"
+echo "loader, bad case: ${unit_bad:-no status}"
+
+# The bad case on the loader needs about 200 fill beats before its first kernel-map
+# word, beyond any base case that runs in CI's time, so it ends in a failed induction
+# step (UNKNOWN) rather than a trace. It must still name the mutated counter's assertion.
+status=0
+[[ "$pair_mutant" == PASS* ]] || { echo "FAIL kmap_hold: the copy's mutant is not proved"; status=1; }
+[[ "$pair_bad" == FAIL* ]] || { echo "FAIL kmap_hold: the copy's bad case did not fail"; status=1; }
+[[ "$unit_mutant" == PASS* ]] || { echo "FAIL kmap_hold: the loader's mutant is not proved"; status=1; }
+if [[ "$unit_bad" == PASS* ]] || ! grep -q "failed assertion .*unit_check.sv" "$out/unit_bad.log"; then
+  echo "FAIL kmap_hold: the loader's bad case was not refuted"
+  status=1
 fi
-echo "FAIL kmap_hold"
-exit 1
+[[ $status -eq 0 ]] && echo "PASS kmap_hold: the mutant is proved equivalent, on the copy and in the loader, and both bad cases fail"
+exit $status

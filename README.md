@@ -143,11 +143,17 @@ What is thin, not run, or known weak:
   pins (0.025 um against the 0.024 um cut-outs) was not checked.
 - Weaknesses: mutants 22 and 108 (first-row gate enables held at 1) change no port, so the
   sign-off bench cannot catch them, while tests/unit/top/gates_tb.sv does. Mutant 6
-  (rtl/tile_loader.sv, bit 1 of `kmap_hold_words - 1` inverted) survives, and by reading
-  the RTL it is equivalent: the counter then runs 2, 3, 0 in place of 2, 1, 0, and only
-  `!= 0` and `== 2` are ever read, so no test can tell the two apart; this was reasoned,
-  not proved. The bench run queue_full stops fabric_clk to fill the event queue, which
-  never fills at 400 MHz, and its ceilings on the held tiles are loose (runs/bench-4.rst).
+  (rtl/tile_loader.sv, bit 1 of `kmap_hold_words - 1` inverted) survives. The counter
+  then runs 2, 3, 0 in place of 2, 1, 0, and only `!= 0` and `== 2` are ever read.
+  `make formal` (tests/formal/kmap_hold, in CI) proves by k-induction that the mutated
+  counter reads the same as the loader's own one in rtl/tile_loader.sv, driven by the
+  loader's gated clock, reset and kernel-map beats, and that a hand copy of the pair
+  does so for any gating of the clock. With bit 0 inverted the copy's proof fails with a
+  trace, and the loader's fails its induction step (a base case of 120 cycles from reset
+  reaches no kernel-map word). That those two reads are the only uses of the counter was
+  read from the RTL, not proved. The bench run queue_full stops fabric_clk to fill the
+  event queue, which never fills at 400 MHz, and its ceilings on the held tiles are loose
+  (runs/bench-4.rst).
 - tests/cases/eco/wire_type.tcl, the test of the ECO's wire type procedures, needs a
   routed database, so CI does not run it; it ran by hand on full-8's routed block (good
   case passed on 17 trunk nets, bad case failed as it must). The hold table's, the
