@@ -95,22 +95,26 @@ The supply pins are the block's M9 straps, 13 for VDD and 13 for VSS, each 1.6 u
 strap centred at x = 7.16 um and the first VDD strap at x = 10.36 um. The chip's grid
 must reach every strap.
 
-For IR analysis the SRAMs are counted at the powers of the sign-off limits, 33.2 mW in
-all:
+For power and IR analysis each SRAM is counted at its own reported power plus a fixed
+figure from the sign-off limits, 33.2 mW in all:
 
-================== ===== =================
-macro              count power each (mW)
-================== ===== =================
+================== ===== ===================
+macro              count added each (mW)
+================== ===== ===================
 fakeram7_256x32    6     1.2
 fakeram7_64x256    6     3.0
 fakeram7_2048x39   2     4.0
-================== ===== =================
+================== ===== ===================
 
 With these, sign-off reads a total power of 70.26 mW and a worst static drop of 4.91 mV
-(0.70%) at 0.7 V, measured from the M9 pins (release 1.0: 70.31 mW, 3.80 mV). The block's
-limit is 3% on each rail. The chip grid's drop up to the pins adds to the block's own, so
-the block takes 0.70% of a rail's budget, and a chip that holds the whole path to 3% has
-about 2.3% left for its own grid.
+(0.70%) at 0.7 V, measured from the M9 pins (release 1.0: 70.31 mW, 3.80 mV). The worst
+node in both releases is the VSS pin of the clock tree's first side-branch buffer
+(``clkbuf_0_core_clk_side``, at x = 140.24 um, y = 96.12 um), at the open end of a row's
+rails beside a mask SRAM's halo, 2.6 um from the nearest M5 strap. It rose in release 1.1
+because that buffer now also drives the two kernel-map SRAMs' clock buffers
+(runs/ir-1.rst). The block's limit is 3% on each rail. The chip grid's drop up to the
+pins adds to the block's own, so the block takes 0.70% of a rail's budget, and a chip
+that holds the whole path to 3% has about 2.3% left for its own grid.
 
 Idle, with the clock running, the engine enabled and no tile queued, the standard cells
 draw 0.948 mW against 13.840 mW in the sustained workload at the typical corner (6.8%),

@@ -37,6 +37,7 @@ full-10   bb9c0b7    ECO, SIGNOFF FAIL    -11.9      -0.040     +9.6      0     
 eco-1     32db777*   ECO trial, part s/o  +5.9       0          +10.0     n/a        0         28,565     full-10.rst
 eco-2     ea7de01*   ECO trial, part s/o  +5.8       0          +9.6      n/a        0         28,565     full-11.rst
 full-11   84e6457    ECO, SIGNOFF PASS    +5.8       0          +9.6      0          0         28,565     full-11.rst
+ir-1      84e6457    IR solver trials     n/a        n/a        n/a       n/a        n/a       n/a        ir-1.rst
 ========= ========== ==================== ========== ========== ========= ========== ========= ========== ====================
 
 CI (`.ci/run` on a fresh clone with an empty HOME) took 25 min 4 s at ff2034a, with
@@ -74,3 +75,7 @@ full-11 is release 1.1's closing run: one ``make signoff`` from an empty folder 
 a run of its own at ce47a42 (runs/full-11.rst). eco-2 is ea7de01's ECO alone on full-10's
 routed block, judged by part of sign-off's checks; full-11's ECO repeated it figure for
 figure.
+
+ir-1 built nothing. It reads full-9's and full-11's sign-off folders and runs sign-off's
+own IR scripts by hand with one instance's power changed, to find why the worst static
+drop rose from 0.54% to 0.70% (runs/ir-1.rst).

@@ -113,7 +113,10 @@ What is thin, not run, or known weak:
 - Margins: release 1.1 meets setup by +5.8 ps and hold by +9.6 ps (release 1.0: +6.1 and
   +0.3 ps), on typical-only SRAM views. The chip's own hold check on the models should
   keep the 4 to 6 ps that flat timing is known to lose against a block timed alone.
-  Power is 0.055 mW under release 1.0's, a thin margin.
+  Power is 0.055 mW under release 1.0's, a thin margin. The static drop rose from 0.54%
+  to 0.70% because the side branch's first clock buffer now also drives the kernel-map
+  SRAMs' clock buffers, and it stands at a rail end 2.6 um from the nearest M5 strap
+  (runs/ir-1.rst); no remedy was tried, since the limit is 3%.
 - Leakage recovery: the ECO's threshold-voltage recovery (`ECO_POWER_RECOVERY=1`) took
   leakage at TT 9.6% under release 1.0's in full-10, but it asked for 10 ps of setup in
   its session and left 3.0 ps there, sign-off read setup 11.9 ps short, and its
