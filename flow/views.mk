@@ -26,9 +26,9 @@ VIEWS = $(VIEWS_NAME).gds $(VIEWS_NAME).lef $(VIEWS_NAME).v $(VIEWS_NAME).spef \
 	$(foreach mode,$(VIEWS_MODES),$(VIEWS_NAME)_$(mode).sdc) \
 	$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_NAME)_$(corner).lib)
 
-.PHONY: views views-compare views-compare-bad lef-tracks-bad abstract-bad
+.PHONY: views views-compare views-compare-bad lef-tracks-bad abstract-bad chip-trial chip-trial-bad
 
-views: $(VIEWS) lef-tracks-bad abstract-bad views-compare views-compare-bad
+views: $(VIEWS) lef-tracks-bad abstract-bad views-compare views-compare-bad chip-trial chip-trial-bad
 
 ifneq ($(VIEWS_STAGE),)
 $(VIEWS_DB): | $(VIEWS_STAGE)
@@ -146,3 +146,39 @@ abstract-bad: $(VIEWS_NAME).lef
 	grep -q '^FAIL: M4 OBS rectangle [0-9. ]* um is 0.024 um from the way in to PIN .* the rule asks 0.072 um' $(VIEWS_WORK)/abstract_bad.log
 	grep -q '^FAIL: M5 VSS rectangle .* asks 0.048 um more than the OBS DESIGNRULEWIDTH 0.024' $(VIEWS_WORK)/abstract_bad.log
 	@echo "abstract check fails on the damaged LEF, as it must"
+
+# Chip trial: the abstract as a fixed macro in a small top of port buffers and
+# feed-throughs, placed and routed to M7 in one OpenROAD session, then checked.
+# A stale database must not pass, so each run starts from an empty folder.
+CHIP_TRIAL = $(VIEWS_WORK)/chip_trial
+CHIP_TRIAL_CHECK = openroad -python -exit -no_init tests/chip/check_trial.py
+
+# chip_trial_run(LEF, folder, settings)
+define chip_trial_run
+rm -rf $(2) && mkdir -p $(2)
+$(PYTHON) tests/chip/make_top.py $(1) $(2)/chip_trial.v
+$(3) CHIP_WORK=$(2) CHIP_BLOCK_LEF=$(abspath $(1)) CHIP_VERILOG=$(2)/chip_trial.v FLOW_HOME=$(FLOW_HOME) \
+  openroad -exit -no_init -no_splash tests/chip/chip_trial.tcl > $(2)/chip_trial.log 2>&1 \
+  || { tail -n 20 $(2)/chip_trial.log; exit 1; }
+endef
+
+chip-trial: $(VIEWS_NAME).lef tests/chip/make_top.py tests/chip/chip_trial.tcl tests/chip/check_trial.py
+	$(call chip_trial_run,$(VIEWS_NAME).lef,$(CHIP_TRIAL))
+	$(CHIP_TRIAL_CHECK) $(CHIP_TRIAL) | tee $(CHIP_TRIAL)/check.log
+
+# The trial must fail on a damaged copy of the abstract, for the planted reasons:
+# no feed-through across the block on M7 where its reserved tracks are closed, and
+# fill_data[0] reached through the M4 cover, which the detailed router lets pass
+chip-trial-bad: $(VIEWS_NAME).lef tests/chip/make_top.py tests/chip/chip_trial.tcl tests/chip/check_trial.py \
+		tests/cases/chip_trial_bad/damage.awk
+	@mkdir -p $(VIEWS_WORK)
+	awk -f tests/cases/chip_trial_bad/damage.awk $(VIEWS_NAME).lef > $(VIEWS_WORK)/chip_trial_bad.lef
+	$(call chip_trial_run,$(VIEWS_WORK)/chip_trial_bad.lef,$(CHIP_TRIAL)_bad,CHIP_DRT_ITERATIONS=2)
+	status=0; \
+	$(CHIP_TRIAL_CHECK) $(CHIP_TRIAL)_bad > $(CHIP_TRIAL)_bad/check.log 2>&1 || status=$$?; \
+	test $$status = 1
+	grep -q '^FAIL: detailed route ends with [0-9]* violations' $(CHIP_TRIAL)_bad/check.log
+	test "$$(grep -c '^FAIL: feed-through feed_cross\[[0-7]\] does not cross the block on M7' $(CHIP_TRIAL)_bad/check.log)" = 8
+	grep -q '^FAIL: net fill_data_block\[0\] has M4 at .* on the block.s obstruction' $(CHIP_TRIAL)_bad/check.log
+	test "$$(grep -c '^FAIL: net [a-z_]*\[[0-9]*\] has M4 .* on the block.s obstruction' $(CHIP_TRIAL)_bad/check.log)" = 1
+	@echo "chip trial fails on the damaged abstract, as it must"
