@@ -48,6 +48,12 @@ No shape of the block lies on them, so the chip can route over the block on thos
 from the south edge to the north edge. The block itself carries 3,600 um of M7 wire
 (run full-11, after its ECO; release 1.0's block, 4,181 um).
 
+Note that OpenROAD's global router merges a hard block's obstructions on each layer
+into their bounding box, so it sees no free M7 over the block and takes every net round
+it. A chip that routes with OpenROAD must lay the guides of nets that cross the block on
+the reserved tracks itself, as ``tests/chip/chip_trial.tcl`` does for its feed-throughs.
+The detailed router keeps to the tracks once the guides are there.
+
 LEF abstract
 ------------
 
@@ -82,10 +88,18 @@ LEF and the abstract in OpenROAD and fails on any warning, on any layer that is 
 routing or cut layer, on any routed shape of the block (signal and supply wires, their
 vias' metal, and the pins and obstructions of every cell and SRAM) that no obstruction or
 pin of the same layer covers, and on any clearance to a reserved track or a pin's way in
-that is narrower than the rule. The abstract of run full-11's block is 116,767 bytes, against 121 MB
-for release 1.0's, which wrote every shape of the block as an obstruction (2.0 million
-rectangles on M1 alone) and the implant layers too. No chip tool other than OpenROAD's LEF
-reader has read it.
+that is narrower than the rule. The abstract of run full-11's block is 116,767 bytes,
+against 121 MB for release 1.0's, which wrote every shape of the block as an obstruction
+(2.0 million rectangles on M1 alone) and the implant layers too.
+
+``make chip-trial`` places the abstract as a fixed macro in a small chip top of port
+buffers and routes it with OpenROAD to M7. On full-11's abstract the detailed router
+reached all 369 signal pins with no violation, with the technology LEF's end-of-line
+keep-out in force and no marker within 1 um of the block, and eight feed-throughs crossed
+the block on reserved M7 tracks (runs/chip-1.rst). The trial's own check also tests the
+top's shapes against the block's obstructions, because the detailed router reached a pin
+through a cover closed on purpose without raising a marker. No chip tool other than
+OpenROAD has read the abstract.
 
 Power
 -----
@@ -273,5 +287,6 @@ checks that it then had, with setup +6.1 ps and hold +0.3 ps.
 
 These were not run: any capture or ATPG pattern beyond the shift
 simulation, dynamic IR drop, and timing with a neighbouring engine or the chip's own
-clock tree. No chip tool has read the LEF or the Liberty models; only OpenROAD's LEF
-reader, in our abstract check, and our model comparison have.
+clock tree. Only OpenROAD has used the LEF: its LEF reader in our abstract check, and
+its placer and routers in the chip trial (runs/chip-1.rst). Only our model comparison
+has read the Liberty models.

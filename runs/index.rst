@@ -38,6 +38,7 @@ eco-1     32db777*   ECO trial, part s/o  +5.9       0          +10.0     n/a   
 eco-2     ea7de01*   ECO trial, part s/o  +5.8       0          +9.6      n/a        0         28,565     full-11.rst
 full-11   84e6457    ECO, SIGNOFF PASS    +5.8       0          +9.6      0          0         28,565     full-11.rst
 ir-1      84e6457    IR solver trials     n/a        n/a        n/a       n/a        n/a       n/a        ir-1.rst
+chip-1    c559f9e    chip top, routed     n/a        n/a        n/a       0          0         n/a        chip-1.rst
 ========= ========== ==================== ========== ========== ========= ========== ========= ========== ====================
 
 CI (`.ci/run` on a fresh clone with an empty HOME) took 25 min 4 s at ff2034a, with
@@ -79,3 +80,7 @@ figure.
 ir-1 built nothing. It reads full-9's and full-11's sign-off folders and runs sign-off's
 own IR scripts by hand with one instance's power changed, to find why the worst static
 drop rose from 0.54% to 0.70% (runs/ir-1.rst).
+
+chip-1 places and routes full-11's LEF abstract, unchanged, in a small chip top with the
+chip trial of c559f9e (runs/chip-1.rst). Its overflow and DRC columns are the top's
+global and detailed route.
