@@ -41,7 +41,8 @@ ir-1      84e6457    IR solver trials     n/a        n/a        n/a       n/a   
 chip-1    c559f9e    chip top, routed     n/a        n/a        n/a       0          0         n/a        chip-1.rst
 ========= ========== ==================== ========== ========== ========= ========== ========= ========== ====================
 
-CI (`.ci/run` on a fresh clone with an empty HOME) took 25 min 4 s at ff2034a, with
+CI (`.ci/run` on a fresh clone with an empty HOME) took 28 min 15 s at fff45e7, with
+nothing beside it, 25 min 4 s at ff2034a, with
 nothing beside it, 25 min 42 s at 84e6457, beside
 full-11's own checks and views, 20 min 21 s at b3221e1, beside
 full-10's own checks and views, 21 min 56 s at a5f856d, beside
