@@ -1,6 +1,6 @@
 # Croaker-WGE build and check targets
 #
-# make ci         what CI runs on every landing (about 20 minutes on 8 threads)
+# make ci         what CI runs on every landing (about 20 minutes on 15 cores)
 # make signoff    rebuild to GDS from a clean tree and run the full sign-off
 # make views      hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC)
 # make rule-report  doc/rules-report.rst from the judged block and the idle run
@@ -22,9 +22,25 @@ include flow/report.mk
 SYNTH_NETLIST := $(RESULTS)/1_2_yosys.v
 PLACED_DB := $(RESULTS)/3_5_place_dp.odb
 
-.PHONY: ci lock model-test cases unit formal bench early size floorplan-check signoff
+.PHONY: ci ci-function ci-layout lock model-test cases unit formal bench early size floorplan-check signoff
 
-ci: lock model-test unit formal bench place size floorplan-check early
+# The function checks and the placement run side by side: the flow takes THREADS
+# threads and the bench the cores left, each part printing its steps' times.
+BENCH_JOBS ?= $(THREADS)
+ci:
+	$(MAKE) -j2 --output-sync=recurse ci-function ci-layout BENCH_JOBS=6
+
+ci-function:
+	@for step in lock model-test unit formal bench; do \
+	  start=$$SECONDS; $(MAKE) -j1 --no-print-directory $$step || exit 1; \
+	  echo "ci: $$step took $$((SECONDS - start)) s"; \
+	done
+
+ci-layout:
+	@for step in place size floorplan-check early; do \
+	  start=$$SECONDS; $(MAKE) -j1 --no-print-directory $$step || exit 1; \
+	  echo "ci: $$step took $$((SECONDS - start)) s"; \
+	done
 
 # Specification side
 lock:
@@ -46,7 +62,7 @@ formal:
 
 # Top-level bench and mutants, judged by the sign-off command
 bench:
-	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(BENCH_JOBS) --out build/signoff/function
 
 # Placed-database checks
 size: synth
@@ -56,6 +72,7 @@ floorplan-check: place
 	openroad -python -exit tests/check_floorplan.py $(PLACED_DB)
 	! openroad -python -exit tests/check_floorplan.py $(PLACED_DB) tests/cases/floorplan_bad/edits.json > build/floorplan_bad.log 2>&1
 	@echo "floorplan check fails on the damaged copy, as it must"
+	$(MAKE) --no-print-directory spares spares-bad CHECK_DB=$(PLACED_DB)
 
 early: place
 	signoff run $(CONFIG) --early $(PLACED_DB) -j $(THREADS) --out build/signoff/early

@@ -43,7 +43,10 @@ export CORE_AREA = $(shell python3 $(FLOW_DIR)/scripts/floorplan.py core $(REPOR
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macro_place.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/scripts/pins.tcl
 export MACRO_PLACE_HALO = 2 2
-export MACRO_ROWS_HALO_X = 1
+# Two microns of rows are cut beside each macro, so the 4 um gaps between
+# abutting macros hold no row. Cells placed in those slivers were out of reach
+# of any spare cluster.
+export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(FLOW_DIR)/scripts/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/scripts/pdn_stacks.tcl
@@ -55,6 +58,16 @@ export PLACE_DENSITY = 0.60
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/rules.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/after_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/rules.tcl
+
+# Spare cells (scripts/spares.tcl, mix in spares.tsv): clusters cover every
+# logic cell within the reach, on sites this far from the macros and the
+# first-row clock gates, with each tie cell driving at most the fan-out below
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/spares.tcl
+export CROAKER_SPARE_REACH_UM = 26
+export CROAKER_SPARE_BIN_UM = 4
+export CROAKER_SPARE_MACRO_CLEARANCE_UM = 3
+export CROAKER_SPARE_TRUNK_CLEARANCE_UM = 10
+export CROAKER_SPARE_TIE_FANOUT = 16
 
 # Clock tree
 # The flow forgets SDC_FILE after placement, so the tree step reads the
@@ -94,6 +107,14 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export DETAILED_ROUTE_END_ITERATION = 20
+
+# The clock trunk is routed alone first and held FIXED (scripts/trunk_route.tcl).
+# A trunk run below M6 gets blockages of this width on M2 to M5 between its ends,
+# short of each end by the margin, and is routed again, for up to this many rounds.
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/trunk_route.tcl
+export CROAKER_TRUNK_PIN_MARGIN_UM = 0.5
+export CROAKER_TRUNK_BLOCK_WIDTH_UM = 1.0
+export CROAKER_TRUNK_ROUNDS = 2
 
 # The kit has no antenna rules, and the check on the global route alone ran for
 # over five minutes without a finding.

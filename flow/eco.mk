@@ -37,7 +37,7 @@ ECO_ORFS = $(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS)
 
 .PHONY: eco
 
-$(eval $(call stage_key,eco,$(SCRIPTS)/eco.tcl $(FLOW_DIR)/eco.mk,final))
+$(eval $(call stage_key,eco,$(SCRIPTS)/eco.tcl $(SCRIPTS)/wires.tcl $(FLOW_DIR)/eco.mk,final))
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.key $(if $(ECO_DB),,$(STAMPS)/final.done)
 	rm -f $@

@@ -31,10 +31,12 @@ SYNTH_INPUTS = $(sort $(wildcard $(REPO_DIR)/rtl/*.sv)) $(FLOW_DIR)/config.mk $(
 	$(SCRIPTS)/synth.tcl $(CONSTRAINTS)
 FLOORPLAN_INPUTS = $(SCRIPTS)/floorplan.py $(SCRIPTS)/macro_place.tcl $(SCRIPTS)/pins.tcl \
 	$(SCRIPTS)/pdn.tcl $(SCRIPTS)/pdn_stacks.tcl $(SCRIPTS)/scan_swap.tcl
-PLACE_INPUTS = $(SCRIPTS)/rules.tcl $(SCRIPTS)/after_global_place.tcl $(SCRIPTS)/scan_stitch.tcl
+PLACE_INPUTS = $(SCRIPTS)/rules.tcl $(SCRIPTS)/after_global_place.tcl $(SCRIPTS)/scan_stitch.tcl \
+	$(SCRIPTS)/spares.tcl $(FLOW_DIR)/spares.tsv
 CTS_INPUTS = $(SCRIPTS)/before_cts.tcl $(SCRIPTS)/sram_clocks.tcl $(SCRIPTS)/clock_leaves.tcl $(SCRIPTS)/scan_restitch.tcl $(SCRIPTS)/after_cts.tcl $(SCRIPTS)/clock_balance.tcl \
 	$(SCRIPTS)/clock_report.tcl $(SCRIPTS)/timing_by_corner.tcl
-ROUTE_INPUTS = $(SCRIPTS)/before_global_route.tcl $(SCRIPTS)/after_global_route.tcl $(SCRIPTS)/strap_rows.tcl
+ROUTE_INPUTS = $(SCRIPTS)/before_global_route.tcl $(SCRIPTS)/after_global_route.tcl $(SCRIPTS)/strap_rows.tcl \
+	$(SCRIPTS)/trunk_route.tcl $(SCRIPTS)/wires.tcl
 FINAL_INPUTS = $(SCRIPTS)/before_final_report.tcl $(SCRIPTS)/after_final_report.tcl
 
 .PHONY: synth floorplan place cts route final gds rules check clean FORCE

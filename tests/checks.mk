@@ -5,9 +5,9 @@ CHECK_DB ?= $(RESULTS)/6_final.odb
 CHECK_SPEF ?= $(wildcard $(RESULTS)/6_final.spef)
 CASES := tests/cases
 
-.PHONY: checks checks-bad scan-shift four-state clock-tree vt-share gated-flops idle-ratio leakage
+.PHONY: checks checks-bad scan-shift four-state clock-tree vt-share gated-flops idle-ratio leakage spares spares-bad
 
-checks: scan-shift four-state clock-tree vt-share gated-flops idle-ratio leakage rules checks-bad
+checks: scan-shift four-state clock-tree vt-share gated-flops idle-ratio leakage rules spares checks-bad
 
 scan-shift:
 	$(PYTHON) tests/scripts/scan_shift.py $(CHECK_DB)
@@ -32,6 +32,10 @@ gated-flops:
 
 idle-ratio:
 	tests/scripts/idle_ratio.sh $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) $(CHECK_DB)
+
+# Spare cells: count, share, reach, ties and open outputs
+spares:
+	openroad -python -exit tests/scripts/spare_report.py $(CHECK_DB) 2>&1 | grep -v "^\[WARNING ORD-0039"
 
 # Standard-cell leakage at the typical corner (sign-off's power corner) and the
 # slow one, each below release 1.0's (run full-9: 0.23585 and 1.69762 mW)
@@ -70,4 +74,16 @@ checks-bad:
 	grep -q "^rule 3: .* covers a reserved M7 track" $(BAD)/rules.log
 	! LEAKAGE_CORNER=TT LEAKAGE_MAX_MW=0.01 $(LEAKAGE) > $(BAD)/leakage.log 2>&1
 	grep -q "^FAIL: standard-cell leakage at TT is .* not below 0.01 mW" $(BAD)/leakage.log
+	$(MAKE) --no-print-directory spares-bad
 	@echo "every check fails on its damaged input, as it must"
+
+spares-bad:
+	@mkdir -p $(BAD)
+	! openroad -python -exit tests/scripts/spare_report.py $(CHECK_DB) --edits $(CASES)/spares_bad/edits.json > $(BAD)/spares.log 2>&1
+	grep -q "^FAIL: cluster c00 has 2 NAND2x1_ASAP7_75t_L, the mix gives 3" $(BAD)/spares.log
+	grep -q "^FAIL: spare_c01_NOR2x1_0/A is not tied by a spare tie cell" $(BAD)/spares.log
+	grep -q "^FAIL: spare_c02_INVx2_0/Y drives" $(BAD)/spares.log
+	grep -q "^FAIL: spare_c03_BUFx6f_0 is SLVT" $(BAD)/spares.log
+	grep -q "^FAIL: spare_c04_AOI21x1_0 is not dont_touch" $(BAD)/spares.log
+	grep -q "^FAIL: .* from the nearest XOR2x1_ASAP7_75t_L, over 30 um" $(BAD)/spares.log
+	@echo "the spare report fails on its damaged database, as it must"

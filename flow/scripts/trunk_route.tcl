@@ -1,0 +1,92 @@
+# Clock trunk routed in detail ahead of the signal nets, then held FIXED
+#
+# Routed together with the signal nets, the trunk lost its M7 column where it
+# crossed a strap row: the strap via pads and the array clock's double-spaced
+# root nets took every free track, and the router stepped down to M5 (full-10).
+# Routed alone, the trunk finds a free track beside each pad. The other nets'
+# guides are set aside meanwhile, since the router leaves a net without guides
+# alone, and are read back before the main route.
+
+set ::rules_procedures_only 1
+source $::env(CROAKER_FLOW)/scripts/rules.tcl
+source $::env(CROAKER_FLOW)/scripts/wires.tcl
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+set trunk [trunk_nets]
+
+set guides $::env(RESULTS_DIR)/5_1_grt_all.guide
+write_guides $guides
+set set_aside 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && $net ni $trunk && [llength [$net getGuides]]} {
+    $net clearGuides
+    incr set_aside
+  }
+}
+utl::info FLW 970 "[llength $trunk] trunk nets routed alone, guides of $set_aside nets set aside"
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set trunk_args [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 \
+  -output_drc $::env(REPORTS_DIR)/5_route_trunk_drc.rpt]
+detailed_route {*}$trunk_args
+
+# Runs below M6
+# Alone, the router joins two trunk pins a few microns apart on M3 rather than
+# through M6. Each such run gets a blockage on M2 to M5 between its ends, and
+# its net is routed again, so the pins are joined above.
+set lower {}
+foreach name {M2 M3 M4 M5} {
+  lappend lower [$tech findLayer $name]
+}
+set margin [expr {round($::env(CROAKER_TRUNK_PIN_MARGIN_UM) * $dbu)}]
+set reach [expr {round($::env(CROAKER_TRUNK_BLOCK_WIDTH_UM) * $dbu / 2)}]
+set round 0
+while {[llength [set runs [trunk_layer_runs $trunk]]] && $round < $::env(CROAKER_TRUNK_ROUNDS)} {
+  incr round
+  set blockages {}
+  set rerouted {}
+  foreach run $runs {
+    lassign $run name layer length x0 y0 x1 y1
+    if {$x0 == $x1} {
+      set box [list [expr {$x0 - $reach}] [expr {$y0 + $margin}] [expr {$x1 + $reach}] [expr {$y1 - $margin}]]
+    } else {
+      set box [list [expr {$x0 + $margin}] [expr {$y0 - $reach}] [expr {$x1 - $margin}] [expr {$y1 + $reach}]]
+    }
+    foreach layer_object $lower {
+      lappend blockages [odb::dbObstruction_create $block $layer_object {*}$box]
+    }
+    set net [$block findNet $name]
+    if {$net ni $rerouted} {
+      lappend rerouted $net
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::info FLW 971 "trunk round $round: [llength $runs] runs below M6 ([lmap run $runs {lrange $run 0 2}]), [llength $rerouted] nets routed again under [llength $blockages] blockages"
+  detailed_route {*}$trunk_args
+  foreach blockage $blockages {
+    odb::dbObstruction_destroy $blockage
+  }
+}
+
+foreach net $trunk {
+  if {[$net getWire] eq "NULL"} {
+    utl::error FLW 973 "trunk net [$net getName] has no wire after its own route"
+  }
+}
+set runs [trunk_layer_runs $trunk]
+if {[llength $runs]} {
+  utl::warn FLW 972 "trunk route alone left [llength $runs] runs below M6: [lmap run $runs {lrange $run 0 2}]"
+}
+
+# Held for the main route and every later one, unless the router left
+# violations that only the main route can mend
+set violations [drt::detailed_route_num_drvs]
+if {$violations} {
+  utl::warn FLW 972 "trunk route alone left $violations violations, the trunk stays ROUTED"
+} else {
+  wire_retype $trunk FIXED
+}
+read_guides $guides
+utl::info FLW 974 "[llength $trunk] trunk nets routed after $round rounds ([expr {$violations ? "ROUTED" : "FIXED"}]), guides of the other nets read back"
