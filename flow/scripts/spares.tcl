@@ -201,7 +201,7 @@ foreach cluster $clusters {
   set ties [expr {([llength $inputs] + $tie_fanout - 1) / $tie_fanout}]
   for {set tie 0} {$tie < $ties} {incr tie} {
     set cell [odb::dbInst_create $block $tie_master "${name}_tie_$tie"]
-    set net [odb::dbNet_create $block "${name}_tie_$tie"]
+    set net [odb::dbNet_create $block "${name}_low_$tie"]
     [$cell findITerm L] connect $net
     foreach iterm [lrange $inputs [expr {$tie * $tie_fanout}] [expr {($tie + 1) * $tie_fanout - 1}]] {
       $iterm connect $net

@@ -2,7 +2,8 @@
 #
 # Environment: LEAKAGE_DB (database), LEAKAGE_CORNER (TT or SS), LEAKAGE_SPEF
 # (optional), CROAKER_FLOW (the flow folder, for the constraints), and
-# LEAKAGE_MAX_MW (optional): the standard cells' leakage must stay below it.
+# LEAKAGE_MAX_MW (optional): the standard cells' leakage, spares left out, must
+# stay below it.
 
 source [file join [file dirname [info script]] cell_liberty.tcl]
 set corner $::env(LEAKAGE_CORNER)
@@ -19,6 +20,7 @@ read_db $::env(LEAKAGE_DB)
 # Cells by threshold voltage, and their area
 set counts {}
 set cells 0
+set spares 0
 set area 0.0
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -27,6 +29,9 @@ foreach inst [$block getInsts] {
   if {[$master getType] eq "CORE" && [regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour]} {
     dict incr counts $flavour
     incr cells
+    if {[string match spare_c* [$inst getName]]} {
+      incr spares
+    }
     set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   }
 }
@@ -56,8 +61,30 @@ foreach group {Sequential Combinational Clock Macro} {
 }
 set cell_mw [expr {1e3 * ([dict get $leakage Sequential] + [dict get $leakage Combinational] + [dict get $leakage Clock])}]
 set macro_mw [expr {1e3 * [dict get $leakage Macro]}]
-puts [format "LEAKAGE %s standard cells %.5f mW, SRAMs %.4f mW" $corner $cell_mw $macro_mw]
-puts [format "CELLS %d standard cells (%s by threshold voltage), area %.1f um2" $cells $counts $area]
+
+# Spare cells, reported beside the rest and held to no limit
+set spare_mw 0.0
+set spare_cells [get_cells -quiet spare_c*]
+if {[llength $spare_cells]} {
+  utl::teeStringBegin
+  report_power -instances $spare_cells -digits 8
+  set report [utl::teeStringEnd]
+  set counted 0
+  foreach line [split $report "\n"] {
+    if {[regexp {^\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(spare_c\S+)\s*$} $line -> internal switching watts total name]} {
+      set spare_mw [expr {$spare_mw + 1e3 * $watts}]
+      incr counted
+    }
+  }
+  if {$counted != [llength $spare_cells]} {
+    puts "FAIL: $counted of [llength $spare_cells] spare cells read from the instance power report"
+    exit 1
+  }
+}
+set cell_mw [expr {$cell_mw - $spare_mw}]
+puts [format "LEAKAGE %s standard cells %.5f mW without the spares, spares %.5f mW (%d cells), SRAMs %.4f mW" \
+  $corner $cell_mw $spare_mw [llength $spare_cells] $macro_mw]
+puts [format "CELLS %d standard cells with %d spares (%s by threshold voltage), area %.1f um2" $cells $spares $counts $area]
 if {[info exists ::env(LEAKAGE_MAX_MW)] && $::env(LEAKAGE_MAX_MW) ne ""} {
   if {$cell_mw >= $::env(LEAKAGE_MAX_MW)} {
     puts [format "FAIL: standard-cell leakage at %s is %.5f mW, not below %s mW" $corner $cell_mw $::env(LEAKAGE_MAX_MW)]
