@@ -47,8 +47,10 @@ max = 0.08
 figure = "clock_latency_ns"
 max = 0.35
 
-# Release 1.1: hold with a margin after the ECO's route, and the area and power
-# of release 1.0 (run full-9: 10,531.5 um2, 70.313 mW) taken back
+# Release 1.2: hold with a margin after the ECO's route, and cell area and power
+# at most 1% above release 1.1's (run full-11: 10,347.8 um2 and 70.258 mW). The
+# cell area here counts the spare cells, so its bound adds the largest spare share
+# of 3%; the spare report holds the area without them to 10,451.2 um2.
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.002
@@ -59,11 +61,11 @@ min = 0.0
 
 [[goal]]
 figure = "cell_area_um2"
-max = 10531.4
+max = 10764.7
 
 [[goal]]
 figure = "power_mw"
-max = 70.31
+max = 70.96
 
 # Scan is stitched after placement
 [[inserted]]

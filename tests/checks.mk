@@ -33,9 +33,11 @@ gated-flops:
 idle-ratio:
 	tests/scripts/idle_ratio.sh $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) $(CHECK_DB)
 
-# Spare cells: count, share, reach, ties and open outputs
+# Spare cells: count, share, reach, ties and open outputs, and the area of the
+# other cells at most 1% above release 1.1's (run full-11: 10,347.8 um2)
+SPARE_MAX_AREA ?= 10451.2
 spares:
-	openroad -python -exit tests/scripts/spare_report.py $(CHECK_DB) 2>&1 | grep -v "^\[WARNING ORD-0039"
+	openroad -python -exit tests/scripts/spare_report.py $(CHECK_DB) --max-area $(SPARE_MAX_AREA) 2>&1 | grep -v "^\[WARNING ORD-0039"
 
 # Standard-cell leakage at the typical corner (sign-off's power corner) and the
 # slow one, each below release 1.0's (run full-9: 0.23585 and 1.69762 mW)

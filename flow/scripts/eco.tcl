@@ -500,8 +500,7 @@ proc trunk_hold {released} {
   return $held
 }
 
-# Fails unless the held wires came through the route unchanged, then sets them
-# back to ROUTED
+# Fails unless the held wires came through the route unchanged
 proc trunk_unhold {held} {
   global trunk_form
   foreach net $held {
@@ -509,7 +508,6 @@ proc trunk_unhold {held} {
       utl::error FLW 957 "clock trunk net [$net getName] changed in the route while FIXED"
     }
   }
-  wire_retype $held ROUTED
 }
 set trunk [trunk_hold $trunk_released]
 utl::info FLW 957 "[llength $trunk] clock trunk wires set FIXED for the route"
@@ -558,10 +556,10 @@ if {![design_is_routed]} {
   utl::error FLW 998 "ECO route left nets unrouted"
 }
 
-# The trunk as it was before the route, set back to ROUTED
+# The trunk as it was before the route
 if {$trunk_held} {
   trunk_unhold $trunk
-  utl::info FLW 957 "[llength $trunk] clock trunk wires unchanged by the route, set back to ROUTED"
+  utl::info FLW 957 "[llength $trunk] clock trunk wires unchanged by the route"
 }
 
 # Further rounds of rule 1, each with its own route, while trunk runs remain
@@ -584,6 +582,10 @@ if {[llength $trunk_left]} {
 } else {
   utl::info FLW 959 "rule 1: no trunk run below M6 after $trunk_round rounds"
 }
+
+# The delivered block keeps its trunk FIXED, so that a later metal-only change
+# routes round it
+wire_retype [trunk_nets] FIXED
 
 # Fill and supplies
 filler_placement $::env(FILL_CELLS)

@@ -75,6 +75,8 @@ def main():
     parser.add_argument("--edits")
     parser.add_argument("--share", type=float, nargs=2, default=[1.0, 3.0],
                         help="spare area as a percentage of the other standard cells' area")
+    parser.add_argument("--max-area", type=float,
+                        help="largest area in um2 of the standard cells without the spares")
     parser.add_argument("--reach", type=float, default=30.0,
                         help="largest Manhattan distance in um from a logic cell to a spare of each kind")
     args = parser.parse_args()
@@ -141,6 +143,8 @@ def main():
     share = 100.0 * area["spare"] / area["other"]
     print("SPARES area %.2f um2, %.2f%% of the other standard cells' %.1f um2 (%.1f um2 in all)"
           % (area["spare"], share, area["other"], area["spare"] + area["other"]))
+    if args.max_area is not None and area["other"] > args.max_area:
+        failures.append("standard cells without the spares take %.1f um2, over %g um2" % (area["other"], args.max_area))
     low, high = args.share
     if not low <= share <= high:
         failures.append("spare area is %.2f%% of the standard-cell area, outside %g to %g%%" % (share, low, high))

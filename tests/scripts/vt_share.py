@@ -3,8 +3,9 @@
 
     tests/scripts/vt_share.py DESIGN.odb|NETLIST.v [--limit PCT] [--build DIR]
 
-Tap, filler and decap cells are left out of the count. A hierarchical netlist is
-counted through its module instances.
+Tap, filler and decap cells are left out of the count, and so are the spare cells,
+which are counted apart. A hierarchical netlist is counted through its module
+instances.
 """
 
 import argparse
@@ -17,6 +18,7 @@ import netlist  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 FLAVOURS = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
+SPARE_PREFIX = "spare_c"
 
 
 def count(modules, name, memo, stack=()):
@@ -30,7 +32,9 @@ def count(modules, name, memo, stack=()):
         if cell in modules:
             totals.update(count(modules, cell, memo, stack + (name,)))
         elif match:
-            if not netlist.PHYSICAL.match(cell):
+            if instance.startswith(SPARE_PREFIX):
+                totals["spare " + FLAVOURS[match.group(1)]] += 1
+            elif not netlist.PHYSICAL.match(cell):
                 totals[FLAVOURS[match.group(1)]] += 1
         elif not cell.startswith("fakeram7_"):
             raise netlist.CheckError("%s is neither a kit cell, a macro nor a module of the netlist" % cell)
@@ -51,11 +55,13 @@ def main():
     if len(tops) != 1:
         raise netlist.CheckError("expected one top module, found %s" % tops)
     totals = count(modules, tops[0], {})
-    cells = sum(totals.values())
+    cells = sum(number for flavour, number in totals.items() if not flavour.startswith("spare"))
     if not cells:
         raise netlist.CheckError("no standard cell in %s" % args.design)
     for flavour in ("LVT", "RVT", "SLVT"):
         print("%-5s %7d  %5.1f%%" % (flavour, totals[flavour], 100.0 * totals[flavour] / cells))
+    spares = {flavour: number for flavour, number in totals.items() if flavour.startswith("spare")}
+    print("spare cells, not counted above: %s" % (", ".join("%d %s" % (n, f.split()[1]) for f, n in sorted(spares.items())) or "none"))
     share = 100.0 * totals["SLVT"] / cells
     if share > args.limit:
         print("FAIL: SLVT is %.1f%% of %d cells, above %.0f%%" % (share, cells, args.limit))
