@@ -206,6 +206,20 @@ the routed database:
 3. Every fourth M7 track, counted from the technology LEF's M7 offset and pitch, is
    blocked across the block, and no wire of ours lies on it.
 
+Rule 1 is met by the route itself. Routed together with the signal nets, the trunk
+lost its M7 column where it crossed an M6 strap row, because the strap via pads and the
+array clock's double-spaced root nets took every free track there, and the router
+stepped down to M5 for 3.7 um (full-10). The trunk is therefore routed in detail before
+any other net (``flow/scripts/trunk_route.tcl``, ahead of the main route). The other
+nets' guides are set aside for that route, since the router leaves a net without guides
+alone, so the trunk finds a free track beside each pad with nothing else on the layer.
+Alone, the router joins two trunk pins a few microns apart on M3 instead of going up to
+M6, so each run below M6 beyond the 2 um stub gets a blockage on M2 to M5 between its
+ends and its net is routed again. The trunk's wires are then written as FIXED, the
+other guides are read back, and the main route and the timing ECO's route take the
+trunk as it stands. The ECO keeps its own search for trunk runs as a guard, which must
+find nothing.
+
 The reserved tracks belong to the chip, so the delivered LEF abstract must show them
 free from edge to edge. The reservation blockages live only in the block database, and
 an abstract written from it would turn them into M7 obstructions over exactly those
@@ -243,3 +257,70 @@ Flops are LVT, clock buffers and first-row gates SLVT, leaf drivers SLVT unless 
 leaf balance slowed them to LVT, other cells LVT, and SLVT is allowed where
 timing needs it up to 28% of cells. Idle standard-cell power must stay under 15% of the
 sustained workload's, and at least 90% of core flops must sit behind a clock gate.
+
+Spare cells
+-----------
+
+A functional fix found after the chip team has placed the block must be made in metal
+alone, so the block carries spare cells in its base layers. The mix follows the fixes
+that this design's units are likely to need late. A wrong enable or decode term in the
+controller's register file, the event queue or the mask scanner takes two-input gates,
+an and-or term and an inverter. A missing register bit takes a scan flop, and a status
+bit that crosses to the fabric clock takes two more for its synchronizer. A counter
+widened by a bit takes an XOR per bit. A long net that misses timing after the fix takes
+a buffer, and a new register behind an enable takes its own clock gate. Each cluster
+holds the following, listed in ``flow/spares.tsv``, from which the insertion script and
+the report both read:
+
+=================== ====== =======================================================
+cell                count  use
+=================== ====== =======================================================
+SDFHx1              4      register bits, or a two-flop synchronizer
+ICGx2               1      clock gate for a new enable
+INVx2               2      polarity
+NAND2x1, NOR2x1     3 + 3  enable and decode terms
+AOI21x1, OAI21x1    2 + 2  and-or terms, a hold mux with a NAND2
+AOI22x1, OAI22x1    1 + 1  a two-way select
+XOR2x1              2      compare and count bits
+BUFx6f              2      a buffer on a long net
+TIELOx1             4      ties, at most 16 inputs each
+=================== ====== =======================================================
+
+Every spare is LVT, the flavour of the logic around it. SLVT would leak about ten
+times as much for a cell that does nothing until it is used, and a fix on a
+critical path can still take the faster flavour from the cells it replaces.
+
+A metal-only change can only reach a spare within a short wire, so clusters are spread
+by the placed logic, not by hand. ``flow/scripts/spares.tcl`` runs after detailed
+placement. It bins the logic cells (4 um bins) and picks cluster sites greedily, each
+time the site on a row that brings the most uncovered cells within 26 um (Manhattan).
+Sites keep 3 um from every macro, out of the SRAM pin channels and their hold buffers,
+and 10 um from the first-row clock gates where the trunk ends. The 26 um leaves 4 um
+for the cells that the tree step and the repairs add or move, against the target of 30
+um. On the placed block this gave 57 clusters (1,539 cells with their ties), 225 um2 or
+2.25% of the other standard cells' area, and the farthest logic cell was 25.4 um from
+its nearest spare of any kind. The share lies in the middle of the customary 1 to 3%
+because the reach sets the cluster count and the fixes above set each cluster's size.
+Two rows' width is cut beside each macro (``MACRO_ROWS_HALO_X`` of 2 um), so the 4 um
+gaps between abutting macros hold no row: the placer had put buffers there, 45 um from
+any site that a cluster could use.
+
+Every spare input, the flops' clock, scan enable and scan input and the clock gate's
+clock and enables included, is tied low by a tie cell of its own cluster, and every
+output is left open. The spare flops are therefore unclocked. They draw no clock power,
+leave the idle ratio and the tree's balance alone, are not counted among the core_clk
+flops in the gated-flop figure, and join no scan chain (the scan checks leave them out
+by name). A fix that uses a spare flop connects its clock to the nearest leaf driver of
+the register's domain, which serves at most 20 registers within 20 um, and splices it
+into the nearest chain link if the bit must be scanned. A new clock gate takes scan_en
+on its test enable, as every other gate does.
+
+Spares and their tie nets are dont_touch from the moment they are placed. Timing and
+hold repair and the resizer leave dont_touch cells and nets alone, the tree step sees
+no spare as a sink because their clock pins are tied, the leaf-driver cloning works on
+clock nets only, and the scan restitch follows the existing chains. The legalizer may
+still shift a spare by a site or two. The spare report (``tests/scripts/spare_report.py``,
+in ``make checks`` and on the placed block in CI) counts the spares by kind and cluster
+against the table, gives their area and share, the largest distance from any logic cell
+to the nearest spare of each kind, and fails unless every spare is LVT, dont_touch,
+placed, tied by its own cluster's tie cells and unloaded.
