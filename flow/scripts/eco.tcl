@@ -102,12 +102,10 @@ source $::env(CROAKER_FLOW)/scripts/rules.tcl
 global_route -start_incremental
 
 # Slew and load
-# The tree step is the last to repair slew, on placement estimates. In full-6 the
-# routed scan-enable branch of one MAC cell's product register reached 347.1 ps
-# at 35 pins against 320, and the loader's mask register up to 343.8 ps; the
-# flow's final report and sign-off read the same figures. Repaired here on the
-# extracted parasitics, with a tenth of the limit to spare for the routes of
-# the new buffers.
+# The tree step is the last to repair slew, on placement estimates, and routed
+# scan-enable branches came out over the limit. They are repaired here on the
+# extracted parasitics, with a tenth of the limit to spare for the routes of the
+# new buffers.
 proc eco_design_violations {} {
   return "slew [sta::max_slew_violation_count], load [sta::max_capacitance_violation_count]"
 }
@@ -120,9 +118,7 @@ repair_timing -setup -setup_margin 0 -skip_buffering -verbose
 # Hold repair can go on adding a buffer an iteration on endpoints that it no
 # longer improves, until the cap stops it with an error (RSZ-0060). The buffers
 # placed up to then are kept and routed, and the final report of the variant
-# times the result. A trial of the shift pass on full-1's ECO block, without its
-# routing, took the shift-mode hold from -71.2 to +15.5 ps with 17 buffers, and
-# the functional figures read again afterwards were unchanged.
+# times the result.
 #
 # Each pass writes the names of its new cells to eco_hold_passes.tsv, which the
 # hold table reads (make hold-table): the resizer's own count restarts whenever
@@ -162,8 +158,7 @@ eco_repair_hold "func 1"
 
 # Shift mode
 # The flow times test_mode at 0, so no stage before this one sees the paths that
-# only shift opens, such as the reset bypass from fabric_rst_n, which sign-off
-# found up to 71.3 ps short of hold in shift (full-1). The constraints are read
+# only shift opens, such as the reset bypass from fabric_rst_n. The constraints are read
 # again in shift mode for a hold pass of its own; its 10 ns periods leave setup
 # no part in it. The mode's settings replace the flow's: the clocks, delays and
 # exceptions of the same names and pins are set again, and both test controls
@@ -178,11 +173,9 @@ eco_repair_hold shift
 
 # Hold on input ports
 # Port budgets count from the register nearest the mean clock arrival. Sign-off
-# picks it with one corner loaded; this session holds two and picks the register
-# nearest the mean at both, which in full-6 was clocked 5.9 ps later at the fast
-# corner than sign-off's. With the new hold buffers' routes, sign-off read the
-# path from scan_in[4] 17.3 ps worse than this session had left it (-6.9
-# against +10.4 ps). Every input whose hold slack at the fast corner is under
+# picks it with one corner loaded; this session holds two and can pick another
+# register, clocked a few ps apart, and the new hold buffers' routes add more.
+# Every input whose hold slack at the fast corner is under
 # ECO_PORT_HOLD_MARGIN_PS gets a buffer in front of the endpoint, a few rounds at
 # most, where the endpoint's setup slack at the slow corner leaves room for it.
 # Shift mode holds both test controls high, so the chain inputs are timed too.
@@ -242,9 +235,8 @@ proc vt_counts {} {
   return $counts
 }
 # The hold cells stay barred and the placed ones are held, because the recovery
-# otherwise takes the hold cells for small buffers: in a trial on full-9's block
-# it put 2,813 of them in place of buffers and hold buffers, and sign-off then
-# read slews up to 414 ps and setup 96 ps short behind them.
+# otherwise puts hold cells in place of small buffers, with slew and setup
+# failures behind them.
 if {$::env(ECO_POWER_RECOVERY)} {
   set held_cells {}
   foreach inst [$block getInsts] {
@@ -261,11 +253,9 @@ if {$::env(ECO_POWER_RECOVERY)} {
   }
   report_timing_by_corner
 
-  # The recovery keeps setup but not the slew and load limits: in full-10's first
-  # ECO it turned an INVx8 with 43 loads in the drain unit into an INVx1, and the
-  # final report read 8,514 pins over the slew limit (716 ps against 320). The
-  # design repair mends them, sizing then takes back any setup lost, and a last
-  # hold pass follows the sizing.
+  # The recovery keeps setup but not the slew and load limits, since it shrinks
+  # drivers of many loads. The design repair mends them, sizing then takes back
+  # any setup lost, and a last hold pass follows the sizing.
   utl::info FLW 978 "after the power recovery: [eco_design_violations]"
   repair_design -slew_margin 10 -cap_margin 10
   utl::info FLW 978 "after the second design repair: [eco_design_violations]"
@@ -370,25 +360,21 @@ set route_args [list \
 
 # Clock trunk wires held during the route
 # The detailed router rips up the wires of any net near a violation, kept ones
-# too. In full-8 it rerouted a piece of clknet_2_1_0_core_clk_side on M5 and of
-# fabric_clk on M3 next to the new cells, which broke rule 1 on the ECO's block
-# (trunk 2) after the routed block had read 0. The router takes a net whose wire
-# is of type FIXED as it stands and never rips it up, so the trunk nets' wires
-# are written again as FIXED for the route, shape for shape, and set back to
-# ROUTED after it. The rest of the clock tree keeps its wires as before but may
-# be mended next to the new cells.
+# too, and could step a trunk net below M6 next to the new cells. The trunk
+# comes FIXED from the route stage and is written FIXED again, net by net, for
+# any that a rule-1 round below routed again. The rest of the clock tree keeps
+# its wires as before but may be mended next to the new cells.
 
 source $::env(CROAKER_FLOW)/scripts/wires.tcl
 
 # Route
 # The nets that the ECO changed have lost their wires above, and the rest keep
-# theirs, with the parasitics that the repair read. In full-2 and full-3 such a
-# route stopped on a pin without access point (DRT-1231) of an untouched net
-# next to a new cell, and each failed attempt left its partial wiring behind.
-# The error carries only its code, so the pins are read from the router's log.
-# If the route stops or leaves violations, every signal wire is destroyed, the
-# guides are kept, and the block is routed again in detail, which gives the
-# router every pin's access afresh: in full-3 that route ended clean.
+# theirs, with the parasitics that the repair read. Such a route can stop on a
+# pin without access point (DRT-1231) of an untouched net next to a new cell,
+# leaving partial wiring behind, and the error carries only its code, so the
+# pins are read from the router's log. If the route stops or leaves violations,
+# every signal wire is destroyed, the guides are kept, and the block is routed
+# again in detail, which gives the router every pin's access afresh.
 # The clock nets keep their wires, so that the tree measured before the ECO is
 # the one signed off.
 proc eco_destroy_wires {keep_clock} {
@@ -413,12 +399,8 @@ proc eco_destroy_wires {keep_clock} {
 }
 # Rule 1 on the routed block
 # The rule report counts every trunk run below M6 longer than a pin-access stub
-# (rules.tcl). In full-10 the route before the ECO left one, 3.7 um of
-# clknet_1_0_0_core_clk_side on M5, where its M7 column crosses an M6 strap row:
-# the strap's via stacks up to M8 leave M7 pads beside two of the column's free
-# tracks, and the array clock's root nets, which keep double spacing, ran on
-# the others. Full-9's route of the same net stepped down at the same strap row
-# for 0.96 um, under the stub. Such a trunk net loses its wire here, and so do
+# (rules.tcl). The trunk is routed alone before the signal nets, so this round
+# is a guard that should find nothing. Such a trunk net loses its wire here, and so do
 # the other nets with wire on M5 to M7 beside the run, which keep their guides,
 # so that the ECO's route lays them together; the trunk net is left out of the
 # wires held below. The round is repeated after the route, with a wider window,

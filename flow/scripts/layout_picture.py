@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Draw the placed block as a PNG, with macros and cells coloured by unit and
-the clock trunk's wires on top (M6 and M7 in black, any other layer in red).
+"""Draw the placed block as a PNG, with macros and cells coloured by unit, the
+spare-cell clusters as yellow squares, and the clock trunk's wires on top (M6
+and M7 in black, any other layer in red).
 
 Two steps, because odb and KLayout's view live in different Pythons:
     openroad -python -exit flow/scripts/layout_picture.py dump DB.odb BOXES.json
@@ -20,9 +21,11 @@ COLOURS = {
     "u_partial": 0x9467bd,
     "u_control": 0xff7f0e,
     "other": 0xc0c0c0,
+    "spare": 0xffd700,
     "trunk": 0x000000,
     "trunk_low": 0xff0000,
 }
+SPARE_PREFIX = "spare_c"
 PORTS = ["core_clk", "fabric_clk"]
 
 
@@ -97,6 +100,7 @@ def dump(database, out):
     scale = block.getDbUnitsPerMicron()
     die = block.getDieArea()
     boxes = {"die": [die.xMin() / scale, die.yMin() / scale, die.xMax() / scale, die.yMax() / scale]}
+    clusters = {}
     for inst in block.getInsts():
         master = inst.getMaster()
         if master.getType() in ("CORE_WELLTAP", "CORE_SPACER", "ENDCAP", "CORE_ANTENNACELL"):
@@ -104,9 +108,21 @@ def dump(database, out):
         if not inst.isPlaced():
             continue
         box = inst.getBBox()
+        if inst.getName().startswith(SPARE_PREFIX):
+            cluster = clusters.setdefault(inst.getName().split("_")[1], [box.xMin(), box.yMin(), box.xMax(), box.yMax()])
+            cluster[:] = [min(cluster[0], box.xMin()), min(cluster[1], box.yMin()),
+                          max(cluster[2], box.xMax()), max(cluster[3], box.yMax())]
+            continue
         kind = "macro" if master.isBlock() else unit_of(inst.getName())
         boxes.setdefault(kind, []).append(
             [box.xMin() / scale, box.yMin() / scale, box.xMax() / scale, box.yMax() / scale])
+
+    # Spare clusters, at least 4 um square to show at the picture's scale
+    for x0, y0, x1, y1 in clusters.values():
+        x, y = (x0 + x1) / 2 / scale, (y0 + y1) / 2 / scale
+        half_width = max((x1 - x0) / 2 / scale, 2.0)
+        half_height = max((y1 - y0) / 2 / scale, 2.0)
+        boxes.setdefault("spare", []).append([x - half_width, y - half_height, x + half_width, y + half_height])
 
     # Trunk wires, widened to show at the picture's scale
     half = 0.35
@@ -133,7 +149,7 @@ def draw(boxes_file, picture):
     x0, y0, x1, y1 = boxes.pop("die")
     top.shapes(die_layer).insert(kdb.DBox(x0, y0, x1, y1))
 
-    order = ["other"] + UNITS + ["macro", "trunk", "trunk_low"]
+    order = ["other"] + UNITS + ["macro", "spare", "trunk", "trunk_low"]
     layers = {}
     for number, kind in enumerate(order, start=1):
         layers[kind] = layout.layer(number, 0)
