@@ -268,6 +268,32 @@ resets directly in test, and it has a budget of half the shift period for that. 
 functional mode scan_en and test_mode must both be held at 0, and the functional timing
 assumes so.
 
+Spare cells
+-----------
+
+The block carries 57 clusters of spare cells for metal-only changes, spread over the
+placed logic so that every logic cell lies within 30 um (Manhattan) of a spare of each
+kind. They are the yellow squares in the README's picture. Each cluster holds four
+SDFHx1 flops, an ICGx2 clock gate, two INVx2, three NAND2x1, three NOR2x1, two AOI21x1,
+two OAI21x1, an AOI22x1, an OAI22x1, two XOR2x1 and two BUFx6f, all LVT, with four
+TIELOx1 cells that tie every input low. Spares are named ``spare_cNN_KIND_I`` and their
+tie nets ``spare_cNN_low_K``, and every output is left unconnected. The spare flops are
+unclocked and on no scan chain, so they draw no clock power and change no figure of the
+clock tree or the scan chains.
+
+A metal-only change uses them as follows. The fix is written in the RTL and synthesised,
+and its new cells are mapped onto spares of the nearest cluster whose kinds fit. In the
+signed-off database the chosen spares' inputs leave their tie nets and join the
+functional nets and their outputs drive the new loads. The cells they replace stay in
+place with their outputs left open, so that no cell is added, moved or removed. A spare flop
+takes its clock from the nearest leaf driver of its register's domain (each drives at
+most 20 registers within 20 um), and scan_en and the nearest chain link if the bit must
+be scanned. A spare clock gate takes scan_en on its test enable. The touched nets lose
+their wires and are routed again incrementally (``global_route -start_incremental`` and
+``-end_incremental``, then ``detailed_route``). The clock trunk's wires are FIXED in the
+delivered database, so that route leaves them as they are. Sign-off then compares the
+result with the signed-off block under its [frozen] table with ``base_layers`` kept.
+
 What was run
 ------------
 
