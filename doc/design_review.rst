@@ -63,3 +63,103 @@ Later cases on the fixed plan
 16 Counters kept in the core domain disagree      serious  Tile and group counts live in fabric_clk           bench runs core_reset and fabric_reset (counts after
    with the stated effect of each reset alone.             registers, fed by one handshaked event per tile.   each reset alone)
 == ============================================== ======== ================================================= ===================================================
+
+Review of the spare cells and the rule-1 route (release 1.2)
+-------------------------------------------------------------
+
+This review read the plan's sections on the spare cells and on rule 1, the scripts and
+checks that carry them out, and the sign-off command's notes on ECOs and spares. We
+probed place-4's placed block (spare report, supply pins, padding, density and keep-outs
+of the clusters, the leaf-driver and branch-balance procedures, check_setup, leakage) and
+full-11's routed block (a clock gate hung on a fabric leaf net, and KM0's clock buffer
+against the clusters), and read route-1's trunk trial and its stored database. Sign-off,
+the tree step, the routes, the timing ECO and any metal-only change were not run.
+
+== ============================================== ======== ================================================= ===================================================
+#  failing case                                   severity fix                                               covered by
+== ============================================== ======== ================================================= ===================================================
+17 Every spare is made dont_touch before          serious  Connect the spares' supply pins before they are   sign-off grid in the closing build; nothing before
+   spares.tcl calls global_connect, which passes           made dont_touch, and let the spare report fail on it, since the CI supply check runs ahead of the
+   over dont_touch cells (ODB-0383). On place-4's          a spare supply pin that is not on VDD or VSS.     spares
+   block all 3,078 supply pins of the 1,539
+   spares are on no net, and every later
+   global_connect passes them over again, so
+   sign-off's grid check fails.
+18 The leaf-driver step takes every clock gate    serious  Both scripts pass over cells whose clock pin is   the tree step of the closing build; CI stops before
+   but the first row and stops on the spare                tied, chosen by connection and not by name. The   the spares. The tree builder itself has not yet run
+   gates, whose outputs are open (FLW-0951 on              plan's sentence on the leaf-driver cloning is     with dont_touch spare flops.
+   spare_c07_ICGx2_0, reproduced on place-4's              corrected.
+   block). Past it, the branch balance takes the
+   57 spare tie cells for leaf drivers and stops
+   on them (invalid command name NULL,
+   reproduced). The closing build therefore stops
+   at the tree step.
+19 Clusters cover the logic as placed, and the    serious  The cover also takes the places where the tree    spare report in make checks on the final block
+   kernel-map channel holds none. The tree step            step and the repairs add cells (the SRAM clock
+   then puts KM0's clock buffer in that channel,           buffers 3 um off each clock pin, the kernel-map
+   60.8 um from the nearest spare of the farthest          channel), for example with a cluster in the
+   kind (place-4's clusters against the buffer's           channel.
+   place in full-11), so the spare report's 30 um
+   fails in make checks and a fix beside KM0 has
+   no spare in reach.
+20 A new register behind an enable in the         serious  A spare gate takes its clock only below a         rule report on the block of a metal-only change;
+   controller takes the spare clock gate on the            first-row gate. In the fabric domain and on the   none run yet
+   nearest fabric leaf driver, which is a buffer.          side branch a new enable is a hold mux of spare
+   That net then reaches a clock gate, so rule 1           NAND2 and AOI21 cells in front of a spare flop.
+   counts it as trunk. On full-11's routed block
+   a gate hung on fabric_clk_leaf0 (18 registers)
+   gives two runs below M6 (2.0 um on M4 and 2.7
+   um on M3). The side branch of core_clk behaves
+   the same way.
+21 The scan checks leave out every flop named     serious  An unused spare is a flop whose clock pin is on a none yet; no metal-only trial has been made
+   spare_c*. After a metal-only fix a used spare           spare tie net, and a used one is checked like
+   flop left off the chains passes both, one               every other flop. It is spliced into a chain of
+   spliced in correctly fails the scan shift               its own clock, next to flops of the leaf driver
+   (spare flop on a chain), and the spare report           that clocks it, and the spare report takes the
+   fails on any used spare. The nearest link can           change's list of used spares.
+   also put a fabric flop on a core chain, or
+   join two leaf drivers, which costs hold cells
+   that no cluster holds.
+22 Padding is set per master before detailed      minor    spares.tcl sets the padding of its own masters    rule report on the routed block, pairs of standard
+   placement, when no ICGx2 exists, so the                 before it legalizes and runs check_placement. The cells only
+   legalization in spares.tcl left 37 of the 57            rule report counts taps and tie cells as
+   spare clock gates with no free site beside              neighbours.
+   them on place-4's block (27 against standard
+   cells, 9 against taps, one against a tie
+   cell). The tree step pads them later, but
+   nothing checks the placed block, and the rule
+   report counts only pairs of standard cells.
+23 The 10 um trunk clearance is measured from the minor    Clusters keep clear of the die centre, where the  none
+   clock gates on the core_clk port's net as               first-row gates and the side buffer go, and of a
+   placed (the first-row gates at y = 61 and 126           band along each macro's pin side that holds its
+   um, two leaf gates of the controller and one            hold buffers.
+   of the loader), but the tree step fixes the
+   first-row gates and the side buffer at the die
+   centre. The nearest cluster is 16.4 um from
+   it, so the clearance holds by chance. Eleven
+   clusters also lie within 3 um of an SRAM's pin
+   face (c35 at 1.2 um from gradient 0's), where
+   the plan keeps them out.
+24 The spares are inserted after the detailed     minor    An improvement pass (improve_placement) follows   setup slack of the closing build only
+   placer's improvement passes and only                    the insertion.
+   legalized. On place-4's block that raised the
+   wirelength from 393,605 to 402,158 um (2.2%),
+   of which the tie nets are 1,359 um.
+25 The metal-only procedure in the integration    minor    The procedure clears dont_touch on the chosen     none yet
+   notes moves spare inputs off their tie nets,            spares and their tie nets first, and its [frozen]
+   which odb refuses on a dont_touch spare                 table lists the used spares under except, with
+   (ODB-0370 and ODB-0369 on                               the reason.
+   spare_c22_NAND2x1_0). A spare flop hung on a
+   leaf driver also adds a sink, which the
+   [frozen] clock_tree check counts as a change.
+26 trunk_route.tcl leaves the trunk ROUTED when   minor    The route stage stops on runs or violations that  rule report on the ECO's block only
+   its own route ends with violations, and writes          the trunk route leaves, and the ECO's first
+   it FIXED with runs left after its two rounds,           search fails when it finds a run.
+   with a warning only. The main route can then
+   move a ROUTED trunk as in full-10, the ECO's
+   search repairs what it finds and warns, and
+   the rule report reads only the ECO's block. A
+   failed trunk route thus passes every check,
+   although the plan calls that search a guard
+   that must find nothing.
+== ============================================== ======== ================================================= ===================================================
