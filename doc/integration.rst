@@ -271,7 +271,7 @@ assumes so.
 Spare cells
 -----------
 
-The block carries 57 clusters of spare cells for metal-only changes, spread over the
+The block carries 66 clusters of spare cells for metal-only changes, spread over the
 placed logic so that every logic cell lies within 30 um (Manhattan) of a spare of each
 kind. They are the yellow squares in the README's picture. Each cluster holds four
 SDFHx1 flops, an ICGx2 clock gate, two INVx2, three NAND2x1, three NOR2x1, two AOI21x1,
@@ -283,16 +283,22 @@ clock tree or the scan chains.
 
 A metal-only change uses them as follows. The fix is written in the RTL and synthesised,
 and its new cells are mapped onto spares of the nearest cluster whose kinds fit. In the
-signed-off database the chosen spares' inputs leave their tie nets and join the
-functional nets and their outputs drive the new loads. The cells they replace stay in
-place with their outputs left open, so that no cell is added, moved or removed. A spare flop
-takes its clock from the nearest leaf driver of its register's domain (each drives at
-most 20 registers within 20 um), and scan_en and the nearest chain link if the bit must
-be scanned. A spare clock gate takes scan_en on its test enable. The touched nets lose
-their wires and are routed again incrementally (``global_route -start_incremental`` and
-``-end_incremental``, then ``detailed_route``). The clock trunk's wires are FIXED in the
-delivered database, so that route leaves them as they are. Sign-off then compares the
-result with the signed-off block under its [frozen] table with ``base_layers`` kept.
+signed-off database the chosen spares lose dont_touch (odb refuses to reconnect a
+dont_touch cell), their inputs leave their tie nets and join the functional nets, and
+their outputs drive the new loads. The cells they replace stay in place with their
+outputs left open, so that no cell is added, moved or removed. A spare flop takes its
+clock from the nearest leaf driver of its register's domain (each drives at most 20
+registers within 20 um), and scan_en and the nearest link of a chain of that domain if
+the bit must be scanned. A spare clock gate takes its clock only from a net below a
+first-row gate, never from a net between a clock port and a gate, which would then be
+trunk under rule 1, and scan_en on its test enable. In the fabric domain a new enable
+is therefore a hold mux. The touched nets lose their wires and are routed again
+incrementally (``global_route -start_incremental`` and ``-end_incremental``, then
+``detailed_route``). The clock trunk's wires are FIXED in the delivered database, so
+that route leaves them as they are. Sign-off then compares the result with the
+signed-off block under a [frozen] table with ``base_layers`` kept, which lists the
+clocked spare flops under ``except`` for the clock_tree comparison, since each adds a
+sink.
 
 What was run
 ------------

@@ -292,35 +292,53 @@ critical path can still take the faster flavour from the cells it replaces.
 
 A metal-only change can only reach a spare within a short wire, so clusters are spread
 by the placed logic, not by hand. ``flow/scripts/spares.tcl`` runs after detailed
-placement. It bins the logic cells (4 um bins) and picks cluster sites greedily, each
-time the site on a row that brings the most uncovered cells within 26 um (Manhattan).
-Sites keep 3 um from every macro, out of the SRAM pin channels and their hold buffers,
-and 10 um from the first-row clock gates where the trunk ends. The 26 um leaves 4 um
-for the cells that the tree step and the repairs add or move, against the target of 30
-um. On the placed block this gave 57 clusters (1,539 cells with their ties), 225 um2 or
-2.25% of the other standard cells' area, and the farthest logic cell was 25.4 um from
-its nearest spare of any kind. The share lies in the middle of the customary 1 to 3%
-because the reach sets the cluster count and the fixes above set each cluster's size.
-Two rows' width is cut beside each macro (``MACRO_ROWS_HALO_X`` of 2 um), so the 4 um
+placement. It bins the logic cells and the SRAMs' signal pins (4 um bins), since the
+tree step and the hold repair later put buffers beside those pins, in channels that
+hold no logic at placement. It then picks cluster sites greedily from a 2 um grid, each
+time the site on a row that brings the most uncovered bins wholly within 26 um
+(Manhattan). A cluster's cells are laid in lines 3 um wide, and its outline keeps 3 um
+from every macro, so that it stays out of the SRAM pin faces, and its site 10 um from
+the first-row clock gates and the core's centre, where the trunk ends. The 26 um leaves
+4 um for the cells that the tree step and the repairs add or move, against the target of
+30 um. On the placement of full-11's netlist this gave 66 clusters (1,782 cells with
+their ties), 261 um2 or 2.6% of the other standard cells' area, and the farthest logic
+cell was 26.6 um from its nearest spare of any kind. The share lies within the customary
+1 to 3% because the reach sets the cluster count and the fixes above set each cluster's
+size. Two microns of rows are cut beside each macro (``MACRO_ROWS_HALO_X``), so the 4 um
 gaps between abutting macros hold no row: the placer had put buffers there, 45 um from
-any site that a cluster could use.
+any site that a cluster could use. Legalizing the spares after the placer's own passes
+costs about 2% of wire length, a third of it in the tie nets.
 
 Every spare input, the flops' clock, scan enable and scan input and the clock gate's
 clock and enables included, is tied low by a tie cell of its own cluster, and every
 output is left open. The spare flops are therefore unclocked. They draw no clock power,
 leave the idle ratio and the tree's balance alone, are not counted among the core_clk
-flops in the gated-flop figure, and join no scan chain (the scan checks leave them out
-by name). A fix that uses a spare flop connects its clock to the nearest leaf driver of
-the register's domain, which serves at most 20 registers within 20 um, and splices it
-into the nearest chain link if the bit must be scanned. A new clock gate takes scan_en
-on its test enable, as every other gate does.
+flops in the gated-flop figure, and join no scan chain. The scan checks leave out only
+flops whose clock comes from a tie cell, so a spare flop that a fix puts to use counts
+again and must be on a chain of its own clock's domain. A fix that uses a spare flop
+connects its clock to the nearest leaf driver of the register's domain, which serves at
+most 20 registers within 20 um, and splices it into the nearest link of a chain of that
+domain (chain 0 for fabric_clk) if the bit must be scanned. A spare clock gate may take
+its clock only from a net below a first-row gate, and its test enable from scan_en. On a
+net between a clock port and a gate, such as a fabric leaf buffer's, it would make that
+net part of the trunk, which rule 1 then holds to M6 and M7, so a new enable in the
+fabric domain uses a hold mux (an AOI22 and an inverter) instead.
 
-Spares and their tie nets are dont_touch from the moment they are placed. Timing and
-hold repair and the resizer leave dont_touch cells and nets alone, the tree step sees
-no spare as a sink because their clock pins are tied, the leaf-driver cloning works on
-clock nets only, and the scan restitch follows the existing chains. The legalizer may
-still shift a spare by a site or two. The spare report (``tests/scripts/spare_report.py``,
-in ``make checks`` and on the placed block in CI) counts the spares by kind and cluster
-against the table, gives their area and share, the largest distance from any logic cell
-to the nearest spare of each kind, and fails unless every spare is LVT, dont_touch,
-placed, tied by its own cluster's tie cells and unloaded.
+Spares and their tie nets are dont_touch from the moment they are placed, after
+``global_connect`` has joined their supply pins, which it skips on dont_touch cells.
+Timing and hold repair and the resizer leave dont_touch cells and nets alone. The tree
+step sees no spare as a sink, because their clock pins are tied, and its own scripts
+(the gate cloning and the leaf balance) pass over dont_touch cells, since a spare clock
+gate drives nothing and a spare tie cell would look like a leaf driver. The scan restitch
+follows the existing chains. The legalizer may still shift a spare by a site or two,
+with the padding of rule 2 set again before it. The spare report
+(``tests/scripts/spare_report.py``, in ``make checks`` and on the placed block in CI)
+counts the spares by kind and cluster against the table, gives their area and share,
+the area of the other cells, and the largest distance from any logic cell to the
+nearest spare of each kind, and fails unless every spare is LVT, dont_touch, placed,
+tied by its own cluster's tie cells and unloaded. A metal-only change clears dont_touch
+on the spares that it uses, since odb refuses to reconnect a dont_touch cell.
+
+The trunk route is held to its purpose by ``make checks``, which runs the rule report on
+the route before the timing ECO as well as on the ECO's block, so a trunk run that the
+ECO's guard mends still fails the build.

@@ -60,11 +60,15 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/after_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/rules.tcl
 
 # Spare cells (scripts/spares.tcl, mix in spares.tsv): clusters cover every
-# logic cell within the reach, on sites this far from the macros and the
-# first-row clock gates, with each tie cell driving at most the fan-out below
+# logic cell and SRAM pin within the reach, on sites taken every step, their
+# cells laid in lines of the row width, with the cluster's outline this far from
+# the macros and its site this far from the first-row clock gates, and each tie
+# cell driving at most the fan-out below
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/spares.tcl
 export CROAKER_SPARE_REACH_UM = 26
 export CROAKER_SPARE_BIN_UM = 4
+export CROAKER_SPARE_SITE_STEP_UM = 2
+export CROAKER_SPARE_ROW_UM = 3
 export CROAKER_SPARE_MACRO_CLEARANCE_UM = 3
 export CROAKER_SPARE_TRUNK_CLEARANCE_UM = 10
 export CROAKER_SPARE_TIE_FANOUT = 16

@@ -23,9 +23,16 @@ MACRO_KEEPOUT_UM = 1.0
 PARTIAL_CHANNEL_UM = 20.0
 KMAP_CHANNEL_UM = 14.0
 CHAINS = 8
-SPARE_PREFIX = "spare_c"
 WEST_PORTS = re.compile(r"^(fill_|drain_)")
 SOUTH_PORTS = re.compile(r"^(ahb_|scan_|test_mode$|core_clk$|fabric_clk$|core_rst_n$|fabric_rst_n$)")
+
+
+def clock_tied(inst):
+    net = inst.findITerm("CLK").getNet()
+    if net is None:
+        return False
+    drivers = [t for t in net.getITerms() if t.isOutputSignal()]
+    return len(drivers) == 1 and drivers[0].getInst().getMaster().getName().startswith("TIE")
 
 
 def load(path):
@@ -184,9 +191,9 @@ def check(block, tech, failures):
             failures.append("port %s has no side" % name)
 
     # Scan chains
-    # Spare flops are tied off and join no chain
+    # Unused spare flops have their clock tied off and join no chain
     flops = {i.getName(): i for i in insts
-             if i.getMaster().getName().startswith("SDFH") and not i.getName().startswith(SPARE_PREFIX)}
+             if i.getMaster().getName().startswith("SDFH") and not clock_tied(i)}
     others = [i.getName() for i in insts if re.match(r"^(DFF|DHL|DLL|SDFL)", i.getMaster().getName())]
     if others:
         failures.append("%d flops are not scan flops, such as %s" % (len(others), others[0]))

@@ -5,9 +5,9 @@ CHECK_DB ?= $(RESULTS)/6_final.odb
 CHECK_SPEF ?= $(wildcard $(RESULTS)/6_final.spef)
 CASES := tests/cases
 
-.PHONY: checks checks-bad scan-shift four-state clock-tree vt-share gated-flops idle-ratio leakage spares spares-bad
+.PHONY: checks checks-bad scan-shift four-state clock-tree vt-share gated-flops idle-ratio leakage spares spares-bad rules-route
 
-checks: scan-shift four-state clock-tree vt-share gated-flops idle-ratio leakage rules spares checks-bad
+checks: scan-shift four-state clock-tree vt-share gated-flops idle-ratio leakage rules rules-route spares checks-bad
 
 scan-shift:
 	$(PYTHON) tests/scripts/scan_shift.py $(CHECK_DB)
@@ -32,6 +32,11 @@ gated-flops:
 
 idle-ratio:
 	tests/scripts/idle_ratio.sh $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) $(CHECK_DB)
+
+# The rules on the route before the timing ECO too, so that a trunk run that the
+# ECO's guard mends still fails
+rules-route:
+	$(MAKE) --no-print-directory rules RULES_DB=$(RESULTS)/6_final.odb
 
 # Spare cells: count, share, reach, ties and open outputs, and the area of the
 # other cells at most 1% above release 1.1's (run full-11: 10,347.8 um2)
@@ -87,5 +92,6 @@ spares-bad:
 	grep -q "^FAIL: spare_c02_INVx2_0/Y drives" $(BAD)/spares.log
 	grep -q "^FAIL: spare_c03_BUFx6f_0 is SLVT" $(BAD)/spares.log
 	grep -q "^FAIL: spare_c04_AOI21x1_0 is not dont_touch" $(BAD)/spares.log
+	grep -q "^FAIL: spare_c05_INVx2_0/VDD is on no supply net" $(BAD)/spares.log
 	grep -q "^FAIL: .* from the nearest XOR2x1_ASAP7_75t_L, over 30 um" $(BAD)/spares.log
 	@echo "the spare report fails on its damaged database, as it must"

@@ -188,7 +188,8 @@ proc leaf_drivers {} {
   set leaves {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
+    # Spare flops are dont_touch, with their clock tied
+    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]] || [$inst isDoNotTouch]} {
       continue
     }
     set clock [$inst findITerm CLK]

@@ -63,7 +63,9 @@ proc split_clock_gates {limit span master_name} {
   }
   set gates {}
   foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]] && ![string match u_gate_*/u_icg [$inst getName]]} {
+    # Spare gates are dont_touch and clock nothing
+    if {[string match ICG* [[$inst getMaster] getName]] && ![string match u_gate_*/u_icg [$inst getName]] &&
+        ![$inst isDoNotTouch]} {
       lappend gates $inst
     }
   }

@@ -1,22 +1,30 @@
 # Spare cells for metal-only ECOs
 #
 # Clusters are chosen after detailed placement by a greedy cover of the placed
-# logic: the standard cells are binned, and each new cluster goes to the legal
-# site that brings the most uncovered cells within the reach. Every spare input
-# is tied low by a tie cell of its own cluster and every output is left open.
-# Spares and their tie nets are dont_touch, so no repair, tree step or ECO
-# resizes, buffers, moves into a chain or removes them.
+# logic: the standard cells and the SRAM pins, beside which the tree step and
+# the hold repair add cells later, are binned, and each new cluster goes to the
+# site on a row that brings the most uncovered points within the reach. Every
+# spare input is tied low by a tie cell of its own cluster and every output is
+# left open. Spares and their tie nets are dont_touch, so no repair, tree step
+# or ECO resizes, buffers, moves into a chain or removes them.
+
+set ::rules_procedures_only 1
+source $::env(CROAKER_FLOW)/scripts/rules.tcl
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-
 set reach [expr {round($::env(CROAKER_SPARE_REACH_UM) * $dbu)}]
 set bin [expr {round($::env(CROAKER_SPARE_BIN_UM) * $dbu)}]
+set step [expr {round($::env(CROAKER_SPARE_SITE_STEP_UM) * $dbu)}]
+set row_width [expr {round($::env(CROAKER_SPARE_ROW_UM) * $dbu)}]
 set macro_clearance [expr {round($::env(CROAKER_SPARE_MACRO_CLEARANCE_UM) * $dbu)}]
 set trunk_clearance [expr {round($::env(CROAKER_SPARE_TRUNK_CLEARANCE_UM) * $dbu)}]
 set tie_fanout $::env(CROAKER_SPARE_TIE_FANOUT)
 set tie_master [$db findMaster TIELOx1_ASAP7_75t_L]
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set site_height [$site getHeight]
 
 # Mix
 set mix {}
@@ -34,36 +42,62 @@ foreach line [split [read $table] \n] {
 }
 close $table
 
-# Logic cells by bin
+# Footprint of one cluster, laid out in lines of the row width with a site
+# between cells for rule 2's padding
+set lines 1
+set x 0
+dict for {master count} $mix {
+  for {set i 0} {$i < $count} {incr i} {
+    set width [expr {[$master getWidth] + 2 * $site_width}]
+    if {$x + $width > $row_width} {
+      incr lines
+      set x 0
+    }
+    incr x $width
+  }
+}
+set half_width [expr {$row_width / 2}]
+set half_height [expr {($lines + 2) * $site_height / 2}]
+
+# Points to cover by bin: logic cells, and the macros' signal pins
 set core [$block getCoreArea]
 set x0 [$core xMin]
 set y0 [$core yMin]
 set columns [expr {([$core xMax] - $x0 + $bin - 1) / $bin}]
 set rows [expr {([$core yMax] - $y0 + $bin - 1) / $bin}]
-set macros {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-set cells 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] ne "CORE" || [$master isFiller]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+proc add_point {x y} {
+  global x0 y0 bin columns rows load
   set column [expr {min(max(($x - $x0) / $bin, 0), $columns - 1)}]
   set row [expr {min(max(($y - $y0) / $bin, 0), $rows - 1)}]
   dict incr load "$column $row"
+}
+set macros {}
+set cells 0
+set pins 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set box [$inst getBBox]
+  if {[$master isBlock]} {
+    lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] in {SIGNAL CLOCK}} {
+        set pin [$iterm getBBox]
+        add_point [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        incr pins
+      }
+    }
+    continue
+  }
+  if {[$master getType] ne "CORE" || [$master isFiller]} {
+    continue
+  }
+  add_point [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
   incr cells
 }
 
-# Trunk end: the first-row clock gates on the core clock port's net
-set trunk_points {}
+# Trunk end: the first-row clock gates on the core clock port's net, and the
+# core's centre, where the tree step puts them
+set trunk_points [list [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]]
 foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
   set inst [$iterm getInst]
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -71,38 +105,34 @@ foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
     lappend trunk_points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
 }
-if {![llength $trunk_points]} {
-  utl::error FLW 960 "no clock gate on the core_clk port's net"
-}
 
-# Candidate sites: bin centres on a row, clear of the macros and the trunk
-set row_spans {}
+# Candidate sites on a row, whose footprint keeps clear of the macros and the trunk
 foreach row [$block getRows] {
   set box [$row getBBox]
-  dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax] [$box yMax]]
+  dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
 }
 proc on_row {x y} {
-  upvar row_spans row_spans
-  dict for {bottom spans} $row_spans {
-    foreach span $spans {
-      lassign $span left right top
-      if {$y >= $bottom && $y < $top && $x >= $left && $x < $right} {
-        return 1
-      }
+  global row_spans y0 site_height
+  set bottom [expr {$y0 + (($y - $y0) / $site_height) * $site_height}]
+  if {![dict exists $row_spans $bottom]} {
+    return 0
+  }
+  foreach span [dict get $row_spans $bottom] {
+    lassign $span left right
+    if {$x - $::half_width >= $left && $x + $::half_width <= $right} {
+      return 1
     }
   }
   return 0
 }
 set candidates {}
-for {set column 0} {$column < $columns} {incr column} {
-  for {set row 0} {$row < $rows} {incr row} {
-    set x [expr {$x0 + $column * $bin + $bin / 2}]
-    set y [expr {$y0 + $row * $bin + $bin / 2}]
+for {set x [expr {$x0 + $step / 2}]} {$x < [$core xMax]} {incr x $step} {
+  for {set y [expr {$y0 + $step / 2}]} {$y < [$core yMax]} {incr y $step} {
     set clear 1
     foreach macro $macros {
       lassign $macro left bottom right top
-      if {$x > $left - $macro_clearance && $x < $right + $macro_clearance &&
-          $y > $bottom - $macro_clearance && $y < $top + $macro_clearance} {
+      if {$x + $half_width > $left - $macro_clearance && $x - $half_width < $right + $macro_clearance &&
+          $y + $half_height > $bottom - $macro_clearance && $y - $half_height < $top + $macro_clearance} {
         set clear 0
         break
       }
@@ -115,8 +145,7 @@ for {set column 0} {$column < $columns} {incr column} {
       }
     }
     if {$clear && [on_row $x $y]} {
-      lappend candidates [list $column $row]
-      dict set density [list $column $row] [expr {[dict exists $load "$column $row"] ? [dict get $load "$column $row"] : 0}]
+      lappend candidates [list $x $y]
     }
   }
 }
@@ -124,61 +153,72 @@ for {set column 0} {$column < $columns} {incr column} {
 # Bins that each candidate covers: the whole bin within the reach
 set span [expr {$reach / $bin + 1}]
 foreach candidate $candidates {
-  lassign $candidate cx cy
+  lassign $candidate x y
+  set cx [expr {($x - $x0) / $bin}]
+  set cy [expr {($y - $y0) / $bin}]
   set covered {}
   for {set column [expr {$cx - $span}]} {$column <= $cx + $span} {incr column} {
     for {set row [expr {$cy - $span}]} {$row <= $cy + $span} {incr row} {
       if {![dict exists $load "$column $row"]} {
         continue
       }
-      set far [expr {(abs($column - $cx) + abs($row - $cy) + 1) * $bin}]
+      set left [expr {$x0 + $column * $bin}]
+      set bottom [expr {$y0 + $row * $bin}]
+      set far [expr {max(abs($x - $left), abs($x - $left - $bin)) + max(abs($y - $bottom), abs($y - $bottom - $bin))}]
       if {$far <= $reach} {
         lappend covered "$column $row"
       }
     }
   }
   dict set covers $candidate $covered
+  dict set density $candidate [expr {[dict exists $load "$cx $cy"] ? [dict get $load "$cx $cy"] : 0}]
 }
 
-# Greedy cover
+# Greedy cover. Gains only fall as bins are covered, so a candidate's stale gain
+# bounds its true one and only the leaders are counted again.
+proc gain_of {candidate} {
+  global covers uncovered
+  set gain 0
+  foreach key [dict get $covers $candidate] {
+    if {[dict exists $uncovered $key]} {
+      incr gain [dict get $uncovered $key]
+    }
+  }
+  return $gain
+}
 set uncovered $load
+set queue {}
+foreach candidate $candidates {
+  lappend queue [list [gain_of $candidate] [dict get $density $candidate] $candidate]
+}
 set clusters {}
 while {[dict size $uncovered]} {
-  set best ""
-  set best_gain 0
-  foreach candidate $candidates {
-    set gain 0
-    foreach key [dict get $covers $candidate] {
-      if {[dict exists $uncovered $key]} {
-        incr gain [dict get $uncovered $key]
-      }
-    }
-    # Ties go to the emptier bin, where the cluster legalizes with less disturbance
-    if {$gain > $best_gain || ($gain == $best_gain && $gain > 0 &&
-        [dict get $density $candidate] < [dict get $density $best])} {
-      set best $candidate
-      set best_gain $gain
-    }
-  }
-  if {$best eq ""} {
+  set queue [lsort -index 1 -integer -increasing $queue]
+  set queue [lsort -index 0 -integer -decreasing $queue]
+  if {![llength $queue] || [lindex $queue 0 0] == 0} {
     utl::error FLW 961 "[dict size $uncovered] bins of logic have no spare site within $::env(CROAKER_SPARE_REACH_UM) um: [lrange [dict keys $uncovered] 0 9]"
   }
-  lappend clusters $best
-  foreach key [dict get $covers $best] {
+  set candidate [lindex $queue 0 2]
+  set gain [gain_of $candidate]
+  if {[llength $queue] > 1 && $gain < [lindex $queue 1 0]} {
+    lset queue 0 0 $gain
+    continue
+  }
+  lappend clusters $candidate
+  set queue [lrange $queue 1 end]
+  foreach key [dict get $covers $candidate] {
     dict unset uncovered $key
   }
 }
 
-# Cells of each cluster, laid out in a few rows around the site for the
-# legalizer, with every input tied low
-set site_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set row_width [expr {round(6.0 * $dbu)}]
-set spares 0
+# Cells of each cluster, in lines above and below the site in turn, every
+# input tied low
+set spare_cells {}
+set tie_nets {}
 set index 0
 foreach cluster $clusters {
-  lassign $cluster column row
-  set cx [expr {$x0 + $column * $bin + $bin / 2}]
-  set cy [expr {$y0 + (($row * $bin + $bin / 2) / $site_height) * $site_height}]
+  lassign $cluster cx cy
+  set cy [expr {$y0 + (($cy - $y0) / $site_height) * $site_height}]
   set name [format "spare_c%02d" $index]
   incr index
 
@@ -198,6 +238,20 @@ foreach cluster $clusters {
       }
     }
   }
+  set x [expr {$cx - $half_width}]
+  set line 0
+  foreach inst $members {
+    set width [expr {[[$inst getMaster] getWidth] + 2 * $site_width}]
+    if {$x + $width > $cx + $half_width} {
+      incr line
+      set x [expr {$cx - $half_width}]
+    }
+    set offset [expr {($line + 1) / 2 * ($line % 2 ? 1 : -1)}]
+    $inst setLocation [expr {$x + $site_width}] [expr {$cy + $offset * $site_height}]
+    $inst setPlacementStatus PLACED
+    incr x $width
+  }
+
   set ties [expr {([llength $inputs] + $tie_fanout - 1) / $tie_fanout}]
   for {set tie 0} {$tie < $ties} {incr tie} {
     set cell [odb::dbInst_create $block $tie_master "${name}_tie_$tie"]
@@ -206,27 +260,28 @@ foreach cluster $clusters {
     foreach iterm [lrange $inputs [expr {$tie * $tie_fanout}] [expr {($tie + 1) * $tie_fanout - 1}]] {
       $iterm connect $net
     }
-    $net setDoNotTouch 1
+    $cell setLocation $cx [expr {$cy - ($line / 2 + 1 + $tie) * $site_height}]
+    $cell setPlacementStatus PLACED
     lappend members $cell
+    lappend tie_nets $net
   }
-
-  # Rows above and below the site in turn
-  set x [expr {$cx - $row_width / 2}]
-  set line 0
-  foreach inst $members {
-    set width [[$inst getMaster] getWidth]
-    if {$x + $width > $cx + $row_width / 2} {
-      incr line
-      set x [expr {$cx - $row_width / 2}]
-    }
-    set offset [expr {($line + 1) / 2 * ($line % 2 ? 1 : -1)}]
-    $inst setLocation $x [expr {$cy + $offset * $site_height}]
-    $inst setPlacementStatus PLACED
-    $inst setDoNotTouch 1
-    set x [expr {$x + $width + 2 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
-    incr spares
-  }
+  lappend spare_cells {*}$members
 }
+
+# Supplies first: global_connect leaves dont_touch cells alone
 global_connect
+foreach inst $spare_cells {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      utl::error FLW 963 "spare [$inst getName] has [[$iterm getMTerm] getName] on no net"
+    }
+  }
+  $inst setDoNotTouch 1
+}
+foreach net $tie_nets {
+  $net setDoNotTouch 1
+}
+
+set_placement_padding -masters [padded_masters] -left 1 -right 1
 detailed_placement
-utl::info FLW 962 "$spares spare cells in [llength $clusters] clusters cover $cells logic cells within $::env(CROAKER_SPARE_REACH_UM) um"
+utl::info FLW 962 "[llength $spare_cells] spare cells in [llength $clusters] clusters cover $cells logic cells and $pins SRAM pins within $::env(CROAKER_SPARE_REACH_UM) um"

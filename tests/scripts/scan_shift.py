@@ -23,8 +23,14 @@ ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)
 MACRO_MODELS = ["models/fakeram7_256x32.sv", "models/fakeram7_64x256.sv", "models/fakeram7_2048x39.sv"]
 CHAINS = 8
 MARGIN = 300
-# Spare flops are tied off and join no chain (doc/plan.rst, "Spare cells")
-SPARE_PREFIX = "spare_c"
+
+
+def clock_tied(connect, name):
+    """Whether a flop's clock comes from a tie cell, as an unused spare flop's does."""
+    driver = connect.drivers.get(connect.pin_net(name, "CLK"))
+    if driver is None or driver[0] is None:
+        return False
+    return connect.instances[driver[0]][0].startswith("TIE")
 
 
 def evaluate(function, values):
@@ -167,13 +173,10 @@ def main():
         chains.append((flops, parity))
         print("chain %d: %d flops, %s" % (index, len(flops), "inverted" if parity else "not inverted"))
     all_flops = [name for cell, name, _ in top.instances if cells.get(cell) and cells[cell]["ff"]]
-    spares = [name for name in all_flops if name.startswith(SPARE_PREFIX)]
-    all_flops = [name for name in all_flops if not name.startswith(SPARE_PREFIX)]
+    spares = [name for name in all_flops if clock_tied(connect, name)]
+    all_flops = [name for name in all_flops if name not in spares]
     on_chains = sum(len(flops) for flops, _ in chains)
-    print("%d of %d flops on the chains, %d spare flops left out" % (on_chains, len(all_flops), len(spares)))
-    stray = [name for flops, _ in chains for name in flops if name.startswith(SPARE_PREFIX)]
-    if stray:
-        raise netlist.CheckError("spare flop %s is on a chain" % stray[0])
+    print("%d of %d flops on the chains, %d unused spare flops (clock tied) left out" % (on_chains, len(all_flops), len(spares)))
 
     # Cell models and bench
     with open(os.path.join(build, "cells.v"), "w") as handle:

@@ -30,24 +30,36 @@ def read_mix():
     return mix
 
 
+def release(inst):
+    """Clears dont_touch on an instance and its nets, which odb needs for an edit."""
+    held = [inst] + [t.getNet() for t in inst.getITerms() if t.getNet() is not None and t.getNet().isDoNotTouch()]
+    for item in held:
+        item.setDoNotTouch(False)
+    return held
+
+
 def apply_edits(block, edits):
     for edit in edits:
         if edit["kind"] == "remove_kind":
             for inst in list(block.getInsts()):
                 if inst.getMaster().getName() == edit["master"] and inst.getName().startswith(PREFIX) \
                         and not inst.getName().startswith("spare_%s_" % edit["keep"]):
+                    release(inst)
                     odb.dbInst_destroy(inst)
             continue
         inst = block.findInst(edit["instance"])
         if inst is None:
             raise ValueError("no instance %s" % edit["instance"])
+        held = release(inst)
         if edit["kind"] == "remove":
             odb.dbInst_destroy(inst)
+            held = held[1:]
         elif edit["kind"] == "untie":
             inst.findITerm(edit["pin"]).disconnect()
         elif edit["kind"] == "load":
             # the output drives the first input of another instance
             target = block.findInst(edit["load"])
+            held += release(target)
             output = inst.findITerm(edit["pin"])
             net = output.getNet() or odb.dbNet_create(block, "damage_" + edit["instance"])
             output.connect(net)
@@ -58,10 +70,14 @@ def apply_edits(block, edits):
         elif edit["kind"] == "move":
             inst.setPlacementStatus("PLACED")
             inst.setLocation(int(edit["x"]), int(edit["y"]))
+        elif edit["kind"] == "unpower":
+            inst.findITerm("VDD").disconnect()
         elif edit["kind"] == "touchable":
-            inst.setDoNotTouch(False)
+            held = held[1:]
         else:
             raise ValueError("unknown edit %s" % edit["kind"])
+        for item in held:
+            item.setDoNotTouch(True)
 
 
 def centre(inst):
@@ -161,6 +177,11 @@ def main():
             failures.append("%s is not placed" % name)
         for iterm in inst.getITerms():
             mterm = iterm.getMTerm()
+            if mterm.getSigType() in ("POWER", "GROUND"):
+                supply = iterm.getNet()
+                if supply is None or supply.getSigType() != mterm.getSigType():
+                    failures.append("%s/%s is on no supply net" % (name, mterm.getName()))
+                continue
             if mterm.getSigType() not in ("SIGNAL", "CLOCK"):
                 continue
             net = iterm.getNet()
