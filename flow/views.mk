@@ -26,9 +26,9 @@ VIEWS = $(VIEWS_NAME).gds $(VIEWS_NAME).lef $(VIEWS_NAME).v $(VIEWS_NAME).spef \
 	$(foreach mode,$(VIEWS_MODES),$(VIEWS_NAME)_$(mode).sdc) \
 	$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_NAME)_$(corner).lib)
 
-.PHONY: views views-compare views-compare-bad lef-tracks-bad abstract-bad chip-trial chip-trial-bad
+.PHONY: views views-compare views-compare-bad lef-tracks-bad abstract-bad chip-trial chip-trial-bad pins pins-bad
 
-views: $(VIEWS) lef-tracks-bad abstract-bad views-compare views-compare-bad chip-trial chip-trial-bad
+views: $(VIEWS) lef-tracks-bad abstract-bad pins pins-bad views-compare views-compare-bad chip-trial chip-trial-bad
 
 ifneq ($(VIEWS_STAGE),)
 $(VIEWS_DB): | $(VIEWS_STAGE)
@@ -182,3 +182,17 @@ chip-trial-bad: $(VIEWS_NAME).lef tests/chip/make_top.py tests/chip/chip_trial.t
 	grep -q '^FAIL: net fill_data_block\[0\] has M4 at .* on the block.s obstruction' $(CHIP_TRIAL)_bad/check.log
 	test "$$(grep -c '^FAIL: net [a-z_]*\[[0-9]*\] has M4 .* on the block.s obstruction' $(CHIP_TRIAL)_bad/check.log)" = 1
 	@echo "chip trial fails on the damaged abstract, as it must"
+
+# Pins and outline as release 1.1 delivered them (run full-11), which the chip
+# team's abstract holds
+PIN_TABLE = tests/cases/pins_1.1/pins.txt
+pins: $(VIEWS_NAME).lef
+	$(PYTHON) tests/scripts/pin_table.py compare $(VIEWS_NAME).lef $(PIN_TABLE)
+
+pins-bad: $(VIEWS_NAME).lef
+	@mkdir -p $(VIEWS_WORK)
+	awk -f tests/cases/pins_bad/damage.awk $(VIEWS_NAME).lef > $(VIEWS_WORK)/pins_bad.lef
+	! $(PYTHON) tests/scripts/pin_table.py compare $(VIEWS_WORK)/pins_bad.lef $(PIN_TABLE) > $(VIEWS_WORK)/pins_bad.log
+	grep -q '^FAIL: not in the table: PIN fill_data\[0\] M4 0.0000 77.3280' $(VIEWS_WORK)/pins_bad.log
+	grep -q '^FAIL: not in the table: SIZE 284.634 191.16' $(VIEWS_WORK)/pins_bad.log
+	@echo "pin comparison fails on the damaged LEF, as it must"
