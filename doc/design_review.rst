@@ -163,3 +163,18 @@ the tree step, the routes, the timing ECO and any metal-only change were not run
    although the plan calls that search a guard
    that must find nothing.
 == ============================================== ======== ================================================= ===================================================
+
+These findings were acted on before run full-12 as follows. Rows 17, 18 and 19 are fixed
+in commit 4091441: the spares' supply pins are joined before they become dont_touch and
+the spare report fails on a spare supply pin off its net (seen on place-4's block, 3,078
+pins); the gate cloning and the leaf balance pass over dont_touch cells; and the cover
+takes the SRAMs' signal pins as well, which puts five clusters in the kernel-map channel
+on full-11's placement. Row 21 is fixed in the same commit for the scan checks, which now
+leave out only flops whose clock comes from a tie cell; the spare report still fails on
+a used spare, so a metal-only change needs its own list of used spares. Row 22 is fixed
+in part (the padding is set again before the spares are legalized); the rule report still
+counts only pairs of standard cells. Row 23 is fixed (cluster outlines 3 um from the
+macros, sites 10 um from the core's centre). Row 26 is met by running the rule report on
+the route before the ECO in ``make checks``, so a trunk run that the ECO's guard mends
+fails the build, while the route stage itself goes on. Rows 20 and 25 changed the plan and
+the integration notes, and no metal-only change has been tried. Row 24 is left as it is.
