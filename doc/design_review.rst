@@ -168,8 +168,8 @@ These findings were acted on before run full-12 as follows. Rows 17, 18 and 19 a
 in commit 4091441: the spares' supply pins are joined before they become dont_touch and
 the spare report fails on a spare supply pin off its net (seen on place-4's block, 3,078
 pins); the gate cloning and the leaf balance pass over dont_touch cells; and the cover
-takes the SRAMs' signal pins as well, which puts five clusters in the kernel-map channel
-on full-11's placement. Row 21 is fixed in the same commit for the scan checks, which now
+takes the SRAMs' signal pins as well, which put five clusters in the kernel-map channel
+in place-4's second trial. Row 21 is fixed in the same commit for the scan checks, which now
 leave out only flops whose clock comes from a tie cell; the spare report still fails on
 a used spare, so a metal-only change needs its own list of used spares. Row 22 is fixed
 in part (the padding is set again before the spares are legalized); the rule report still

@@ -38,3 +38,18 @@ with no entry for the spares, and an early run (``--early``) passed placement, s
 constrained and exceptions with 40,408 timed endpoints, the same count as before the
 spares, since the spare flops are unclocked. The standard-cell leakage at TT was
 0.20754 mW without the spares and 0.00209 mW for the spares.
+
+After the design review (doc/design_review.rst, rows 17 to 26) the script was changed
+(4091441) and tried once more on a placement of the same netlist at 8 threads, legalized
+and then given its spares in a scratch session. The cover now takes the SRAMs' 3,760
+signal pins as well, and the outlines keep clear of the macros::
+
+    [INFO FLW-0962] 1782 spare cells in 66 clusters cover 75143 logic cells and 3760 SRAM pins within 26 um
+    max displacement            2.1 u
+    SPARES area 260.78 um2, 2.61% of the other standard cells' 10008.3 um2 (10269.0 um2 in all)
+    BUFx6f_ASAP7_75t_L                 26.6  u_array/g_input\[1\].g_output\[0\].u_cell/_456_
+    PASS: spare cells
+
+Five of the 66 clusters stand in the kernel-map channel. The spare report's new supply
+check failed on the first trial's database, where all 3,078 spare supply pins were on
+no net.
