@@ -8,6 +8,10 @@
 # left open. Spares and their tie nets are dont_touch, so no repair, tree step
 # or ECO resizes, buffers, moves into a chain or removes them.
 
+# ORFS sources hooks inside a procedure, so what the procedures below share is
+# declared global
+global x0 y0 bin columns rows load row_spans site_height half_width covers uncovered
+
 set ::rules_procedures_only 1
 source $::env(CROAKER_FLOW)/scripts/rules.tcl
 
