@@ -39,6 +39,8 @@ eco-2     ea7de01*   ECO trial, part s/o  +5.8       0          +9.6      n/a   
 full-11   84e6457    ECO, SIGNOFF PASS    +5.8       0          +9.6      0          0         28,565     full-11.rst
 ir-1      84e6457    IR solver trials     n/a        n/a        n/a       n/a        n/a       n/a        ir-1.rst
 chip-1    c559f9e    chip top, routed     n/a        n/a        n/a       0          0         n/a        chip-1.rst
+route-1   72ebe85*   trunk route trials   n/a        n/a        n/a       n/a        0         n/a        route-1.rst
+place-4   72ebe85+   spares, placement    n/a        n/a        n/a       n/a        n/a       n/a        place-4.rst
 ========= ========== ==================== ========== ========== ========= ========== ========= ========== ====================
 
 CI (`.ci/run` on a fresh clone with an empty HOME) took 28 min 15 s at fff45e7, with
