@@ -1,5 +1,5 @@
-# The ECO's wire type procedures (flow/scripts/eco.tcl, "Clock trunk wires held
-# during the route") on a routed database, with a good case and a bad one.
+# The wire type procedures (flow/scripts/wires.tcl), which the trunk route and
+# the ECO use, on a routed database, with a good case and a bad one.
 #
 #   DB=<routed .odb> CROAKER_FLOW=<repo>/flow TECH_LEF=<kit tech LEF> \
 #     openroad -exit -no_init tests/cases/eco/wire_type.tcl
@@ -12,17 +12,7 @@ read_db $::env(DB)
 set ::rules_procedures_only 1
 source $::env(CROAKER_FLOW)/scripts/rules.tcl
 
-# The procedures, taken from the ECO script as it stands
-set eco [open $::env(CROAKER_FLOW)/scripts/eco.tcl]
-set text [read $eco]
-close $eco
-set first [string first "# Clock trunk wires held during the route" $text]
-set last [string first "# Every signal wire is routed again" $text]
-if {$first < 0 || $last < $first} {
-  puts "wire type test: procedures not found in eco.tcl"
-  exit 1
-}
-eval [string range $text $first [expr {$last - 1}]]
+source $::env(CROAKER_FLOW)/scripts/wires.tcl
 
 set trunk [trunk_nets]
 if {![llength $trunk]} {
