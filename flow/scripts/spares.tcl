@@ -40,7 +40,7 @@ foreach line [split [read $table] \n] {
   lassign [split $line \t] name count
   set master [$db findMaster $name]
   if {$master eq "NULL"} {
-    utl::error FLW 960 "spare master $name not found"
+    utl::error FLW 1001 "spare master $name not found"
   }
   lappend mix $master $count
 }
@@ -200,7 +200,7 @@ while {[dict size $uncovered]} {
   set queue [lsort -index 1 -integer -increasing $queue]
   set queue [lsort -index 0 -integer -decreasing $queue]
   if {![llength $queue] || [lindex $queue 0 0] == 0} {
-    utl::error FLW 961 "[dict size $uncovered] bins of logic have no spare site within $::env(CROAKER_SPARE_REACH_UM) um: [lrange [dict keys $uncovered] 0 9]"
+    utl::error FLW 1002 "[dict size $uncovered] bins of logic have no spare site within $::env(CROAKER_SPARE_REACH_UM) um: [lrange [dict keys $uncovered] 0 9]"
   }
   set candidate [lindex $queue 0 2]
   set gain [gain_of $candidate]
@@ -277,7 +277,7 @@ global_connect
 foreach inst $spare_cells {
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      utl::error FLW 963 "spare [$inst getName] has [[$iterm getMTerm] getName] on no net"
+      utl::error FLW 1004 "spare [$inst getName] has [[$iterm getMTerm] getName] on no net"
     }
   }
   $inst setDoNotTouch 1
@@ -288,4 +288,4 @@ foreach net $tie_nets {
 
 set_placement_padding -masters [padded_masters] -left 1 -right 1
 detailed_placement
-utl::info FLW 962 "[llength $spare_cells] spare cells in [llength $clusters] clusters cover $cells logic cells and $pins SRAM pins within $::env(CROAKER_SPARE_REACH_UM) um"
+utl::info FLW 1003 "[llength $spare_cells] spare cells in [llength $clusters] clusters cover $cells logic cells and $pins SRAM pins within $::env(CROAKER_SPARE_REACH_UM) um"

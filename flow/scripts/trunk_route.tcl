@@ -25,7 +25,7 @@ foreach net [$block getNets] {
     incr set_aside
   }
 }
-utl::info FLW 970 "[llength $trunk] trunk nets routed alone, guides of $set_aside nets set aside"
+utl::info FLW 1010 "[llength $trunk] trunk nets routed alone, guides of $set_aside nets set aside"
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set trunk_args [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 \
@@ -63,7 +63,7 @@ while {[llength [set runs [trunk_layer_runs $trunk]]] && $round < $::env(CROAKER
       odb::dbWire_destroy [$net getWire]
     }
   }
-  utl::info FLW 971 "trunk round $round: [llength $runs] runs below M6 ([lmap run $runs {lrange $run 0 2}]), [llength $rerouted] nets routed again under [llength $blockages] blockages"
+  utl::info FLW 1011 "trunk round $round: [llength $runs] runs below M6 ([lmap run $runs {lrange $run 0 2}]), [llength $rerouted] nets routed again under [llength $blockages] blockages"
   detailed_route {*}$trunk_args
   foreach blockage $blockages {
     odb::dbObstruction_destroy $blockage
@@ -72,21 +72,21 @@ while {[llength [set runs [trunk_layer_runs $trunk]]] && $round < $::env(CROAKER
 
 foreach net $trunk {
   if {[$net getWire] eq "NULL"} {
-    utl::error FLW 973 "trunk net [$net getName] has no wire after its own route"
+    utl::error FLW 1013 "trunk net [$net getName] has no wire after its own route"
   }
 }
 set runs [trunk_layer_runs $trunk]
 if {[llength $runs]} {
-  utl::warn FLW 972 "trunk route alone left [llength $runs] runs below M6: [lmap run $runs {lrange $run 0 2}]"
+  utl::warn FLW 1012 "trunk route alone left [llength $runs] runs below M6: [lmap run $runs {lrange $run 0 2}]"
 }
 
 # Held for the main route and every later one, unless the router left
 # violations that only the main route can mend
 set violations [drt::detailed_route_num_drvs]
 if {$violations} {
-  utl::warn FLW 972 "trunk route alone left $violations violations, the trunk stays ROUTED"
+  utl::warn FLW 1012 "trunk route alone left $violations violations, the trunk stays ROUTED"
 } else {
   wire_retype $trunk FIXED
 }
 read_guides $guides
-utl::info FLW 974 "[llength $trunk] trunk nets routed after $round rounds ([expr {$violations ? "ROUTED" : "FIXED"}]), guides of the other nets read back"
+utl::info FLW 1014 "[llength $trunk] trunk nets routed after $round rounds ([expr {$violations ? "ROUTED" : "FIXED"}]), guides of the other nets read back"
