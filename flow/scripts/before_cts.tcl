@@ -131,8 +131,12 @@ foreach iterm [$core_net getITerms] {
 }
 [$side_buffer findITerm A] connect $core_net
 [$side_buffer findITerm Y] connect $side_net
-$side_buffer setLocation [expr {$centre_x + 40 * $site_width}] [expr {$row_y + (($centre_y - $row_y) / $row_height) * $row_height}]
-$side_buffer setPlacementStatus PLACED
+# Fixed beside the gates like them: left movable, full-12's legalization put it
+# 7 um away, and the root's net then ran 8 um on M5 in the global route
+set centre_row [expr {$row_y + (($centre_y - $row_y) / $row_height) * $row_height}]
+$side_buffer setOrient [row_orient_at $centre_row]
+$side_buffer setLocation [expr {$row_x + (($centre_x + 40 * $site_width - $row_x) / $site_width) * $site_width}] $centre_row
+$side_buffer setPlacementStatus FIRM
 lappend tree_nets $side_net
 
 # Root
@@ -151,8 +155,9 @@ foreach iterm [$core_net getITerms] {
 }
 [$root_buffer findITerm A] connect $core_net
 [$root_buffer findITerm Y] connect $root_net
-$root_buffer setLocation [expr {$centre_x - 40 * $site_width}] [expr {$row_y + (($centre_y - $row_y) / $row_height) * $row_height}]
-$root_buffer setPlacementStatus PLACED
+$root_buffer setOrient [row_orient_at $centre_row]
+$root_buffer setLocation [expr {$row_x + (($centre_x - 40 * $site_width - $row_x) / $site_width) * $site_width}] $centre_row
+$root_buffer setPlacementStatus FIRM
 set tree_nets [lsearch -all -inline -not -exact $tree_nets $core_net]
 
 # The tree builder gets only fabric_clk's port net, the first-row gates' nets and

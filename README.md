@@ -165,9 +165,10 @@ What is thin, not run, or known weak:
   within 25 minutes. The bench run queue_full stops fabric_clk to fill the
   event queue, which never fills at 400 MHz, and its ceilings on the held tiles are loose
   (runs/bench-4.rst).
-- tests/cases/eco/wire_type.tcl, the test of the ECO's wire type procedures, needs a
-  routed database, so CI does not run it; it ran by hand on full-8's routed block (good
-  case passed on 17 trunk nets, bad case failed as it must). The hold table's, the
+- tests/cases/eco/wire_type.tcl, the test of the wire type procedures that the trunk
+  route and the ECO share, needs a routed database, so CI does not run it; it ran by hand
+  on full-11's routed block (good case passed on 16 trunk nets, bad case failed as it
+  must). The hold table's, the
   leakage check's and the abstract check's bad cases need a built block too and run in
   `make signoff`, not in CI.
 - Not run: DRC beyond sign-off's 116 of 580 windows, capture or ATPG patterns beyond the
@@ -208,13 +209,15 @@ command is the project's sign-off: only its SIGNOFF PASS counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, model tests, unit benches, the mutant proof, top-level bench with mutants, synthesis and placement, size and floorplan checks, early sign-off |
+| `make ci` | the test command: lock, model tests, unit benches, the mutant proof and the top-level bench with mutants, side by side with synthesis and placement, the size, floorplan and spare checks and early sign-off; each step's time is printed |
 | `make place` | synthesis, floorplan and placement into `build/flow` |
-| `make signoff` | full build to GDS, the timing ECO, then the whole sign-off run, our own checks (`make checks`), the rule report and the views on the ECO's block |
+| `make signoff` | full build to GDS, the timing ECO, then the whole sign-off run, our own checks (`make checks`, the rule report on the route before the ECO and the spare report among them), the rule report and the views on the ECO's block |
 | `make rule-report` | `doc/rules-report.rst` from the judged block and the idle run |
 | `make hold-table` | hold-repair cells by endpoint class and repair pass, at most 2,000 |
 | `make eco` | timing ECO on the routed block alone, as the flow variant `eco` (sign-off takes `-D variant=eco`) |
-| `make views` | hand-off views: GDS, LEF with the reserved M7 tracks free, Liberty per corner, netlist, SPEF, SDC, and the chip trial on the LEF |
+| `make views` | hand-off views: GDS, LEF with the reserved M7 tracks free, Liberty per corner, netlist, SPEF, SDC, the pin comparison with release 1.1 and the chip trial on the LEF |
+| `make spares` | the spare report on a database (`CHECK_DB`): count by kind and cluster, area and share, reach, ties, open outputs and supplies (`make spares-bad`: the same on a damaged copy, which must fail) |
+| `make pins` | the LEF's pin shapes and size against release 1.1's (tests/cases/pins_1.1) |
 | `make chip-trial` | the LEF abstract placed and routed in a small chip top of port buffers and feed-throughs, and checked (`make chip-trial-bad`: the same on a damaged copy, which must fail) |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the committed files.
