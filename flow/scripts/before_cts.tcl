@@ -32,6 +32,49 @@ proc row_orient_at {y} {
   utl::error FLW 966 "no row at y = $y"
 }
 
+# The site nearest x in the rows at y where a cell of the given width, with a
+# site each side, lies on a row and overlaps no fixed cell (taps, the gates)
+proc free_site {x y width row_x site_width} {
+  set spans {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == $y} {
+      lappend spans [list [$box xMin] [$box xMax]]
+    }
+  }
+  set fixed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] in {FIRM FIXED LOCKED} && ![[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      if {[$box yMin] <= $y && [$box yMax] > $y} {
+        lappend fixed [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  set x [expr {$row_x + (($x - $row_x) / $site_width) * $site_width}]
+  for {set step 0} {$step < 200} {incr step} {
+    set candidate [expr {$x + ($step % 2 ? 1 : -1) * (($step + 1) / 2) * $site_width}]
+    set left [expr {$candidate - $site_width}]
+    set right [expr {$candidate + $width + $site_width}]
+    set clear 0
+    foreach span $spans {
+      if {$left >= [lindex $span 0] && $right <= [lindex $span 1]} {
+        set clear 1
+      }
+    }
+    foreach span $fixed {
+      if {$left < [lindex $span 1] && $right > [lindex $span 0]} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      return $candidate
+    }
+  }
+  utl::error FLW 1020 "no free site within 200 sites of x = $x at y = $y"
+}
+
 set corner 0
 foreach gate {u_gate_loader u_gate_front u_gate_array u_gate_partial} {
   set inst [$block findInst $gate/u_icg]
@@ -135,7 +178,7 @@ foreach iterm [$core_net getITerms] {
 # 7 um away, and the root's net then ran 8 um on M5 in the global route
 set centre_row [expr {$row_y + (($centre_y - $row_y) / $row_height) * $row_height}]
 $side_buffer setOrient [row_orient_at $centre_row]
-$side_buffer setLocation [expr {$row_x + (($centre_x + 40 * $site_width - $row_x) / $site_width) * $site_width}] $centre_row
+$side_buffer setLocation [free_site [expr {$centre_x + 40 * $site_width}] $centre_row [[$side_buffer getMaster] getWidth] $row_x $site_width] $centre_row
 $side_buffer setPlacementStatus FIRM
 lappend tree_nets $side_net
 
@@ -156,7 +199,7 @@ foreach iterm [$core_net getITerms] {
 [$root_buffer findITerm A] connect $core_net
 [$root_buffer findITerm Y] connect $root_net
 $root_buffer setOrient [row_orient_at $centre_row]
-$root_buffer setLocation [expr {$row_x + (($centre_x - 40 * $site_width - $row_x) / $site_width) * $site_width}] $centre_row
+$root_buffer setLocation [free_site [expr {$centre_x - 40 * $site_width}] $centre_row [[$root_buffer getMaster] getWidth] $row_x $site_width] $centre_row
 $root_buffer setPlacementStatus FIRM
 set tree_nets [lsearch -all -inline -not -exact $tree_nets $core_net]
 
