@@ -213,9 +213,12 @@ stepped down to M5 for 3.7 um (full-10). The trunk is therefore routed in detail
 any other net (``flow/scripts/trunk_route.tcl``, ahead of the main route). The other
 nets' guides are set aside for that route, since the router leaves a net without guides
 alone, so the trunk finds a free track beside each pad with nothing else on the layer.
-Alone, the router joins two trunk pins a few microns apart on M3 instead of going up to
-M6, so each run below M6 beyond the 2 um stub gets a blockage on M2 to M5 between its
-ends and its net is routed again. The trunk's wires are then written as FIXED, the
+Alone, the router joins two trunk pins a few microns apart on M3 or M4 instead of going
+up to M6, so each run below M6 beyond the 2 um stub gets a blockage on M2 to M5 between
+its ends. The router reads blockages only when it first reads the design in a session,
+so the runs are found by trial routes of the trunk in sessions of their own, each under
+the blockages found so far, and the trunk is then routed once under all of them. The
+trunk's wires are then written as FIXED, the
 other guides are read back, and the main route and the timing ECO's route take the
 trunk as it stands. The ECO keeps its own search for trunk runs as a guard, which must
 find nothing.

@@ -114,7 +114,7 @@ export DETAILED_ROUTE_END_ITERATION = 20
 
 # The clock trunk is routed alone first and held FIXED (scripts/trunk_route.tcl).
 # A trunk run below M6 gets blockages of this width on M2 to M5 between its ends,
-# short of each end by the margin, and is routed again, for up to this many rounds.
+# short of each end by the margin, found by up to this many trial routes.
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/trunk_route.tcl
 export CROAKER_TRUNK_PIN_MARGIN_UM = 0.5
 export CROAKER_TRUNK_BLOCK_WIDTH_UM = 1.0

@@ -36,7 +36,7 @@ PLACE_INPUTS = $(SCRIPTS)/rules.tcl $(SCRIPTS)/after_global_place.tcl $(SCRIPTS)
 CTS_INPUTS = $(SCRIPTS)/before_cts.tcl $(SCRIPTS)/sram_clocks.tcl $(SCRIPTS)/clock_leaves.tcl $(SCRIPTS)/scan_restitch.tcl $(SCRIPTS)/after_cts.tcl $(SCRIPTS)/clock_balance.tcl \
 	$(SCRIPTS)/clock_report.tcl $(SCRIPTS)/timing_by_corner.tcl
 ROUTE_INPUTS = $(SCRIPTS)/before_global_route.tcl $(SCRIPTS)/after_global_route.tcl $(SCRIPTS)/strap_rows.tcl \
-	$(SCRIPTS)/trunk_route.tcl $(SCRIPTS)/wires.tcl
+	$(SCRIPTS)/trunk_route.tcl $(SCRIPTS)/trunk_probe.tcl $(SCRIPTS)/wires.tcl
 FINAL_INPUTS = $(SCRIPTS)/before_final_report.tcl $(SCRIPTS)/after_final_report.tcl
 
 .PHONY: synth floorplan place cts route final gds rules check clean FORCE

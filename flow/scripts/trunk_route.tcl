@@ -27,26 +27,39 @@ foreach net [$block getNets] {
 }
 utl::info FLW 1010 "[llength $trunk] trunk nets routed alone, guides of $set_aside nets set aside"
 
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set trunk_args [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 \
-  -output_drc $::env(REPORTS_DIR)/5_route_trunk_drc.rpt]
-detailed_route {*}$trunk_args
-
 # Runs below M6
-# Alone, the router joins two trunk pins a few microns apart on M3 rather than
-# through M6. Each such run gets a blockage on M2 to M5 between its ends, and
-# its net is routed again, so the pins are joined above.
-set lower {}
-foreach name {M2 M3 M4 M5} {
-  lappend lower [$tech findLayer $name]
-}
+# Alone, the router joins two trunk pins a few microns apart on M3 or M4 rather
+# than through M6. Each such run gets a blockage on M2 to M5 between its ends,
+# short of each end by the margin. The router reads blockages only when it first
+# reads the design in a session, so trial routes run in sessions of their own,
+# each under the blockages found so far, until one leaves no run; the trunk is
+# then routed here under all of them.
 set margin [expr {round($::env(CROAKER_TRUNK_PIN_MARGIN_UM) * $dbu)}]
 set reach [expr {round($::env(CROAKER_TRUNK_BLOCK_WIDTH_UM) * $dbu / 2)}]
+set probe_db $::env(RESULTS_DIR)/5_1_trunk_probe.odb
+set probe_blockages $::env(RESULTS_DIR)/5_1_trunk_blockages.txt
+set probe_runs $::env(RESULTS_DIR)/5_1_trunk_runs.txt
+write_db $probe_db
+set blockages {}
 set round 0
-while {[llength [set runs [trunk_layer_runs $trunk]]] && $round < $::env(CROAKER_TRUNK_ROUNDS)} {
+while {$round < $::env(CROAKER_TRUNK_ROUNDS)} {
   incr round
-  set blockages {}
-  set rerouted {}
+  set listed [open $probe_blockages w]
+  puts $listed [join $blockages \n]
+  close $listed
+  file delete $probe_runs
+  set ::env(TRUNK_PROBE_DB) $probe_db
+  set ::env(TRUNK_PROBE_BLOCKAGES) $probe_blockages
+  set ::env(TRUNK_PROBE_RUNS) $probe_runs
+  exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) \
+    $::env(CROAKER_FLOW)/scripts/trunk_probe.tcl > $::env(LOG_DIR)/5_2_trunk_probe_$round.log 2>@1
+  set found [open $probe_runs]
+  set runs [lsearch -all -inline -not -exact [split [read $found] \n] ""]
+  close $found
+  utl::info FLW 1011 "trunk trial $round under [llength $blockages] blockages: [llength $runs] runs below M6 ([lmap run $runs {lrange $run 0 2}])"
+  if {![llength $runs]} {
+    break
+  }
   foreach run $runs {
     lassign $run name layer length x0 y0 x1 y1
     if {$x0 == $x1} {
@@ -54,20 +67,23 @@ while {[llength [set runs [trunk_layer_runs $trunk]]] && $round < $::env(CROAKER
     } else {
       set box [list [expr {$x0 + $margin}] [expr {$y0 - $reach}] [expr {$x1 - $margin}] [expr {$y1 + $reach}]]
     }
-    foreach layer_object $lower {
-      lappend blockages [odb::dbObstruction_create $block $layer_object {*}$box]
-    }
-    set net [$block findNet $name]
-    if {$net ni $rerouted} {
-      lappend rerouted $net
-      odb::dbWire_destroy [$net getWire]
+    foreach layer {M2 M3 M4 M5} {
+      lappend blockages [list $layer {*}$box]
     }
   }
-  utl::info FLW 1011 "trunk round $round: [llength $runs] runs below M6 ([lmap run $runs {lrange $run 0 2}]), [llength $rerouted] nets routed again under [llength $blockages] blockages"
-  detailed_route {*}$trunk_args
-  foreach blockage $blockages {
-    odb::dbObstruction_destroy $blockage
-  }
+}
+file delete $probe_db
+
+set held {}
+foreach blockage $blockages {
+  lassign $blockage layer x0 y0 x1 y1
+  lappend held [odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $y0 $x1 $y1]
+}
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 \
+  -output_drc $::env(REPORTS_DIR)/5_route_trunk_drc.rpt
+foreach blockage $held {
+  odb::dbObstruction_destroy $blockage
 }
 
 foreach net $trunk {
@@ -89,4 +105,4 @@ if {$violations} {
   wire_retype $trunk FIXED
 }
 read_guides $guides
-utl::info FLW 1014 "[llength $trunk] trunk nets routed after $round rounds ([expr {$violations ? "ROUTED" : "FIXED"}]), guides of the other nets read back"
+utl::info FLW 1014 "[llength $trunk] trunk nets routed under [llength $held] blockages after $round trials ([expr {$violations ? "ROUTED" : "FIXED"}]), guides of the other nets read back"
