@@ -41,3 +41,27 @@ and the rule report's search then found no run below M6. The trunk took 428 um o
 368 um of M7 and 20 um below M6 in stubs. A trial of the main route on top of the held
 trunk (guides read back, 8 threads) was stopped in its first pass to free the cores for
 run full-12, so the main route with the held trunk was first seen there.
+
+In full-12 (3e5e000) the trunk route met a run that its blockage round did not move:
+4.76 um of M4 on clknet_2_1_0_core_clk_side at y = 70.8 um, x = 14.5 to 19.3 um,
+between two of the loader's leaf clock gates. The second round routed the net again under
+its blockages and laid the same run. Two trials on full-12's global-routed database (3
+threads, scratch folders) found why:
+
+- the same route with the four blockages laid before the router's first call in the
+  session left no run below M6;
+- so the router reads blockages only when it first reads the design in a session, and
+  blockages added between two calls in one session change nothing. route-1's first
+  round had removed its M3 run by routing the net again, not because of the blockages.
+
+The trunk route now finds its runs by trial routes in sessions of their own, each under
+the blockages found so far, and routes the trunk once under all of them (94f35cb). On
+the same database it wrote::
+
+    [INFO FLW-1011] trunk trial 1 under 0 blockages: 1 runs below M6 ({clknet_2_1_0_core_clk_side M4 4761})
+    [INFO FLW-1011] trunk trial 2 under 4 blockages: 0 runs below M6 ()
+    [INFO FLW-1014] 18 trunk nets routed under 4 blockages after 2 trials (FIXED), guides of the other nets read back
+
+with no run below M6 after it and only the 1,112 reserved-track blockages left. Each trial
+took about 9 minutes at 3 threads, most of it the router's pin access. This version has
+not yet run inside a whole build.
