@@ -271,9 +271,10 @@ assumes so.
 Spare cells
 -----------
 
-The block carries 66 clusters of spare cells for metal-only changes, spread over the
-placed logic so that every logic cell lies within 30 um (Manhattan) of a spare of each
-kind. They are the yellow squares in the README's picture. Each cluster holds four
+The block carries 76 clusters of spare cells for metal-only changes, spread over the
+rows and weighted by the placed logic, so that every standard cell is to lie within 30
+um (Manhattan) of a spare of each kind. They are drawn as yellow squares in the layout
+picture. Each cluster holds three
 SDFHx1 flops, an ICGx2 clock gate, two INVx2, three NAND2x1, three NOR2x1, two AOI21x1,
 two OAI21x1, an AOI22x1, an OAI22x1, two XOR2x1 and two BUFx6f, all LVT, with four
 TIELOx1 cells that tie every input low. Spares are named ``spare_cNN_KIND_I`` and their

@@ -278,7 +278,7 @@ the report both read:
 =================== ====== =======================================================
 cell                count  use
 =================== ====== =======================================================
-SDFHx1              4      register bits, or a two-flop synchronizer
+SDFHx1              3      a register bit and its two-flop synchronizer
 ICGx2               1      clock gate for a new enable
 INVx2               2      polarity
 NAND2x1, NOR2x1     3 + 3  enable and decode terms
@@ -297,17 +297,20 @@ A metal-only change can only reach a spare within a short wire, so clusters are 
 by the placed logic, not by hand. ``flow/scripts/spares.tcl`` runs after detailed
 placement. It bins the logic cells and the SRAMs' signal pins (4 um bins), since the
 tree step and the hold repair later put buffers beside those pins, in channels that
-hold no logic at placement. It then picks cluster sites greedily from a 2 um grid, each
-time the site on a row that brings the most uncovered bins wholly within 26 um
-(Manhattan). A cluster's cells are laid in lines 3 um wide, and its outline keeps 3 um
-from every macro, so that it stays out of the SRAM pin faces, and its site 10 um from
-the first-row clock gates and the core's centre, where the trunk ends. The 26 um leaves
-4 um for the cells that the tree step and the repairs add or move, against the target of
-30 um. On the placement of full-11's netlist this gave 66 clusters (1,782 cells with
-their ties), 261 um2 or 2.6% of the other standard cells' area, and the farthest logic
-cell was 26.6 um from its nearest spare of any kind. The share lies within the customary
-1 to 3% because the reach sets the cluster count and the fixes above set each cluster's
-size. Two microns of rows are cut beside each macro (``MACRO_ROWS_HALO_X``), so the 4 um
+hold no logic at placement, and counts every other bin of row once, since the repairs
+also put wire buffers where no logic stands. It then picks cluster sites greedily from
+a 2 um grid, each time the site on a row that brings the most uncovered weight wholly
+within 26 um (Manhattan). A cluster's cells are laid in lines 3 um wide, and its outline
+keeps 3 um from every macro, so that it stays out of the SRAM pin faces, and its site 10
+um from the first-row clock gates and the core's centre, where the trunk ends. The 26
+um leaves 4 um for the cells that the tree step and the repairs add or move, against
+the target of 30 um. On a placement of full-11's netlist this gave 76 clusters (1,976
+cells with their ties), 273 um2 or 2.7% of the other standard cells' area, and the
+farthest logic cell was 26.4 um from its nearest spare of any kind. The share lies
+within the customary 1 to 3% because the reach over the rows sets the cluster count and
+the fixes above set each cluster's size. Run full-12 had the cover of the logic alone
+(66 clusters of four flops each), and a wire buffer that the repair put beside the south
+ports stood 36 um from the nearest spare. Two microns of rows are cut beside each macro (``MACRO_ROWS_HALO_X``), so the 4 um
 gaps between abutting macros hold no row: the placer had put buffers there, 45 um from
 any site that a cluster could use. Legalizing the spares after the placer's own passes
 costs about 2% of wire length, a third of it in the tie nets.

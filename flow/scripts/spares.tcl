@@ -1,9 +1,10 @@
 # Spare cells for metal-only ECOs
 #
-# Clusters are chosen after detailed placement by a greedy cover of the placed
-# logic: the standard cells and the SRAM pins, beside which the tree step and
-# the hold repair add cells later, are binned, and each new cluster goes to the
-# site on a row that brings the most uncovered points within the reach. Every
+# Clusters are chosen after detailed placement by a greedy cover of the rows,
+# weighted by the placed logic: the standard cells and the SRAM pins, beside
+# which the tree step and the hold repair add cells later, are binned, every
+# other bin of row counts once, and each new cluster goes to the site on a row
+# that brings the most uncovered weight within the reach. Every
 # spare input is tied low by a tie cell of its own cluster and every output is
 # left open. Spares and their tie nets are dont_touch, so no repair, tree step
 # or ECO resizes, buffers, moves into a chain or removes them.
@@ -97,6 +98,19 @@ foreach inst [$block getInsts] {
   }
   add_point [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
   incr cells
+}
+
+# Rows with no logic yet, since the repairs put wire buffers there (full-12 left
+# one 36 um from the nearest spare, beside the south ports)
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  for {set x [$box xMin]} {$x < [$box xMax]} {incr x [expr {$bin / 2}]} {
+    set key "[expr {min(max(($x - $x0) / $bin, 0), $columns - 1)}] [expr {min(max(($y - $y0) / $bin, 0), $rows - 1)}]"
+    if {![dict exists $load $key]} {
+      dict set load $key 1
+    }
+  }
 }
 
 # Trunk end: the first-row clock gates on the core clock port's net, and the

@@ -8,6 +8,15 @@ the 27 x 4 x 4 weight gradients of each accumulation group on a 128-bit drain po
 AHB-Lite slave on the fabric clock holds configuration and status. The block is one flat level
 on ASAP7, with 14 SRAM macros, at 800 MHz at the slow corner (SS, 0.63 V, 100 C).
 
+**Release 1.2** is in progress and not yet signed off. It adds 76 clusters of spare cells
+in the base layers for metal-only changes (1,976 cells with their ties, about 2.7% of the
+standard-cell area, every standard cell to be within 30 um of a spare of each kind) and routes the
+clock trunk alone before the signal nets, so that rule 1 holds on the route itself and
+not by the ECO's repair. Pins, outline, RTL, testbench and constraints stay as release 1.1
+has them. Its development run full-12 (runs/full-12.rst) built the block from
+synthesis to sign-off; its closing run, one `make signoff` from an empty folder, has not
+been made. Release 1.1 below is the block to use until then.
+
 **Release 1.1** is the block built by run full-11 from an empty build folder at commit
 84e6457, and it is signed off. One `make signoff THREADS=11 SIGNOFF_ARGS=--record`
 invocation on a fresh clone of 84e6457 built it, ran its timing ECO, ended SIGNOFF PASS
