@@ -41,9 +41,12 @@ ir-1      84e6457    IR solver trials     n/a        n/a        n/a       n/a   
 chip-1    c559f9e    chip top, routed     n/a        n/a        n/a       0          0         n/a        chip-1.rst
 route-1   72ebe85*   trunk route trials   n/a        n/a        n/a       n/a        0         n/a        route-1.rst
 place-4   72ebe85+   spares, placement    n/a        n/a        n/a       n/a        n/a       n/a        place-4.rst
+full-12   3e5e000    ECO, SIGNOFF FAIL    -10.6      -0.012     +9.5      0          0         28,825     full-12.rst
 ========= ========== ==================== ========== ========== ========= ========== ========= ========== ====================
 
-CI (`.ci/run` on a fresh clone with an empty HOME) took 28 min 15 s at fff45e7, with
+CI (`.ci/run` on a fresh clone with an empty HOME) took 27 min 53 s at 94f35cb, beside
+full-12's final report and ECO, with the function checks beside the placement (function
+checks 477 s in all, placement 1,553 s), 28 min 15 s at fff45e7, with
 nothing beside it, 25 min 4 s at ff2034a, with
 nothing beside it, 25 min 42 s at 84e6457, beside
 full-11's own checks and views, 20 min 21 s at b3221e1, beside
@@ -58,8 +61,8 @@ checks.
 An asterisk marks flow stages of that commit run on an older netlist or placement. For
 full-1 the hold column is the flow's own extraction at SS; for full-1e, full-2, full-3 and full-4 it is
 sign-off's worst over both modes (shift at SS for full-1e, shift at FF for full-2, func
-and shift at FF for full-3, shift at FF for full-4, func and shift at FF for full-6, full-8, full-9, full-10, eco-1, eco-2 and full-11; full-2's ECO failed, so its block is judged before the ECO),
-and the DRC column the router's count. A plus sign after a commit means that the run also had uncommitted edits of a unit
+and shift at FF for full-3, shift at FF for full-4, func and shift at FF for full-6, full-8, full-9, full-10, eco-1, eco-2, full-11 and full-12; full-2's ECO failed, so its block is judged before the ECO),
+and the DRC column the router's count. full-12's area holds its 1,782 spare cells (260.8 um2). A plus sign after a commit means that the run also had uncommitted edits of a unit
 then in progress; the record says which.
 
 full-8's sign-off verdict is that of the run with --release at 0b31cfa on full-8's block

@@ -13,9 +13,12 @@ in the base layers for metal-only changes (1,976 cells with their ties, about 2.
 standard-cell area, every standard cell to be within 30 um of a spare of each kind) and routes the
 clock trunk alone before the signal nets, so that rule 1 holds on the route itself and
 not by the ECO's repair. Pins, outline, RTL, testbench and constraints stay as release 1.1
-has them. Its development run full-12 (runs/full-12.rst) built the block from
-synthesis to sign-off; its closing run, one `make signoff` from an empty folder, has not
-been made. Release 1.1 below is the block to use until then.
+has them. Its development run full-12 (runs/full-12.rst, 3e5e000) built the block
+from synthesis to sign-off: 25 checks passed with the spares in place and no entry for
+them, cell area 10,347.5 um2 without the spares (260.8 um2 of spares beside it) and
+70.239 mW, and sign-off failed on setup alone, -10.6 ps at func SS behind a hold cell of
+the ECO. Its closing run, one `make signoff` from an empty folder, has not been made.
+Release 1.1 below is the block to use until then.
 
 **Release 1.1** is the block built by run full-11 from an empty build folder at commit
 84e6457, and it is signed off. One `make signoff THREADS=11 SIGNOFF_ARGS=--record`
@@ -114,10 +117,26 @@ left out by default, because sign-off then read setup 11.9 ps short (runs/full-1
 
 ## Open items and known weaknesses
 
-Nothing that the requirements or release 1.1's targets set is open; signoff/pending is
-empty.
+Nothing that the requirements or release 1.1's targets set is open for release 1.1, and
+signoff/pending is empty. Release 1.2's targets are not yet met by a closing run.
 
 What is thin, not run, or known weak:
+
+- Release 1.2 is not closed. Its development run full-12 (runs/full-12.rst) failed
+  sign-off's slack check alone: setup at func/SS is -10.6 ps on the FP32 add loop of one
+  MAC cell, behind an 85 ps hold cell that the ECO's hold repair put on a sum register's
+  output, which the partial unit's input register also reads. The ECO's hold repair has
+  no setup margin; a margin for its route, or that hold class fixed at its cause, is the
+  next change, and neither was tried. full-12 also ran an older spare cover (66
+  clusters, four flops each), which left one wire buffer 36 um from the nearest spare,
+  and an older trunk route, which left one 4.76 um trunk run on M4 that the ECO's guard
+  then mended. Both are changed since (c42c167, 94f35cb) and were tried on their own
+  databases only, not in a whole build.
+- Spares: no metal-only change has been made with them. The spare report fails on any
+  used spare, so a metal-only change needs its own list of used spares; the scan checks
+  already count a used spare flop again. The rule report's padding count reads pairs of
+  standard cells only, so a spare beside a tap or tie cell is not counted. Inserting the
+  spares after the placer's own passes cost about 2% of wire length.
 
 - Margins: release 1.1 meets setup by +5.8 ps and hold by +9.6 ps (release 1.0: +6.1 and
   +0.3 ps), on typical-only SRAM views. The chip's own hold check on the models should
