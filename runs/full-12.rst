@@ -167,11 +167,23 @@ the spare report reads 1,782 spares in 66 clusters, 260.78 um2 or 2.52% of the o
 cells' 10,347.5 um2, every spare tied, unloaded, LVT, dont_touch and on its supplies, and
 fails on reach, because the repair's wire buffer ``wire9583`` (BUFx8 at 39.7, 2.7 um,
 beside the south ports) lies 33.6 to 36.5 um from the nearest spare of each kind. That
-miss led to c42c167, which covers every row. The scan shift simulation had begun when the
-record was written: 9,080 of 9,080 flops on the chains and 264 unused spare flops left
-out.
+miss led to c42c167, which covers every row.
 
-Not run or not finished before this record: the own checks of ``make checks`` other than
-those named below, the rule report's document, the hold table and the views (with the
-pin comparison and the chip trial) were still running when the record was written, and
-``signoff run --release`` was not run.
+``make checks`` in the run had passed these when the record was written::
+
+    PASS: scan shift, 8 chains, 9080 flops          (264 unused spare flops left out)
+    PASS: no control output unknown after reset
+    PASS: clock tree of core_clk at the slow corner (insertion 291.5 to 345.6 ps, skew 54.1 ps)
+    PASS: clock tree of core_clk at the typical corner
+    PASS: clock tree of core_clk at the fast corner
+    PASS: SLVT is 21.7% of 77823 cells, limit 28%   (spares counted apart)
+    PASS: 8913 of 8935 core_clk flops (99.8%) sit behind a clock gate, limit 90%
+
+The slow corner's latest register arrival, 345.6 ps, is 4.4 ps under the 350 ps limit
+(332.2 ps in full-11), a thinner margin than before.
+
+Not run or not finished before this record: the idle ratio, the leakage check, the rule
+reports and the spare report inside ``make checks`` (the hand runs above show the rule
+report on the route before the ECO and the spare report failing), the checks' bad cases,
+the rule report's document, the hold table and the views, with the pin comparison and
+the chip trial. ``signoff run --release`` was not run.
