@@ -131,7 +131,8 @@ What is thin, not run, or known weak:
   clusters, four flops each), which left one wire buffer 36 um from the nearest spare,
   and an older trunk route, which left one 4.76 um trunk run on M4 that the ECO's guard
   then mended. Both are changed since (c42c167, 94f35cb) and were tried on their own
-  databases only, not in a whole build.
+  databases only, not in a whole build. In full-12 the latest core register's clock
+  arrived at 345.6 ps at SS (our script), 4.4 ps under the 350 ps limit.
 - Spares: no metal-only change has been made with them. The spare report fails on any
   used spare, so a metal-only change needs its own list of used spares; the scan checks
   already count a used spare flop again. The rule report's padding count reads pairs of
