@@ -44,7 +44,8 @@ place-4   72ebe85+   spares, placement    n/a        n/a        n/a       n/a   
 full-12   3e5e000    ECO, SIGNOFF FAIL    -10.6      -0.012     +9.5      0          0         28,825     full-12.rst
 ========= ========== ==================== ========== ========== ========= ========== ========= ========== ====================
 
-CI (`.ci/run` on a fresh clone with an empty HOME) took 27 min 53 s at 94f35cb, beside
+CI (`.ci/run` on a fresh clone with an empty HOME) took 25 min 34 s at ff36b97, beside
+full-12's own checks (function checks 484 s in all beside a placement of 1,410 s), 27 min 53 s at 94f35cb, beside
 full-12's final report and ECO, with the function checks beside the placement (function
 checks 477 s in all, placement 1,553 s), 28 min 15 s at fff45e7, with
 nothing beside it, 25 min 4 s at ff2034a, with
