@@ -22,6 +22,14 @@ ECO_HOLD_MARGIN_PS ?= 10
 # read the path from scan_in[4] 17.3 ps worse than the ECO had left it (full-6).
 ECO_PORT_HOLD_MARGIN_PS ?= 25
 ECO_MAX_BUFFER_PERCENT ?= 1
+# Setup slack that a hold buffer must leave at the slow corner in the session.
+# The ECO's own route of its new cells and their neighbours costs setup that the
+# session, reading the parasitics from before the ECO, cannot see: in full-12 a
+# hold buffer on an output bus bit, shared with the add loop, left that loop at
+# +0.7 ps in the session and sign-off read -10.6 ps after the route. The margin
+# covers that 11.3 ps with a few ps to spare; the resizer buffers the other loads
+# of such a net instead, or leaves the endpoint to the later passes (RSZ-0064).
+ECO_HOLD_SETUP_MARGIN_PS ?= 15
 # Threshold voltage recovery on paths with slack, keeping this much setup slack at
 # the slow corner in the session. It is left out unless asked for: in full-10 it
 # took leakage at TT from 0.231 to 0.213 mW, but it changes cells on paths shared
@@ -44,7 +52,8 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.key $(if $(ECO_DB),,$(STAMPS)/final.done)
 	@test -f $(ECO_SPEF) || { echo "eco: no SPEF at $(ECO_SPEF)"; exit 1; }
 	$(ECO_ORFS) run RUN_SCRIPT=$(SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_DB=$(ECO_INPUT) ECO_SPEF=$(abspath $(ECO_SPEF)) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) \
-	  ECO_MAX_BUFFER_PERCENT=$(ECO_MAX_BUFFER_PERCENT) ECO_PORT_HOLD_MARGIN_PS=$(ECO_PORT_HOLD_MARGIN_PS) \
+	  ECO_MAX_BUFFER_PERCENT=$(ECO_MAX_BUFFER_PERCENT) ECO_HOLD_SETUP_MARGIN_PS=$(ECO_HOLD_SETUP_MARGIN_PS) \
+	  ECO_PORT_HOLD_MARGIN_PS=$(ECO_PORT_HOLD_MARGIN_PS) \
 	  ECO_POWER_SETUP_MARGIN_PS=$(ECO_POWER_SETUP_MARGIN_PS) ECO_POWER_RECOVERY=$(ECO_POWER_RECOVERY) \
 	  ECO_TRUNK_ROUNDS=$(ECO_TRUNK_ROUNDS)
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc

@@ -144,11 +144,12 @@ proc record_hold_pass {pass before} {
   utl::info FLW 947 "$pass: $count hold-repair cells"
 }
 # The kit's hold cells are freed for the hold passes alone, as at the tree step
-# (after_cts.tcl). The other repairs take them for small buffers.
+# (after_cts.tcl). The other repairs take them for small buffers. A hold buffer
+# must leave ECO_HOLD_SETUP_MARGIN_PS of setup slack, for the ECO's own route.
 proc eco_repair_hold {pass} {
   set before [hold_repair_cells]
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
-  if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent $::env(ECO_MAX_BUFFER_PERCENT) -verbose} message]} {
+  if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -setup_margin $::env(ECO_HOLD_SETUP_MARGIN_PS) -max_buffer_percent $::env(ECO_MAX_BUFFER_PERCENT) -verbose} message]} {
     utl::warn FLW 988 "$pass hold repair stopped: $message"
   }
   set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
