@@ -30,6 +30,11 @@ ECO_MAX_BUFFER_PERCENT ?= 1
 # covers that 11.3 ps with a few ps to spare; the resizer buffers the other loads
 # of such a net instead, or leaves the endpoint to the later passes (RSZ-0064).
 ECO_HOLD_SETUP_MARGIN_PS ?= 15
+# Setup slack that the sizing passes aim for at the slow corner in the session.
+# The resized and cloned cells' nets are routed again after the session's timing:
+# on full-12's routed block (ECO trial eco-3) the sizing left the worst add loop
+# at +3.3 ps in the session, and sign-off read it at -0.03 ps after the route.
+ECO_SETUP_MARGIN_PS ?= 10
 # Threshold voltage recovery on paths with slack, keeping this much setup slack at
 # the slow corner in the session. It is left out unless asked for: in full-10 it
 # took leakage at TT from 0.231 to 0.213 mW, but it changes cells on paths shared
@@ -53,7 +58,7 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.key $(if $(ECO_DB),,$(STAMPS)/final.done)
 	$(ECO_ORFS) run RUN_SCRIPT=$(SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_DB=$(ECO_INPUT) ECO_SPEF=$(abspath $(ECO_SPEF)) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) \
 	  ECO_MAX_BUFFER_PERCENT=$(ECO_MAX_BUFFER_PERCENT) ECO_HOLD_SETUP_MARGIN_PS=$(ECO_HOLD_SETUP_MARGIN_PS) \
-	  ECO_PORT_HOLD_MARGIN_PS=$(ECO_PORT_HOLD_MARGIN_PS) \
+	  ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ECO_PORT_HOLD_MARGIN_PS=$(ECO_PORT_HOLD_MARGIN_PS) \
 	  ECO_POWER_SETUP_MARGIN_PS=$(ECO_POWER_SETUP_MARGIN_PS) ECO_POWER_RECOVERY=$(ECO_POWER_RECOVERY) \
 	  ECO_TRUNK_ROUNDS=$(ECO_TRUNK_ROUNDS)
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc

@@ -113,7 +113,9 @@ utl::info FLW 978 "before the design repair: [eco_design_violations]"
 repair_design -slew_margin 10 -cap_margin 10
 utl::info FLW 978 "after the design repair: [eco_design_violations]"
 
-repair_timing -setup -setup_margin 0 -skip_buffering -verbose
+# Setup is sized to ECO_SETUP_MARGIN_PS in the session, since the nets of the
+# resized cells are routed again and sign-off reads them after that route.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -skip_buffering -verbose
 
 # Hold repair can go on adding a buffer an iteration on endpoints that it no
 # longer improves, until the cap stops it with an error (RSZ-0060). The buffers
@@ -219,7 +221,7 @@ source $::env(CROAKER_SDC)
 set_propagated_clock [all_clocks]
 puts "ECO flow mode, after the shift pass"
 report_timing_by_corner
-repair_timing -setup -setup_margin 0 -skip_buffering -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -skip_buffering -verbose
 eco_repair_hold "func 2"
 
 # Leakage
@@ -260,7 +262,7 @@ if {$::env(ECO_POWER_RECOVERY)} {
   utl::info FLW 978 "after the power recovery: [eco_design_violations]"
   repair_design -slew_margin 10 -cap_margin 10
   utl::info FLW 978 "after the second design repair: [eco_design_violations]"
-  repair_timing -setup -setup_margin 0 -skip_buffering -verbose
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -skip_buffering -verbose
   eco_repair_hold "func 3"
   utl::info FLW 946 "after the second design repair: cells by threshold voltage [vt_counts]"
   report_timing_by_corner
