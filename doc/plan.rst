@@ -216,12 +216,17 @@ alone, so the trunk finds a free track beside each pad with nothing else on the 
 Alone, the router joins two trunk pins a few microns apart on M3 or M4 instead of going
 up to M6, so each run below M6 beyond the 2 um stub gets a blockage on M2 to M5 between
 its ends. The router reads blockages only when it first reads the design in a session,
-so the runs are found by trial routes of the trunk in sessions of their own, each under
-the blockages found so far, and the trunk is then routed once under all of them. The
-trunk's wires are then written as FIXED, the
-other guides are read back, and the main route and the timing ECO's route take the
-trunk as it stands. The ECO keeps its own search for trunk runs as a guard, which must
-find nothing.
+and keeps them for later calls in that session after they are taken out of the
+database. The runs are therefore found by trial routes of the trunk in sessions of
+their own, each under the blockages found so far, and the trunk is then routed once
+under all of them, in a session of its own between the global and the detailed route,
+which takes the blockages out and writes the database again. The trunk's wires are
+written as FIXED, the other guides are read back, and the main route and the timing
+ECO's route take the trunk as it stands. The ECO keeps its own search for trunk runs as
+a guard, which must find nothing. In full-13 the trunk was still routed in the detailed
+route's own session, and the main route that followed saw the blockages, met 29 shorts
+against them and routed a trunk net again with 4.86 um on M4; the session of its own
+came after that run (route-2).
 
 The reserved tracks belong to the chip, so the delivered LEF abstract must show them
 free from edge to edge. The reservation blockages live only in the block database, and

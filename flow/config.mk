@@ -91,9 +91,14 @@ export CROAKER_LEAF_GATE = ICGx3_ASAP7_75t_SL
 export CROAKER_LEAF_BUFFER = BUFx6f_ASAP7_75t_SL
 export CROAKER_FIRST_ROW_GATE = ICGx4_ASAP7_75t_SL
 # Early branches below the trunk are delayed while they stay within this many ps
-# above the latest (scripts/clock_balance.tcl)
+# above the latest (scripts/clock_balance.tcl). At 3 ps, the loader's branch took
+# a third delay buffer by 0.1 ps in full-12 and full-13 (323.3 + 25.5 against
+# 345.9 + 3 ps) and ended 3 ps after the latest branch, and its registers reached
+# 352.3 ps at SS after the route, over the 350 ps insertion limit. With 0 no
+# branch passes the latest as built (clock-3: 340.8 ps at the tree step, against
+# 345.5 with 3).
 export CROAKER_DELAY_BUFFER = BUFx4_ASAP7_75t_L
-export CROAKER_BALANCE_PS = 3
+export CROAKER_BALANCE_PS = 0
 export HOLD_SLACK_MARGIN = 10
 # Gate cloning in the repair after the tree cloned the side clock buffer and left
 # the copy's input unconnected, so a leaf buffer and its registers lost their
@@ -112,10 +117,10 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export DETAILED_ROUTE_END_ITERATION = 20
 
-# The clock trunk is routed alone first and held FIXED (scripts/trunk_route.tcl).
+# The clock trunk is routed alone first and held FIXED (scripts/trunk_route.tcl,
+# a session of its own between global and detailed routing, run by flow/flow.mk).
 # A trunk run below M6 gets blockages of this width on M2 to M5 between its ends,
 # short of each end by the margin, found by up to this many trial routes.
-export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/trunk_route.tcl
 export CROAKER_TRUNK_PIN_MARGIN_UM = 0.5
 export CROAKER_TRUNK_BLOCK_WIDTH_UM = 1.0
 export CROAKER_TRUNK_ROUNDS = 2

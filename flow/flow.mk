@@ -72,7 +72,16 @@ $(eval $(call stage_run,synth,,do-yosys-canonicalize do-yosys do-1_synth))
 $(eval $(call stage_run,floorplan,synth,do-floorplan))
 $(eval $(call stage_run,place,floorplan,do-place))
 $(eval $(call stage_run,cts,place,do-cts))
-$(eval $(call stage_run,route,cts,do-route))
+# The route stage: global route, the clock trunk alone in a session of its own
+# (trunk_route.tcl writes 5_1_grt.odb again, the global route's own copy kept
+# beside it), then the detailed route of the rest and the fill
+$(STAMPS)/route.done: $(STAMPS)/route.key $(STAMPS)/cts.done
+	rm -f $@
+	$(ORFS) do-5_1_grt
+	cp $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt_global.odb
+	$(ORFS) run RUN_SCRIPT=$(SCRIPTS)/trunk_route.tcl RUN_LOG_NAME_STEM=5_1_trunk
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
 $(eval $(call stage_run,final,route,do-finish do-gds))
 
 synth: $(STAMPS)/synth.done

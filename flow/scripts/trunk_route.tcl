@@ -5,8 +5,17 @@
 # root nets took every free track, and the router stepped down to M5 (full-10).
 # Routed alone, the trunk finds a free track beside each pad. The other nets'
 # guides are set aside meanwhile, since the router leaves a net without guides
-# alone, and are read back before the main route.
+# alone, and are read back before the database is written.
+#
+# This is a session of its own between global and detailed routing (the route
+# stage in flow/flow.mk): it reads 5_1_grt.odb and writes it again with the
+# trunk routed. The router reads blockages only on its first call in a session,
+# and keeps them after they are taken out of the database: in full-13 this
+# script ran as the detailed route's own hook, and the main route that followed
+# in the same session still saw the blockages, met 29 shorts against them and
+# routed the trunk again below M6 next to them.
 
+read_db $::env(RESULTS_DIR)/5_1_grt.odb
 set ::rules_procedures_only 1
 source $::env(CROAKER_FLOW)/scripts/rules.tcl
 source $::env(CROAKER_FLOW)/scripts/wires.tcl
@@ -52,7 +61,7 @@ while {$round < $::env(CROAKER_TRUNK_ROUNDS)} {
   set ::env(TRUNK_PROBE_BLOCKAGES) $probe_blockages
   set ::env(TRUNK_PROBE_RUNS) $probe_runs
   exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) \
-    $::env(CROAKER_FLOW)/scripts/trunk_probe.tcl > $::env(LOG_DIR)/5_2_trunk_probe_$round.log 2>@1
+    $::env(CROAKER_FLOW)/scripts/trunk_probe.tcl > $::env(LOG_DIR)/5_1_trunk_probe_$round.log 2>@1
   set found [open $probe_runs]
   set runs [lsearch -all -inline -not -exact [split [read $found] \n] ""]
   close $found
@@ -106,3 +115,5 @@ if {$violations} {
 }
 read_guides $guides
 utl::info FLW 1014 "[llength $trunk] trunk nets routed under [llength $held] blockages after $round trials ([expr {$violations ? "ROUTED" : "FIXED"}]), guides of the other nets read back"
+
+write_db $::env(RESULTS_DIR)/5_1_grt.odb
