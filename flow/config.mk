@@ -42,6 +42,10 @@ export DIE_AREA = $(shell python3 $(FLOW_DIR)/scripts/floorplan.py die $(REPORTS
 export CORE_AREA = $(shell python3 $(FLOW_DIR)/scripts/floorplan.py core $(REPORTS_DIR)/synth_stat.txt)
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macro_place.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/scripts/pins.tcl
+# Every signal pin where release 1.1's abstract has it (scripts/pins_fixed.tcl);
+# ORFS then leaves out its own pin placement, and the sides in pins.tcl are
+# those that the table's pins lie on.
+export FOOTPRINT_TCL = $(FLOW_DIR)/scripts/pins_fixed.tcl
 export MACRO_PLACE_HALO = 2 2
 # Two microns of rows are cut beside each macro, so the 4 um gaps between
 # abutting macros hold no row. Cells placed in those slivers were out of reach

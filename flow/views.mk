@@ -185,7 +185,7 @@ chip-trial-bad: $(VIEWS_NAME).lef tests/chip/make_top.py tests/chip/chip_trial.t
 
 # Pins and outline as release 1.1 delivered them (run full-11), which the chip
 # team's abstract holds
-PIN_TABLE = tests/cases/pins_1.1/pins.txt
+PIN_TABLE = flow/pins_1.1.txt
 pins: $(VIEWS_NAME).lef
 	$(PYTHON) tests/scripts/pin_table.py compare $(VIEWS_NAME).lef $(PIN_TABLE)
 
