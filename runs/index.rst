@@ -42,9 +42,14 @@ chip-1    c559f9e    chip top, routed     n/a        n/a        n/a       0     
 route-1   72ebe85*   trunk route trials   n/a        n/a        n/a       n/a        0         n/a        route-1.rst
 place-4   72ebe85+   spares, placement    n/a        n/a        n/a       n/a        n/a       n/a        place-4.rst
 full-12   3e5e000    ECO, SIGNOFF FAIL    -10.6      -0.012     +9.5      0          0         28,825     full-12.rst
+eco-3     7d2fe27*   ECO trial, slack     -0.03      -0.000     +8.7      n/a        0         n/a        full-13.rst
+full-13   035086b    own checks failed    +14.2      0          +9.7      0          0         28,830     full-13.rst
+clock-3   035086b*   tree step trial      +0.6       0          +9.9      n/a        n/a       n/a        clock-3.rst
+route-2   035086b*   trunk session, route n/a        n/a        n/a       n/a        0         n/a        route-2.rst
 ========= ========== ==================== ========== ========== ========= ========== ========= ========== ====================
 
-CI (`.ci/run` on a fresh clone with an empty HOME) took 25 min 34 s at ff36b97, beside
+CI (`.ci/run` on a fresh clone with an empty HOME) took 17 min 8 s at ef2dc19, beside
+full-13's views (function checks 330 s in all, placement 950 s), 25 min 34 s at ff36b97, beside
 full-12's own checks (function checks 484 s in all beside a placement of 1,410 s), 27 min 53 s at 94f35cb, beside
 full-12's final report and ECO, with the function checks beside the placement (function
 checks 477 s in all, placement 1,553 s), 28 min 15 s at fff45e7, with

@@ -9,16 +9,24 @@ AHB-Lite slave on the fabric clock holds configuration and status. The block is 
 on ASAP7, with 14 SRAM macros, at 800 MHz at the slow corner (SS, 0.63 V, 100 C).
 
 **Release 1.2** is in progress and not yet signed off. It adds 76 clusters of spare cells
-in the base layers for metal-only changes (1,976 cells with their ties, about 2.7% of the
-standard-cell area, every standard cell to be within 30 um of a spare of each kind) and routes the
-clock trunk alone before the signal nets, so that rule 1 holds on the route itself and
-not by the ECO's repair. Pins, outline, RTL, testbench and constraints stay as release 1.1
-has them. Its development run full-12 (runs/full-12.rst, 3e5e000) built the block
-from synthesis to sign-off: 25 checks passed with the spares in place and no entry for
-them, cell area 10,347.5 um2 without the spares (260.8 um2 of spares beside it) and
-70.239 mW, and sign-off failed on setup alone, -10.6 ps at func SS behind a hold cell of
-the ECO. Its closing run, one `make signoff` from an empty folder, has not been made.
-Release 1.1 below is the block to use until then.
+in the base layers for metal-only changes (1,976 cells with their ties, 2.64% of the
+other standard cells' area, every standard cell within 26.6 um of a spare of each kind)
+and routes the clock trunk alone before the signal nets, so that rule 1 holds on the
+route itself and not by the ECO's repair. Pins, outline, RTL, testbench and constraints
+stay as release 1.1 has them. Its closing run full-13 (runs/full-13.rst), one `make
+signoff THREADS=11 SIGNOFF_ARGS=--record` on a fresh clone of 035086b with an empty
+build folder, ended SIGNOFF PASS (27 checks passed, the spares with no entry): setup
++14.2 ps, hold +9.7 ps, cell area 10,340.6 um2 without the spares (272.6 um2 of spares
+beside it, 10,613 in sign-off's figure), 70.213 mW. The invocation still failed,
+because three of the release's own targets were missed: the latest core register's
+clock arrived at 352.3 ps at SS (our script), over the 350 ps insertion limit; the main
+route left one trunk run below M6 (4.86 um on M4), which the ECO's guard then mended;
+and 322 of the 369 signal pins of its LEF are not where release 1.1's abstract has them.
+The causes were found, and their changes came after the run. The first two were tried
+on full-13's own databases (runs/clock-3.rst, runs/route-2.rst), and the pins' change
+ran only in CI's placement; none has run in a whole build. The picture of full-13's
+block, spare clusters in yellow, is doc/layout-full-13.png. Release 1.1 below is the
+block to use until a closing run of release 1.2 passes.
 
 **Release 1.1** is the block built by run full-11 from an empty build folder at commit
 84e6457, and it is signed off. One `make signoff THREADS=11 SIGNOFF_ARGS=--record`
@@ -122,17 +130,40 @@ signoff/pending is empty. Release 1.2's targets are not yet met by a closing run
 
 What is thin, not run, or known weak:
 
-- Release 1.2 is not closed. Its development run full-12 (runs/full-12.rst) failed
-  sign-off's slack check alone: setup at func/SS is -10.6 ps on the FP32 add loop of one
-  MAC cell, behind an 85 ps hold cell that the ECO's hold repair put on a sum register's
-  output, which the partial unit's input register also reads. The ECO's hold repair has
-  no setup margin; a margin for its route, or that hold class fixed at its cause, is the
-  next change, and neither was tried. full-12 also ran an older spare cover (66
-  clusters, four flops each), which left one wire buffer 36 um from the nearest spare,
-  and an older trunk route, which left one 4.76 um trunk run on M4 that the ECO's guard
-  then mended. Both are changed since (c42c167, 94f35cb) and were tried on their own
-  databases only, not in a whole build. In full-12 the latest core register's clock
-  arrived at 345.6 ps at SS (our script), 4.4 ps under the 350 ps limit.
+- Release 1.2 is not closed. Its closing run full-13 (runs/full-13.rst, 035086b)
+  passed sign-off and missed three of its own targets:
+  - Insertion at SS: the latest register arrived at 352.3 ps against the 350 ps limit
+    (skew 61.5 ps). The branch balance delayed the loader's branch by a third buffer,
+    allowed by 0.1 ps at CROAKER_BALANCE_PS = 3, to 3 ps after the latest branch
+    (full-11 kept two and reached 332.2 ps). The balance now stops at the latest branch
+    (CROAKER_BALANCE_PS = 0). On full-13's placement the tree step then gave 340.8 ps in
+    place of 345.5 ps, and 355 hold cells in place of 940 (runs/clock-3.rst). With
+    full-13's growth from the tree step to sign-off (6.8 ps) that leaves 2.4 ps of
+    margin, a thin one, and it has not been measured after a route.
+  - Rule 1 on the route before the ECO: the trunk was routed under its blockages in the
+    detailed route's own session. The router kept the blockages for the main route after
+    they had left the database, met 29 shorts against them, and routed the trunk net
+    beside them again with 4.86 um on M4, although its wire was FIXED. The ECO's guard
+    mended it, and the delivered block reads 0 on all three rules. The trunk route now
+    runs in a session of its own between the global and the detailed route
+    (flow/flow.mk). runs/route-2.rst ran that session and the main route after it on
+    full-13's global route: the main route ended with 0 violations, and the trunk's
+    wire came through it unchanged, with no run below M6.
+  - Pins: ORFS's pin placer put the pins on release 1.1's sides but at other offsets,
+    since it follows the cells' first placement, which release 1.2 changed; 322 of 369
+    signal pins moved (`make pins` failed). The floorplan now places every signal pin
+    from release 1.1's table (flow/pins_1.1.txt, flow/scripts/pins_fixed.tcl) and
+    leaves the pin placer out.
+  None of these changes has run in a whole build, and the pins' change moves the
+  placement that the first two were tried on. The ECO's setup margins (15 ps for its hold
+  buffers, 10 ps for its sizing; runs/full-13.rst, trial eco-3) did run in full-13,
+  which met setup by +14.2 ps.
+- Bad cases that hang on the layout: in full-13 the abstract check's bad case missed
+  its uncovered-M7 line, because the M7 band that its damage drops lies over no M7 wire
+  of that block, and the chip trial's and the pin comparison's bad cases missed lines
+  that name release 1.1's pin positions. Each still failed as a whole, but a damage
+  chosen from the block itself (an M7 band over a wire, a pin that the LEF has) was not
+  written.
 - Spares: no metal-only change has been made with them. The spare report fails on any
   used spare, so a metal-only change needs its own list of used spares; the scan checks
   already count a used spare flop again. The rule report's padding count reads pairs of
@@ -140,7 +171,7 @@ What is thin, not run, or known weak:
   spares after the placer's own passes cost about 2% of wire length.
 
 - Margins: release 1.1 meets setup by +5.8 ps and hold by +9.6 ps (release 1.0: +6.1 and
-  +0.3 ps), on typical-only SRAM views. The chip's own hold check on the models should
+  +0.3 ps), on typical-only SRAM views. full-13 met them by +14.2 and +9.7 ps. The chip's own hold check on the models should
   keep the 4 to 6 ps that flat timing is known to lose against a block timed alone.
   Power is 0.055 mW under release 1.0's, a thin margin. The static drop rose from 0.54%
   to 0.70% because the side branch's first clock buffer now also drives the kernel-map
@@ -157,7 +188,9 @@ What is thin, not run, or known weak:
   and 289 on scan links (runs/full-10.rst; full-11 counts the same). The fill port's
   register (`u_loader/fill_data_q`) hangs on the side branch after the mean arrival, the
   partial unit's input register (`u_partial/in_data`) is on the latest branch, and 915
-  scan links cross leaf drivers; none of these causes was changed in this release. The
+  scan links cross leaf drivers; none of these causes was changed in this release. The in_data class also costs setup:
+  in trial eco-3 a hold cell of the tree step sat on the add loop's branch of a sum
+  register and lay on the worst setup path (runs/full-13.rst). The
   kernel-map SRAMs' inputs stay 2 to 8 ps short of hold before repair at the highest
   tree level allowed to them (runs/hold-1.rst).
 - Rule 1 is met by a repair in the ECO, not by the first route: the route before the
@@ -246,7 +279,7 @@ command is the project's sign-off: only its SIGNOFF PASS counts as signed off.
 | `make eco` | timing ECO on the routed block alone, as the flow variant `eco` (sign-off takes `-D variant=eco`) |
 | `make views` | hand-off views: GDS, LEF with the reserved M7 tracks free, Liberty per corner, netlist, SPEF, SDC, the pin comparison with release 1.1 and the chip trial on the LEF |
 | `make spares` | the spare report on a database (`CHECK_DB`): count by kind and cluster, area and share, reach, ties, open outputs and supplies (`make spares-bad`: the same on a damaged copy, which must fail) |
-| `make pins` | the LEF's pin shapes and size against release 1.1's (tests/cases/pins_1.1) |
+| `make pins` | the LEF's pin shapes and size against release 1.1's (flow/pins_1.1.txt, the table that the floorplan also places the pins from) |
 | `make chip-trial` | the LEF abstract placed and routed in a small chip top of port buffers and feed-throughs, and checked (`make chip-trial-bad`: the same on a damaged copy, which must fail) |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the committed files.
