@@ -37,7 +37,8 @@ cleared it. Sign-off's slack check read::
             fail setup/func/SS: -2.6e-05 ns (at least 0), u_array/g_input[0].g_output[1].u_cell/u_add/sum[24]$_SDFF_PP1_/QN to u_array/g_input[0].g_output[1].u_cell/u_add/total_q[27]$_DFF_P_/D; 1 of 20389 endpoints miss, by 2.6e-05 ns in all
     figures: period_ns=1.25 setup_slack_ns=-2.6e-05 hold_slack_ns=0.008653
 
-The ECO's hold cell was gone from the add loop. The path that missed is the one that the
+The worst path no longer ran through a hold cell of the ECO (where the ECO's hold passes
+put their cells was not traced). The path that missed is the one that the
 ECO's sizing had repaired last (2 cells resized, 1 cloned, 1 pin swap, ending at +3.3 ps
 on that endpoint in the session). Those cells' nets were routed again, and sign-off read
 3.3 ps less. The path also runs through ``u_add/hold10429`` (HB4xp67, 82 ps), a hold
@@ -47,8 +48,9 @@ is the ``u_partial/in_data`` hold class again, placed before the ECO.
 035086b therefore has the ECO's sizing passes aim for ``ECO_SETUP_MARGIN_PS`` (10 ps) in
 the session in place of 0. The tree step's hold repair was left as it is: its setup
 repair ends at about +0.3 ps, so a setup margin there was not tried. A first invocation
-of the closing run at 7d2fe27 was stopped in its route stage when this trial ended, and
-the run below is a new clone.
+of the closing run at 7d2fe27 ran beside this trial; it was paused (SIGSTOP) in its
+route stage for 26 minutes, so that the trial's detailed route had the memory, then
+stopped for good once the trial's slack was read, and the run below is a new clone.
 
 The run
 -------
@@ -85,8 +87,8 @@ with 0). All 29 lie in one window, x = 15.9 to 18.3 um, y = 70.3 to 70.9 um, on 
 27 shorts and 2 spacing faults, most of them against an obstruction: the blockage
 of the trunk route. The script had taken the blockages out of the database after the
 trunk's route, but that route was the router's first call in the session, and the router
-reads obstructions only then, so the main route still saw them (the trap that
-route-1 had met for the trial routes). The trunk net beside the window,
+reads obstructions only then, so the main route still saw them (the same behaviour
+that made full-12's in-session blockage round change nothing). The trunk net beside the window,
 clknet_2_1_0_core_clk_side, was routed again in the main route with 4.86 um on M4,
 although its wire was FIXED. The rule report on the route before the ECO (``make checks``,
 rules-route) therefore fails::
@@ -119,7 +121,7 @@ The ECO
     [INFO FLW-0999] ECO done in 23 min
 
 The ECO's route went 260, 39, 34, 0 violations. The neighbours that its rule-1 round
-routed again are the nets of the main route's 29 violations. The session read +14.1 ps
+routed again include the nets named in the main route's 29 violations. The session read +14.1 ps
 of setup after the ECO's repairs, and sign-off read +14.2 ps after the ECO's route.
 
 Sign-off with --record
