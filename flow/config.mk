@@ -42,10 +42,6 @@ export DIE_AREA = $(shell python3 $(FLOW_DIR)/scripts/floorplan.py die $(REPORTS
 export CORE_AREA = $(shell python3 $(FLOW_DIR)/scripts/floorplan.py core $(REPORTS_DIR)/synth_stat.txt)
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macro_place.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/scripts/pins.tcl
-# Every signal pin where release 1.1's abstract has it (scripts/pins_fixed.tcl);
-# ORFS then leaves out its own pin placement, and the sides in pins.tcl are
-# those that the table's pins lie on.
-export FOOTPRINT_TCL = $(FLOW_DIR)/scripts/pins_fixed.tcl
 export MACRO_PLACE_HALO = 2 2
 # Two microns of rows are cut beside each macro, so the 4 um gaps between
 # abutting macros hold no row. Cells placed in those slivers were out of reach
@@ -59,7 +55,9 @@ export REMOVE_ABC_BUFFERS = 0
 
 # Placement
 export PLACE_DENSITY = 0.60
-export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/rules.tcl
+# Before the global placement with pins: every signal pin is moved where release
+# 1.1's abstract has it (scripts/pins_fixed.tcl), then rule 2's padding is set
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/before_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/after_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/rules.tcl
 

@@ -30,8 +30,8 @@ CONSTRAINTS = $(wildcard $(FLOW_DIR)/constraints/*.sdc)
 SYNTH_INPUTS = $(sort $(wildcard $(REPO_DIR)/rtl/*.sv)) $(FLOW_DIR)/config.mk $(FLOW_DIR)/flow.mk \
 	$(SCRIPTS)/synth.tcl $(CONSTRAINTS)
 FLOORPLAN_INPUTS = $(SCRIPTS)/floorplan.py $(SCRIPTS)/macro_place.tcl $(SCRIPTS)/pins.tcl \
-	$(SCRIPTS)/pdn.tcl $(SCRIPTS)/pdn_stacks.tcl $(SCRIPTS)/scan_swap.tcl $(SCRIPTS)/pins_fixed.tcl $(FLOW_DIR)/pins_1.1.txt
-PLACE_INPUTS = $(SCRIPTS)/rules.tcl $(SCRIPTS)/after_global_place.tcl $(SCRIPTS)/scan_stitch.tcl \
+	$(SCRIPTS)/pdn.tcl $(SCRIPTS)/pdn_stacks.tcl $(SCRIPTS)/scan_swap.tcl
+PLACE_INPUTS = $(SCRIPTS)/before_global_place.tcl $(SCRIPTS)/pins_fixed.tcl $(FLOW_DIR)/pins_1.1.txt $(SCRIPTS)/rules.tcl $(SCRIPTS)/after_global_place.tcl $(SCRIPTS)/scan_stitch.tcl \
 	$(SCRIPTS)/spares.tcl $(FLOW_DIR)/spares.tsv
 CTS_INPUTS = $(SCRIPTS)/before_cts.tcl $(SCRIPTS)/sram_clocks.tcl $(SCRIPTS)/clock_leaves.tcl $(SCRIPTS)/scan_restitch.tcl $(SCRIPTS)/after_cts.tcl $(SCRIPTS)/clock_balance.tcl \
 	$(SCRIPTS)/clock_report.tcl $(SCRIPTS)/timing_by_corner.tcl

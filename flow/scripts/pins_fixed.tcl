@@ -1,13 +1,15 @@
 # Signal pins at release 1.1's places
 #
-# The chip team holds release 1.1's abstract, so every signal pin is placed where
+# The chip team holds release 1.1's abstract, so every signal pin is moved where
 # that abstract has it, on its layer and with its size, from flow/pins_1.1.txt
-# (written by tests/scripts/pin_table.py from full-11's LEF). ORFS sources this
-# script in the floorplan as FOOTPRINT_TCL, and then leaves out its own pin
-# placement, which would have nothing to place (place_pins stops with a crash
-# when every pin is placed). Placed by place_pins from the sides that pins.tcl
-# gives, 322 of the 369 signal pins of release 1.2's first closing run moved
-# along their edges with the placement (full-13).
+# (written by tests/scripts/pin_table.py from full-11's LEF). ORFS's pin placer
+# runs first (3_2_place_iop) on the sides that pins.tcl gives, and follows the
+# cells' first placement: in release 1.2's first closing run (full-13) it put 322
+# of the 369 signal pins at other places along their edges. It cannot be left
+# out, since the place stage forgets the floorplan's FOOTPRINT_TCL, and it stops
+# with a crash when every pin is placed already. So this script, sourced before
+# the global placement with pins (before_global_place.tcl), moves the pins after
+# it, and the global placement sees them where the abstract has them.
 
 set table_name $::env(CROAKER_FLOW)/pins_1.1.txt
 set table [open $table_name]
