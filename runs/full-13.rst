@@ -256,11 +256,15 @@ pins matched; 322 pins lie on their 1.1 edge and layer at other offsets. The flo
 the pins with ORFS's pin placer (``place_pins``) on the sides that pins.tcl constrains,
 and that placer follows the cells' first global placement, which release 1.2 changed
 (the rows are cut 2 um beside each macro, in place of 1 um). The pins-bad case also failed,
-since its damage targets a 1.1 pin position that this LEF does not have. The pins are
-now placed from release 1.1's table in the floorplan and the pin placer is left out
-(eeeaabd, flow/scripts/pins_fixed.tcl); a table without one pin stops the floorplan
-(FLW-1030, tried by hand on this run's floorplan database). That change came after this
-run, and ran only in CI's placement.
+since its damage targets a 1.1 pin position that this LEF does not have. Every
+signal pin is now moved to its place in release 1.1's table after ORFS's pin placer and
+before the global placement with pins (413f335, flow/scripts/pins_fixed.tcl, sourced by
+flow/scripts/before_global_place.tcl). Placing them in the floorplan and leaving the
+pin placer out (eeeaabd) failed in CI: the place stage forgets FOOTPRINT_TCL, so the
+placer ran and crashed with every pin placed. On this run's pin-placed database the
+script put all 369 pins where the table has them, and a table without one pin stops it
+(FLW-1030; both tried by hand on this run's databases). That change came after this
+run, and it has run only in CI's placement.
 
 The chip trial placed and routed the 1.2 abstract in the small chip top (tests/chip)::
 

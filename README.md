@@ -151,9 +151,11 @@ What is thin, not run, or known weak:
     wire came through it unchanged, with no run below M6.
   - Pins: ORFS's pin placer put the pins on release 1.1's sides but at other offsets,
     since it follows the cells' first placement, which release 1.2 changed; 322 of 369
-    signal pins moved (`make pins` failed). The floorplan now places every signal pin
-    from release 1.1's table (flow/pins_1.1.txt, flow/scripts/pins_fixed.tcl) and
-    leaves the pin placer out.
+    signal pins moved (`make pins` failed). Every signal pin is now moved to its place
+    in release 1.1's table (flow/pins_1.1.txt, flow/scripts/pins_fixed.tcl) after the
+    pin placer and before the global placement with pins. The pin placer cannot be left
+    out: the place stage forgets the floorplan's FOOTPRINT_TCL, and the placer crashes
+    when every pin is placed already (CI at eeeaabd failed on it).
   None of these changes has run in a whole build, and the pins' change moves the
   placement that the first two were tried on. The ECO's setup margins (15 ps for its hold
   buffers, 10 ps for its sizing; runs/full-13.rst, trial eco-3) did run in full-13,
