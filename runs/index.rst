@@ -2,7 +2,8 @@ Runs
 ====
 
 One line per run that decided something. Timing is at the slow corner in func mode.
-Area is the standard-cell area plus the SRAMs.
+Area is the standard-cell area plus the SRAMs; from full-12 on it includes the spare
+cells (260.8 um2 in full-12, 272.6 um2 in full-13).
 
 ========= ========== ==================== ========== ========== ========= ========== ========= ========== ====================
 run       commit     stage reached        WNS (ps)   TNS (ns)   hold (ps) overflow   DRC       area (um2) record
