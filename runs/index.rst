@@ -49,7 +49,10 @@ clock-3   035086b*   tree step trial      +0.6       0          +9.9      n/a   
 route-2   035086b*   trunk session, route n/a        n/a        n/a       n/a        0         n/a        route-2.rst
 ========= ========== ==================== ========== ========== ========= ========== ========= ========== ====================
 
-CI (`.ci/run` on a fresh clone with an empty HOME) took 17 min 8 s at ef2dc19, beside
+CI (`.ci/run` on a fresh clone with an empty HOME) took 14 min 53 s at 413f335, with
+nothing heavy beside it (function checks 313 s, placement 826 s; with the pins at release
+1.1's places its placement put 2,080 spares in 80 clusters, 2.87% of the other cells'
+10,015.0 um2), 17 min 8 s at ef2dc19, beside
 full-13's views (function checks 330 s in all, placement 950 s), 25 min 34 s at ff36b97, beside
 full-12's own checks (function checks 484 s in all beside a placement of 1,410 s), 27 min 53 s at 94f35cb, beside
 full-12's final report and ECO, with the function checks beside the placement (function

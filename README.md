@@ -155,7 +155,9 @@ What is thin, not run, or known weak:
     in release 1.1's table (flow/pins_1.1.txt, flow/scripts/pins_fixed.tcl) after the
     pin placer and before the global placement with pins. The pin placer cannot be left
     out: the place stage forgets the floorplan's FOOTPRINT_TCL, and the placer crashes
-    when every pin is placed already (CI at eeeaabd failed on it).
+    when every pin is placed already (CI at eeeaabd failed on it). In CI's placement
+    at 413f335 the moved pins passed the pins' own check, and the spare cover grew to
+    80 clusters and 2.87% of the other cells' area, close to the 3% limit.
   None of these changes has run in a whole build, and the pins' change moves the
   placement that the first two were tried on. The ECO's setup margins (15 ps for its hold
   buffers, 10 ps for its sizing; runs/full-13.rst, trial eco-3) did run in full-13,
