@@ -1,6 +1,8 @@
 # Damage to the abstract LEF that its check must find: an implant layer and an
-# unknown layer in the obstructions, no M6 cover, one M7 band and one M8 strap
-# missing, one M7 band and one M5 pin cut-out too tight, the M4 covers without
+# unknown layer in the obstructions, no M6 cover, every M7 band but one missing
+# (so that some M7 wire of the block is left uncovered, wherever the block's M7
+# wires lie), one M8 strap missing, the one M7 band left and one M5 pin cut-out
+# too tight, the M4 covers without
 # their DESIGNRULEWIDTH, and the M5 cover opened over the bottom 2 um of the die,
 # where a 0.12 um VSS strap starts 2.137 um up
 function rect(x1, y1, x2, y2) {
@@ -29,7 +31,7 @@ obs && /^    LAYER / {
 }
 obs && /^      RECT / {
   rects++
-  if (layer == "M6" || (layer == "M7" && rects == 500) || (layer == "M8" && rects == 1)) {
+  if (layer == "M6" || (layer == "M7" && rects != 10) || (layer == "M8" && rects == 1)) {
     next
   }
   if (layer == "M7" && rects == 10) {
