@@ -92,6 +92,13 @@ export CROAKER_LEAF_SPAN_UM = 20
 export CROAKER_LEAF_GATE = ICGx3_ASAP7_75t_SL
 export CROAKER_LEAF_BUFFER = BUFx6f_ASAP7_75t_SL
 export CROAKER_FIRST_ROW_GATE = ICGx4_ASAP7_75t_SL
+# The leaf balance slows no leaf driver past this edge at its registers, at the
+# slow corner with placement parasitics (scripts/clock_balance.tcl). Sign-off
+# allows 60 ps at the typical corner. In full-14 the routed edges were 1.30 to
+# 1.49 times the typical ones, and 1.00 to 1.07 times the tree step's estimate
+# (ICGx2_ASAP7_75t_L u_loader/_6828_: 93.6 ps estimated, 100.7 ps routed at the
+# slow corner, 67.9 ps at the typical one), so 70 ps here is about 52 ps there.
+export CROAKER_LEAF_SLEW_PS = 70
 # Early branches below the trunk are delayed while they stay within this many ps
 # above the latest (scripts/clock_balance.tcl). At 3 ps, the loader's branch took
 # a third delay buffer by 0.1 ps in full-12 and full-13 (323.3 + 25.5 against

@@ -132,9 +132,26 @@ utl::info FLW 991 "$added delay buffers put in front of early branches"
 # step that takes a leaf past the target by more than half the window is taken
 # back, and that leaf is left as it is. Chasing the latest leaf instead, with
 # stronger tree buffers above it, moved the latest out by 45 ps in eight rounds.
+# A slower master also sharpens its registers' clock edge less: in full-14 one
+# gate slowed to ICGx2_ASAP7_75t_L, with 13 registers over 19 um, gave them a
+# 67.9 ps edge at the typical corner (100.7 ps at the slow one), over the
+# specification's 60 ps, and sign-off's clocks check failed. So a step is also
+# taken back, and the leaf left as it is, where the slowest edge at its
+# registers passes CROAKER_LEAF_SLEW_PS at the slow corner. The routed block's
+# edges there were 1.30 to 1.49 times those at the typical corner.
 set leaf_window_ps 20
 set leaf_percentile 0.9
 set leaf_rounds 6
+set leaf_slew_ps $::env(CROAKER_LEAF_SLEW_PS)
+
+# Slowest edge at the pins over the corners, in ps
+proc max_slew {pins} {
+  set slowest 0.0
+  foreach pin $pins {
+    set slowest [expr {max($slowest, [get_property [get_pins $pin] slew_max])}]
+  }
+  return $slowest
+}
 
 # Masters from fastest to slowest
 set leaf_ladders [list \
@@ -225,6 +242,7 @@ set last_step {}
 set slowed 0
 set delayed 0
 set undone 0
+set undone_for_slew 0
 for {set round 1} {$round <= $leaf_rounds + 1} {incr round} {
   set means {}
   set by_clock {}
@@ -247,8 +265,12 @@ for {set round 1} {$round <= $leaf_rounds + 1} {incr round} {
   set changes 0
   dict for {name step} $last_step {
     set target [dict get $targets [dict get $leaf_clock $name]]
-    if {[dict get $means $name] <= $target + $leaf_window_ps / 2.0} {
+    set too_slow [expr {[max_slew [dict get $leaves $name]] > $leaf_slew_ps}]
+    if {[dict get $means $name] <= $target + $leaf_window_ps / 2.0 && !$too_slow} {
       continue
+    }
+    if {$too_slow} {
+      incr undone_for_slew
     }
     set inst [$block findInst $name]
     lassign $step kind value
@@ -294,3 +316,9 @@ for {set round 1} {$round <= $leaf_rounds + 1} {incr round} {
   estimate_parasitics -placement
 }
 utl::info FLW 964 "leaf balance: $slowed leaf drivers on a slower master, $delayed delay buffers in front of leaf drivers, $undone steps taken back"
+set edges {}
+dict for {name pins} $leaves {
+  lappend edges [max_slew $pins]
+}
+utl::info FLW 1033 [format "leaf balance: %d steps taken back for a register clock edge over %.0f ps at the slow corner; slowest edge now %.1f ps" \
+  $undone_for_slew $leaf_slew_ps [tcl::mathfunc::max {*}$edges]]
