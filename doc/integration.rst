@@ -4,11 +4,14 @@ Integration notes
 Croaker-WGE is delivered as one hard block, ``croaker_wge``, that the chip places 48
 times. It is a flat ASAP7 block with 14 SRAM macros inside, its fill and drain ports face
 the tile DMA on the west edge, and everything else enters from the south edge. The
-figures on this page are those of release 1.1, the block of run full-11 after its timing
-ECO (built from an empty folder at commit 84e6457 and signed off there with --record, and
-with --release in a run of its own), unless a line names another run. The sign-off
-command passed on it, and our rule report reads 0 on all three manufacturability rules
-(see the last section).
+current release is 1.2, the block of run full-15 after its timing ECO (built from an
+empty folder at commit d59b7dc and signed off there with --record, and with --release in
+a run of its own). It keeps release 1.1's outline and pins, shape for shape, and adds the
+spare cells below. The figures on this page are those of release 1.1, the block of run
+full-11 after its timing ECO (commit 84e6457), unless a line names release 1.2 or another
+run; release 1.2's own figures are in runs/full-15.rst. The sign-off command passed on
+both, and our rule report reads 0 on all three manufacturability rules on both (see the
+last section).
 
 Outline and pins
 ----------------
@@ -271,10 +274,11 @@ assumes so.
 Spare cells
 -----------
 
-The block carries 76 clusters of spare cells for metal-only changes, spread over the
+Release 1.2's block (run full-15) carries 80 clusters of spare cells, 2,080 cells in
+all, for metal-only changes, spread over the
 rows and weighted by the placed logic, so that every standard cell is to lie within 30
-um (Manhattan) of a spare of each kind. They are drawn as yellow squares in the layout
-picture. Each cluster holds three
+um (Manhattan) of a spare of each kind (25.5 um at most in full-15). They are drawn as
+yellow squares in the layout picture. Each cluster holds three
 SDFHx1 flops, an ICGx2 clock gate, two INVx2, three NAND2x1, three NOR2x1, two AOI21x1,
 two OAI21x1, an AOI22x1, an OAI22x1, two XOR2x1 and two BUFx6f, all LVT, with four
 TIELOx1 cells that tie every input low. Spares are named ``spare_cNN_KIND_I`` and their
@@ -303,6 +307,12 @@ sink.
 
 What was run
 ------------
+
+Run full-15 built release 1.2 from an empty folder at d59b7dc in one ``make signoff``
+invocation, which ended with exit 0; sign-off passed with --record and, in a run of its
+own, with --release, with setup +10.1 ps and hold +9.7 ps, every own check passing, the
+LEF's pins and size equal to release 1.1's table, and the chip trial passing on its LEF
+(runs/full-15.rst). The rest of this section is release 1.1's.
 
 Run full-11 built the block from an empty folder at 84e6457 in one ``make signoff``
 invocation, which ended with exit 0; the sign-off command passed on its ECO's block with

@@ -3,7 +3,7 @@ Runs
 
 One line per run that decided something. Timing is at the slow corner in func mode.
 Area is the standard-cell area plus the SRAMs; from full-12 on it includes the spare
-cells (260.8 um2 in full-12, 272.6 um2 in full-13).
+cells (260.8 um2 in full-12, 272.6 um2 in full-13, 286.9 um2 in full-14 and full-15).
 
 ========= ========== ==================== ========== ========== ========= ========== ========= ========== ====================
 run       commit     stage reached        WNS (ps)   TNS (ns)   hold (ps) overflow   DRC       area (um2) record
@@ -47,6 +47,9 @@ eco-3     7d2fe27*   ECO trial, slack     -0.03      -0.000     +8.7      n/a   
 full-13   035086b    own checks failed    +14.2      0          +9.7      0          0         28,830     full-13.rst
 clock-3   035086b*   tree step trial      +0.6       0          +9.9      n/a        n/a       n/a        clock-3.rst
 route-2   035086b*   trunk session, route n/a        n/a        n/a       n/a        0         n/a        route-2.rst
+full-14   879b3af    SIGNOFF FAIL, clocks +10.4      0          +5.1      0          0         28,879     full-14.rst
+clock-4   d59b7dc*   tree step trial      -0.1       -0.000     +10.0     n/a        n/a       n/a        clock-4.rst
+full-15   d59b7dc    ECO, SIGNOFF PASS    +10.1      0          +9.7      0          0         28,881     full-15.rst
 ========= ========== ==================== ========== ========== ========= ========== ========= ========== ====================
 
 CI (`.ci/run` on a fresh clone with an empty HOME) took 14 min 53 s at 413f335, with

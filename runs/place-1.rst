@@ -23,7 +23,7 @@ swapped and chains stitched)::
 
 The worst core_clk path runs inside a partial-unit lane, from the lane's operand flop
 (fanout 17, buffered twice on the way) through the FP32 adder's first stage. The
-placement picture (doc/layout.png, drawn by flow/scripts/layout_picture.py from this
+placement picture (then doc/layout.png, which each release has since redrawn from its own block; drawn by flow/scripts/layout_picture.py from this
 run's database) shows the MAC array in the centre between the two mask macros, the
 partial unit along the north row of partial macros, and the loader and front end next
 to the south feature and gradient macros.
