@@ -129,8 +129,8 @@ What is thin, not run, or known weak:
   (runs/route-2.rst). The ECO's trunk round stays as the guard; runs that outlast its
   three rounds would only raise a warning (FLW-0959) in the ECO, and the rule report
   would then fail.
-- Clock tree: the leaf balance now keeps every register clock edge at or under 70 ps at
-  the slow corner, from full-14's ratios of the routed edge to the tree step's estimate
+- Clock tree: the leaf balance now takes back any step that puts a register clock edge
+  over 70 ps at the slow corner, a bound from full-14's ratios of the routed edge to the tree step's estimate
   (1.00 to 1.07) and of the slow to the typical corner (1.30 to 1.49); the leaves it
   keeps faster arrive up to 10 ps early, and the skew at SS is 45.8 ps against full-11's
   49.1 ps. One leaf stays at 71.2 ps at the tree step, since the bound only takes steps
@@ -147,8 +147,10 @@ What is thin, not run, or known weak:
   downsizing cost 435 buffers of design repair. It is off by default. A recovery that
   times every path through a cell before it changes the cell again was not written.
   Leakage is our own script's figure; sign-off does not report it.
-- Hold cells left at their causes: the tree step still spends 764 cells on register data past logic gates and 297 on scan links (full-15; 926 scan links cross leaf drivers). The largest register groups are `u_partial/in_data` (366) and `u_loader/fill_data_q` (256). The fill port's register
-  (`u_loader/fill_data_q`) hangs on the side branch after the mean arrival, the partial
+- Hold cells left at their causes: the tree step still spends 764 cells on register
+  data past logic gates and 297 on scan links (full-15; 926 scan links cross leaf
+  drivers). The largest register groups are `u_partial/in_data` (366) and
+  `u_loader/fill_data_q` (256). The fill port's register (`u_loader/fill_data_q`) hangs on the side branch after the mean arrival, the partial
   unit's input register (`u_partial/in_data`) is on the latest branch, and scan links
   cross leaf drivers; none of these causes was changed in this release. The in_data class
   also costs setup: in trial eco-3 a hold cell of the tree step sat on the add loop's
