@@ -52,7 +52,9 @@ clock-4   d59b7dc*   tree step trial      -0.1       -0.000     +10.0     n/a   
 full-15   d59b7dc    ECO, SIGNOFF PASS    +10.1      0          +9.7      0          0         28,881     full-15.rst
 ========= ========== ==================== ========== ========== ========= ========== ========= ========== ====================
 
-CI (`.ci/run` on a fresh clone with an empty HOME) took 14 min 53 s at 413f335, with
+CI (`.ci/run` on a fresh clone with an empty HOME) took 15 min 23 s at e67ff36, with
+nothing heavy beside it (unit benches 121 s, bench 180 s, placement 852 s; 2,080 spares
+in 80 clusters, as in full-15), 14 min 53 s at 413f335, with
 nothing heavy beside it (function checks 313 s, placement 826 s; with the pins at release
 1.1's places its placement put 2,080 spares in 80 clusters, 2.87% of the other cells'
 10,015.0 um2), 17 min 8 s at ef2dc19, beside
