@@ -141,14 +141,20 @@ ahb_haddr[1:0] not 0) gets the two-cycle ERROR response and has no effect. Reads
 unlisted addresses return 0 and writes to them are ignored, both with OKAY. The
 slave never inserts wait states for an OKAY response.
 
+The register file comes in two revisions, told apart by the low byte of ID. The base
+block (revision 0x01) ignores a write to a read-only register. ECO 1 (revision 0x02),
+a change in the metal layers only, records such a write in ERROR bit 1. The table
+gives revision 0x02, and the base block differs only where noted.
+
 ======= ================== ====== ========= ====================================================
 address name               access reset     fields
 ======= ================== ====== ========= ====================================================
-0x000   ID                 RO     0x57474501 identification
+0x000   ID                 RO     0x57474502 identification; [7:0] revision (0x01 in the base block)
 0x004   CONTROL            RW     0         [0] enable; [1] clear counters (write 1, reads 0)
 0x008   STATUS             RO               [0] core in reset; [1] busy; [2] idle; [3] enable as
                                             seen by the core
-0x00C   ERROR              RW1C   0         [0] an access got an ERROR response
+0x00C   ERROR              RW1C   0         [0] an access got an ERROR response; [1] a write to
+                                            a read-only register (reads 0 in the base block)
 0x010   TILES_DONE         RO     0         tiles added in since reset or clear
 0x014   GROUPS_DONE        RO     0         group-end tiles added in since reset or clear
 0x018   LAST_PASS_CYCLES   RO     0         pass cycles of the last tile added in
@@ -171,7 +177,42 @@ read of either counter directly after that write still returns the count from be
 the clear.
 
 A read returns the register's value at the end of its address phase, except that a
-read directly after a write to the same register returns the written value.
+read of CONTROL or ERROR directly after a write to it returns the value that the write
+leaves. For ERROR that is the old value with each bit cleared where the write data has
+a 1. The other registers take no write, so a read after a write to them returns their
+value as usual.
+
+Error flags
+-----------
+
+ERROR bit 0 is set at the end of the address phase of a transfer that gets the ERROR
+response. Bit 1 (revision 0x02) is set at the end of the address phase of a supported
+write (32 bits, word aligned, so answered with OKAY) to ID, STATUS, TILES_DONE,
+GROUPS_DONE, LAST_PASS_CYCLES or LAST_TILE_TAG. That write has no other effect. Writes
+to CONTROL, to ERROR and to unlisted addresses leave bit 1 alone, as do reads and
+unsupported transfers. A bit is cleared at the end of the data phase of a write to
+ERROR with a 1 in that bit of ahb_hwdata, and writing 0 leaves it as it was. Where
+requests meet, the outcome is as follows.
+
+================================================= ============================================
+case                                              outcome
+================================================= ============================================
+a read of ERROR directly after a read-only write  bit 1 reads 1
+a read of ERROR directly after a write to ERROR   the value after the write
+a set and a clear of one bit in the same cycle    the bit stays set
+a write of 0x3 to ERROR                           both bits cleared
+a write of 0x1 or 0x2 to ERROR                    that bit cleared, the other kept
+a read-only write in the first cycle after reset  served, and bit 1 set
+a read-only write while fabric_rst_n is low       ignored, ERROR stays 0
+a read-only write while core_rst_n is low         bit 1 set, as at any other time
+================================================= ============================================
+
+A set and a clear meet when the address phase of a read-only write, or of an
+unsupported transfer, falls in the data phase of a write to ERROR. The first cycle
+after reset is the first fabric_clk cycle with fabric_rst_n high.
+
+Both bits reset synchronously: the first fabric_clk edge with fabric_rst_n low clears
+them.
 
 Enable
 ------
