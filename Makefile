@@ -17,6 +17,8 @@ include flow/flow.mk
 include tests/checks.mk
 include flow/views.mk
 include flow/eco.mk
+include eco/1/eco1.mk
+include eco/1/layout.mk
 include flow/report.mk
 
 SYNTH_NETLIST := $(RESULTS)/1_2_yosys.v
@@ -31,7 +33,7 @@ ci:
 	$(MAKE) -j2 --output-sync=recurse ci-function ci-layout BENCH_JOBS=6
 
 ci-function:
-	@for step in lock model-test unit formal bench; do \
+	@for step in lock model-test unit formal bench eco1-function; do \
 	  start=$$SECONDS; $(MAKE) -j1 --no-print-directory $$step || exit 1; \
 	  echo "ci: $$step took $$((SECONDS - start)) s"; \
 	done
@@ -84,11 +86,22 @@ early: place
 # does not keep the others from their figures (full-3 stopped at the clock tree).
 # The rule report, the table of hold-repair cells and the hand-off views are then
 # written from the block that was judged.
+# ECO 1 starts from the timing ECO's block once that is done. It is built and
+# checked beside the base block's sign-off, on the cores that the base leaves
+# (ECO1_THREADS), and signed off once the base's sign-off has written its record,
+# beside its own views, which follow the base's, whose LEF they must equal.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_ARGS ?=
 signoff: final
 	status=0; variant=eco; \
 	$(MAKE) eco || { status=1; variant=base; echo "signoff: the ECO failed, judging the routed block before it"; }; \
+	$(MAKE) -k -j2 --output-sync=recurse signoff-base signoff-eco1 SIGNOFF_VARIANT=$$variant || status=1; \
+	$(MAKE) -k -j2 --output-sync=recurse signoff-eco1-judge views-eco1 || status=1; \
+	exit $$status
+
+.PHONY: signoff-base signoff-eco1 signoff-eco1-judge
+signoff-base:
+	status=0; variant=$(SIGNOFF_VARIANT); \
 	results=$(BUILD_DIR)/results/asap7/croaker_wge/$$variant; \
 	signoff run $(CONFIG) -D variant=$$variant -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k checks CHECK_DB=$$results/6_final.odb CHECK_SPEF=$$results/6_final.spef \
@@ -97,3 +110,10 @@ signoff: final
 	$(MAKE) -k hold-table hold-table-bad || status=1; \
 	$(MAKE) -k views VIEWS_DB=$$results/6_final.odb VIEWS_STAGE= || status=1; \
 	exit $$status
+
+signoff-eco1:
+	$(MAKE) eco1 eco1-synth eco1-src
+	$(MAKE) -k checks-eco1
+
+signoff-eco1-judge:
+	signoff run $(ECO1_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)

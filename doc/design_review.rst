@@ -178,3 +178,79 @@ macros, sites 10 um from the core's centre). Row 26 is met by running the rule r
 the route before the ECO in ``make checks``, so a trunk run that the ECO's guard mends
 fails the build, while the route stage itself goes on. Rows 20 and 25 changed the plan and
 the integration notes, and no metal-only change has been tried. Row 24 is left as it is.
+
+ECO 1
+-----
+
+This review tried to break ECO 1 before its route. We read the specification's
+"Registers", "Error flags" and "Resets", the RTL patch, the plan's "ECO 1", "Spare cells"
+and "Scan and test", the connection table, the edit script, the route script and the
+second sign-off configuration. We wrote the edited database and release 1.2's netlist out
+and evaluated the control unit's changed cones with the kit's Liberty functions over
+every input combination, and timed the changed endpoints at the fast corner with release
+1.2's parasitics (new nets have none yet). Sign-off, the edit script, the route and the
+benches on the patched RTL were not run.
+
+== ============================================== ======== ================================================= ===================================================
+#  case                                           severity what the change or plan must do                   what was run or read
+== ============================================== ======== ================================================= ===================================================
+27 The route script stops at its first check.     serious  Let the route take fabric_clk_leaf1 by name (the  read flow/scripts/eco1_route.tcl; the net's type
+   fabric_clk_leaf1 is a CLOCK net and lies on             one clock net that the plan allows) with the      and driver read from release 1.2's database
+   the tree traced from fabric_clk through                 clock layers M2 to M5, and fail on any other
+   fabric_clk_leaf_buffer1, so FLW 1102 stops the          clock net.
+   route before anything is routed.
+28 The [frozen] table holds M1 to M5 and V1 to    serious  Hold the layers that the plan keeps (V5, M6, V6,  read signoff/croaker_wge_eco1.toml against the
+   V4, with the reason that the new wires run on           M7 and the supply layers above) and state the     plan; every spare pin is on M1
+   M6 and M7. The plan routes on M1 to M5, and             plan's reason.
+   every spare pin is on M1, so the check fails
+   on the first new wire.
+29 The route destroys the whole wire of each      serious  Either keep each existing wire and route only     read the route script; pin counts from the edited
+   touched net, so 17 existing nets are routed             the new branch, or time every endpoint of the 17  netlist
+   anew, among them net691 (26 pins), net9289              nets at both corners after the route. The hold
+   (25), net689 (21), fabric_clk_leaf1 (20) and            estimates in the plan cover the flag only.
+   u_control/_0768_ (17). The clock of 19
+   existing fabric registers and the loads of
+   the ahb_haddr input buffers change with it.
+30 The new scan link from the flag to             minor    Put the figures in the plan, and read this link   STA at the fast corner, func mode, edited database
+   read_data[30] has +7.5 ps of hold without wire          in both modes after the route. read_data[30] is   against release 1.2 (block worst +9.7 ps in both)
+   on eco1_flag_n and becomes the block's worst            clocked from a gated leaf (u_control/_0857_
+   hold endpoint. The plan gives +18 and +25 ps.           behind an ICG), which lags fabric_clk_leaf1. In
+   Other figures: the flag's D input +23.5 ps              shift mode OpenSTA leaves the gated read_data
+   (plan +35), its SI +25.8, read_data[1] D 32.0           flops untimed, so only sign-off times the link
+   to 23.5, read_data[0] D 24.9 to 31.2.                   in shift.
+31 The equivalence check must pair the new        minor    Run sign-off's equiv on the edited netlist before  read 'signoff help logic' and the configuration
+   register spare_c69_SDFHx1_0 with                        the route, so that an unpaired or undecided flag
+   read_only_flag by function alone. If it does            shows early, and build eco1-synth ahead of it
+   not, the flag and read_data[1] stay undecided,          (no target of eco1.mk depends on it).
+   which fails equiv.
+32 The route only warns on antennas, and no       minor    Make an antenna violation on a touched net a      read the route script; antenna rules read from the
+   metal layer of the database carries an                  failure, and repair only by a hop within M1 to    edited database
+   antenna rule, so check_antennas can find                M5, since no diode may be added.
+   nothing. The longest new branch runs 24.5 um.
+33 The router can move held wires despite         minor    Keep the script's check that fails on a changed   read the route script and 'signoff help closing'
+   FIXED, as the sign-off notes on ECOs say.               held wire, and plan the fallback of those notes
+                                                           (held nets as special wires in a scratch session
+                                                           from the DEF, changed nets spliced back).
+34 The [frozen] start names                       minor    Point start at the signed-off database or copy     ls of the build folder
+   build/flow/results/asap7/croaker_wge/eco/               it there before sign-off.
+   6_final.odb, which this checkout's build
+   folder does not hold.
+35 nets_rerouted is held to 60 in the             minor    Set it to 38.                                      netlist diff: 52 pin changes on 38 nets, exactly
+   configuration and to 38 in the plan.                                                                       connections.tsv
+36 The rule that a read directly after a write    minor    Say that the bypass applies to CONTROL and ERROR  read against control.sv
+   returns the written value reads as if it held           only. The RTL returns the register's value,
+   for the read-only registers too.                        as the base block did.
+== ============================================== ======== ================================================= ===================================================
+
+The following held. Every row of the "Error flags" table and each read-only register
+agree with the patched RTL, read case by case (not simulated). The flag's next state
+(2^25 input combinations), read_data[0] (2^22), read_data[1] (2^21) and every other
+read_data bit of the edited netlist equal the patched RTL with no mismatch, which covers
+the ID value 0x57474502 and the ERROR read after a write. The same evaluation fails
+against the base RTL (4,096 and 3,040 mismatches on bits 0 and 1), on release 1.2's
+netlist against the patched RTL, and on two wrong wirings of the flag (66 and
+1,834,987 mismatches). No cell is added, moved or resized, and the 23 existing touched
+nets run on M1 to M4 only in release 1.2, so no wire above M5 is lost. fabric_clk_leaf1
+carries no non-default rule. The six tie nets keep 4 to 15 loads each, and the AOI21 used
+as a NAND2 keeps its B input on a TIELO. The flag takes scan_en from net9289 and resets
+synchronously through fabric_rst_n in its next-state logic.

@@ -353,3 +353,100 @@ on the spares that it uses, since odb refuses to reconnect a dont_touch cell.
 The trunk route is held to its purpose by ``make checks``, which runs the rule report on
 the route before the timing ECO as well as on the ECO's block, so a trunk run that the
 ECO's guard mends still fails the build.
+
+ECO 1
+-----
+
+ECO 1 is the first metal-only change on release 1.2's signed-off block. A write to a
+read-only register used to vanish without a trace. It now sets ERROR bit 1, and the ID's
+revision byte reads 0x02 (Interface specification, "Error flags"). The RTL change is
+``eco/1/rtl.patch`` on ``rtl/control.sv``. The build applies it to a copy, so that the
+committed RTL still gives release 1.2 exactly.
+
+Gate-level change
+~~~~~~~~~~~~~~~~~
+
+The patched RTL changes three register inputs of the control unit and adds one register.
+
+=========================== ================================================================
+register                    change of its fan-in
+=========================== ================================================================
+read_only_flag (new)        set by a supported listed write whose index is neither 1 nor 3,
+                            cleared by a write to ERROR with ahb_hwdata[1], reset by
+                            fabric_rst_n, the set winning over the clear
+read_data[1]                the read mux gains index 0 (ID bit 1 is now 1) and index 3
+                            (ERROR bit 1, the flag after this cycle's clear)
+read_data[0]                index 0 reads 0 (ID bit 0 is now 0)
+=========================== ================================================================
+
+Release 1.2's netlist already holds every term that the new logic reads, so each new
+function is a small cone on existing nets. The flag's set reads the write-pending flop's
+D input (``u_control/_0357_``, a supported, listed, selected write with fabric_rst_n
+high), and the index test needs only ahb_haddr[4] and [2], since indices 1 and 3 are the
+two with bit 4 low and bit 2 high. The clear reads ``u_control/_0432_`` (write_pending
+and write_index[0]) and the inverted write_index bits. The read mux is changed after its
+last gate. Bit 0's D input is masked at index 0, and bit 1's select term gets two more
+inputs in front of the AND2 with ``listed``.
+
+Spares
+~~~~~~
+
+Two clusters sit beside the register file: c69 at (95.1, 15.1) and c19 at (101.1, 22.9),
+and no used spare lies more than 24.5 um (Manhattan) from the driver of a net that it
+reads (the input buffer of ahb_haddr[2], from the index-3 NAND2 in c19). The flag and
+its next-state logic take cluster c69, and the read-data terms take c19. A spare AOI21
+whose B input stays on its tie net serves as a NAND2, since c69 holds only three NAND2s.
+
+=================== ======= ===========================================================
+spare               cluster function
+=================== ======= ===========================================================
+SDFHx1_0            c69     the flag
+NAND2x1_0, _1       c69     the clear's data and index terms (inverted)
+NOR2x1_0            c69     the clear
+NOR2x1_1            c69     the flag after the clear, also its read value
+NAND2x1_2           c69     kept unless fabric_rst_n is low (inverted)
+OAI21x1_0           c69     the set (inverted)
+AOI21x1_0           c69     next state, a NAND2 of the set and keep terms
+NAND2x1_0, NOR2x1_0 c19     index 3
+AOI22x1_0           c19     bit 1's new terms, index 0 and index 3 with the flag
+INVx2_0, NAND2x1_1  c19     bit 1's old and new terms together
+INVx2_1, AOI21x1_0  c19     bit 0 with index 0 masked
+=================== ======= ===========================================================
+
+Every pin is listed in ``eco/1/connections.tsv``, which the edit script and the spare
+report read. No cell of release 1.2 is left with an open output. The two old D-input
+terms (``u_control/_0344_`` and ``u_control/_0425_``) now drive the spare inverters
+instead of the flop and the AND2.
+
+Clock and scan
+~~~~~~~~~~~~~~
+
+The flag is clocked from ``fabric_clk_leaf1``, the leaf net of tiles_done[7], 5 um away,
+which then serves 20 registers. It takes scan_en from ``net9289`` (tiles_done[7]'s) and
+goes into chain 0 between tiles_done[7] and read_data[30]. That link was the
+tiles_done[7] QN net, which already crossed 10 um, and the flag sits beside it. Chain 0
+then has 146 flops. Placement-based estimates gave the flag's D input +35 ps of hold at
+the worst corner, and the scan links +18 and +25 ps, so no hold cell is planned.
+
+Nets and route
+~~~~~~~~~~~~~~
+
+The change touches 38 nets: 15 new ones, 17 existing nets that gain or lose a pin (the
+fabric_clk leaf and the scan_en net among them), and six tie nets that lose the pins of
+the used spares. All 38 lie on M1 to M5 in release 1.2, so a route of these nets alone
+changes no mask above M5. No core_clk net is among them. Only these nets are routed, on
+M1 to M5. Every other net's wire is held as it stands by setting its paths FIXED, which
+kept the clock trunk unchanged through release 1.2's timing ECO. The route script checks
+afterwards that every other net, every special net and every instance is as it was. An
+antenna repair, if one is needed, may only add wire, since the rules forbid a new diode.
+The [frozen] figure nets_rerouted is therefore held to 38.
+
+Checks afterwards
+~~~~~~~~~~~~~~~~~
+
+The sign-off configuration ``signoff/croaker_wge_eco1.toml`` includes the locked limits,
+starts from release 1.2's signed-off database and keeps its base layers, pins, pin order
+and outline. The flag is the one change that it must allow, as a new sink on a fabric_clk
+leaf. The spare report then counts 2,065 spares left, against the 15 listed as used. The
+scan shift check traces 146 flops on chain 0. The gated-flop figure counts core_clk flops
+only, so the flag leaves it as it was.
