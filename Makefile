@@ -19,6 +19,7 @@ include flow/views.mk
 include flow/eco.mk
 include eco/1/eco1.mk
 include eco/1/layout.mk
+include eco/1/checks.mk
 include flow/report.mk
 
 SYNTH_NETLIST := $(RESULTS)/1_2_yosys.v

@@ -10,7 +10,7 @@ ECO1_START ?= $(ECO_RESULTS)/6_final.odb
 ECO1_THREADS ?= 4
 ECO1_ORFS = $(ORFS) FLOW_VARIANT=eco1 NUM_CORES=$(ECO1_THREADS)
 
-.PHONY: eco1 checks-eco1 views-eco1 views-eco1-files
+.PHONY: eco1
 
 # The route's thread count goes into the key, since the router's result follows it
 ECO1_INPUTS = $(ECO1_DIR)/layout.mk $(ECO1_DIR)/eco1_edit.tcl $(ECO1_DIR)/connections.tsv $(SCRIPTS)/eco1_route.tcl $(SCRIPTS)/wires.tcl
@@ -35,22 +35,3 @@ $(STAMPS)/eco1.done: $(STAMPS)/eco1.key $(STAMPS)/eco.done
 	touch $@
 
 eco1: $(STAMPS)/eco1.done
-
-# Own checks of the ECO 1 block. The clock tree, gated flops, Vt share, idle ratio
-# and leakage are those of release 1.2 within a little, and the spare report reads
-# the table of used spares. The mask difference holds the change to M1 to M5.
-ECO1_CHECK = CHECK_DB=$(ECO1_RESULTS)/6_final.odb CHECK_SPEF=$(ECO1_RESULTS)/6_final.spef \
-	RULES_DB=$(ECO1_RESULTS)/6_final.odb BAD=$(BUILD_DIR)/checks_eco1/bad
-checks-eco1: $(STAMPS)/eco1.done
-	$(MAKE) -k --no-print-directory scan-shift clock-tree vt-share gated-flops idle-ratio leakage rules \
-	  spares-eco1 spares-eco1-bad mask-diff mask-diff-bad $(ECO1_CHECK)
-
-# Hand-off views of the ECO 1 block in a folder of their own. Its LEF must be
-# release 1.2's byte for byte, since ECO 1 changes no pin, outline or obstruction.
-ECO1_VIEWS = VIEWS_DB=$(ECO1_RESULTS)/6_final.odb VIEWS_STAGE= \
-	VIEWS_DIR=$(BUILD_DIR)/views_eco1 VIEWS_WORK=$(BUILD_DIR)/views_eco1_work
-views-eco1-files: $(VIEWS)
-views-eco1: $(STAMPS)/eco1.done
-	$(MAKE) --no-print-directory views-eco1-files views-compare pins chip-trial $(ECO1_VIEWS)
-	cmp $(BUILD_DIR)/views/croaker_wge.lef $(BUILD_DIR)/views_eco1/croaker_wge.lef
-	@echo "views-eco1: the LEF is release 1.2's byte for byte"

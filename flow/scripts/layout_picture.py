@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
 """Draw the placed block as a PNG, with macros and cells coloured by unit, the
 spare-cell clusters as yellow squares, and the clock trunk's wires on top (M6
-and M7 in black, any other layer in red).
+and M7 in black, any other layer in red). Given a metal-only change's table of
+connections, the clusters whose spares it uses are drawn in magenta, and the
+used spares with the wires of its new nets in cyan.
 
 Two steps, because odb and KLayout's view live in different Pythons:
-    openroad -python -exit flow/scripts/layout_picture.py dump DB.odb BOXES.json
+    openroad -python -exit flow/scripts/layout_picture.py dump DB.odb BOXES.json [CONNECTIONS.tsv]
     $PYTHON_EXE flow/scripts/layout_picture.py draw BOXES.json PICTURE.png
 """
 import json
@@ -24,6 +26,8 @@ COLOURS = {
     "spare": 0xffd700,
     "trunk": 0x000000,
     "trunk_low": 0xff0000,
+    "spare_used": 0xff00ff,
+    "change": 0x00b0f0,
 }
 SPARE_PREFIX = "spare_c"
 PORTS = ["core_clk", "fabric_clk"]
@@ -91,8 +95,25 @@ def wire_segments(net, scale):
     return segments
 
 
-def dump(database, out):
+def used_spares(connections):
+    """Instances and new nets that a table of connections names."""
+    spares, nets = set(), set()
+    with open(connections) as table:
+        for line in table:
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if fields[0].startswith(SPARE_PREFIX):
+                spares.add(fields[0])
+            if fields[2].startswith("eco"):
+                nets.add(fields[2])
+    return spares, nets
+
+
+def dump(database, out, connections=None):
     import odb
+
+    used, new_nets = used_spares(connections) if connections else (set(), set())
 
     db = odb.dbDatabase.create()
     odb.read_db(db, database)
@@ -108,6 +129,9 @@ def dump(database, out):
         if not inst.isPlaced():
             continue
         box = inst.getBBox()
+        if inst.getName() in used:
+            boxes.setdefault("change", []).append(
+                [box.xMin() / scale, box.yMin() / scale, box.xMax() / scale, box.yMax() / scale])
         if inst.getName().startswith(SPARE_PREFIX):
             cluster = clusters.setdefault(inst.getName().split("_")[1], [box.xMin(), box.yMin(), box.xMax(), box.yMax()])
             cluster[:] = [min(cluster[0], box.xMin()), min(cluster[1], box.yMin()),
@@ -118,11 +142,22 @@ def dump(database, out):
             [box.xMin() / scale, box.yMin() / scale, box.xMax() / scale, box.yMax() / scale])
 
     # Spare clusters, at least 4 um square to show at the picture's scale
-    for x0, y0, x1, y1 in clusters.values():
+    used_clusters = {name.split("_")[1] for name in used}
+    for cluster, (x0, y0, x1, y1) in clusters.items():
         x, y = (x0 + x1) / 2 / scale, (y0 + y1) / 2 / scale
         half_width = max((x1 - x0) / 2 / scale, 2.0)
         half_height = max((y1 - y0) / 2 / scale, 2.0)
-        boxes.setdefault("spare", []).append([x - half_width, y - half_height, x + half_width, y + half_height])
+        kind = "spare_used" if cluster in used_clusters else "spare"
+        boxes.setdefault(kind, []).append([x - half_width, y - half_height, x + half_width, y + half_height])
+
+    # New nets of the change, widened like the trunk
+    for name in sorted(new_nets):
+        net = block.findNet(name)
+        if net is None:
+            raise SystemExit("net %s of the table is not in %s" % (name, database))
+        for layer, x0, y0, x1, y1 in wire_segments(net, scale):
+            boxes.setdefault("change", []).append(
+                [min(x0, x1) - 0.2, min(y0, y1) - 0.2, max(x0, x1) + 0.2, max(y0, y1) + 0.2])
 
     # Trunk wires, widened to show at the picture's scale
     half = 0.35
@@ -149,7 +184,7 @@ def draw(boxes_file, picture):
     x0, y0, x1, y1 = boxes.pop("die")
     top.shapes(die_layer).insert(kdb.DBox(x0, y0, x1, y1))
 
-    order = ["other"] + UNITS + ["macro", "spare", "trunk", "trunk_low"]
+    order = ["other"] + UNITS + ["macro", "spare", "spare_used", "trunk", "trunk_low", "change"]
     layers = {}
     for number, kind in enumerate(order, start=1):
         layers[kind] = layout.layer(number, 0)
@@ -177,9 +212,9 @@ def draw(boxes_file, picture):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 4 or sys.argv[1] not in ("dump", "draw"):
+    if len(sys.argv) not in (4, 5) or sys.argv[1] not in ("dump", "draw") or (sys.argv[1] == "draw" and len(sys.argv) == 5):
         sys.exit(__doc__)
     if sys.argv[1] == "dump":
-        dump(sys.argv[2], sys.argv[3])
+        dump(*sys.argv[2:])
     else:
         draw(sys.argv[2], sys.argv[3])

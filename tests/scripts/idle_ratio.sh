@@ -1,21 +1,24 @@
 #!/usr/bin/env bash
 # Idle against workload standard-cell power, from bench runs of the layout's netlist
 #
-#   tests/scripts/idle_ratio.sh [--build DIR] [--windows FILE] [--spef FILE] DESIGN.odb
+#   tests/scripts/idle_ratio.sh [--build DIR] [--windows FILE] [--spef FILE] [--bench FILE] DESIGN.odb
 #
 # --windows replaces the two runs' bench arguments (a line "idle ARGS" and a line
 # "workload ARGS"). Without --spef the parasitics are estimated from placement.
+# --bench names another copy of the top-level bench, such as a patched one.
 set -uo pipefail
 
 root="$(cd "$(dirname "$0")/../.." && pwd)"
 build="$root/build/checks/idle_ratio"
 windows=""
 spef=""
+bench="tb/croaker_wge_tb.sv"
 while [ $# -gt 1 ]; do
   case "$1" in
     --build) build="$2"; shift 2 ;;
     --windows) windows="$2"; shift 2 ;;
     --spef) spef="$2"; shift 2 ;;
+    --bench) bench="$2"; shift 2 ;;
     *) echo "FAIL: unknown option $1"; exit 1 ;;
   esac
 done
@@ -73,11 +76,11 @@ netlist=$(cat "$build/netlist.txt")
 # Simulator, rebuilt only when the netlist is newer
 simulator="$build/obj/idle_ratio"
 if [ ! -x "$simulator" ] || [ "$netlist" -nt "$simulator" ] || [ tests/scripts/idle_ratio_top.sv -nt "$simulator" ] \
-    || [ tb/croaker_wge_tb.sv -nt "$simulator" ]; then
+    || [ "$bench" -nt "$simulator" ]; then
   rm -rf "$build/obj"
   if ! verilator --binary --timing -j 4 --trace-saif --top-module idle_ratio_top -Wno-fatal -Wno-lint -Wno-style \
       -Wno-MULTIDRIVEN -O1 --x-assign unique --x-initial unique -Mdir "$build/obj" -o idle_ratio \
-      tests/scripts/idle_ratio_top.sv tb/croaker_wge_tb.sv "$build/cells.v" "$netlist" \
+      tests/scripts/idle_ratio_top.sv "$bench" "$build/cells.v" "$netlist" \
       models/fakeram7_256x32.sv models/fakeram7_64x256.sv models/fakeram7_2048x39.sv > "$build/verilator.log" 2>&1; then
     tail -20 "$build/verilator.log"
     echo "FAIL: Verilator could not build the netlist bench"
