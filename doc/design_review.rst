@@ -254,3 +254,33 @@ nets run on M1 to M4 only in release 1.2, so no wire above M5 is lost. fabric_cl
 carries no non-default rule. The six tie nets keep 4 to 15 loads each, and the AOI21 used
 as a NAND2 keeps its B input on a TIELO. The flag takes scan_en from net9289 and resets
 synchronously through fabric_rst_n in its next-state logic.
+
+The findings were answered before the closing run, and the trial eco1-1 on release 1.2's
+block shows each answer at work.
+
+== ===========================================================================================
+#  outcome
+== ===========================================================================================
+27 The route takes fabric_clk nets by name with a warning (FLW-1119) and still refuses any
+   core_clk net. In eco1-1 it routed fabric_clk_leaf1 with the other 37 nets.
+28 [frozen] layers now holds V5 to V9, M6 to M9 and Pad. In eco1-1 each of them read 0
+   changes, and the mask difference found changes on M1 to M5 and V1 to V4 only.
+29 The 17 nets are routed again whole. Sign-off's slack check times every endpoint in both
+   modes at every corner, and in eco1-1 setup and hold stayed at release 1.2's +10.1 and
+   +9.7 ps.
+30 The plan gives the figures. After the route, with the new wires extracted, the link from
+   the flag to read_data[30] had +15.0 ps of hold in func mode, and sign-off's worst hold
+   in shift mode stayed at +9.7 ps.
+31 Sign-off's equiv paired the spare flop with read_only_flag unaided, on the edited
+   database before the route (47 s) and on the routed block in eco1-1. make signoff builds
+   eco1-synth ahead of the ECO 1 sign-off.
+32 No change: the kit has no antenna rules, so there is nothing to repair. The open items
+   say so.
+33 The route script fails on any held wire that changed. With every wire FIXED the router
+   went past 30 GB, so only the wires near the touched nets stay FIXED, and the others are
+   taken out and written back (plan, "Nets and route"). In eco1-1 no held net changed.
+34 make signoff rebuilds release 1.2's block in the same build folder, so the start exists
+   when ECO 1 runs. eco1-1 copied full-15's block in.
+35 nets_rerouted is held to 38, and eco1-1 read 38.
+36 The interface specification now says that the rule holds for CONTROL and ERROR only.
+== ===========================================================================================

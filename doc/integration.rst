@@ -287,23 +287,69 @@ unclocked and on no scan chain, so they draw no clock power and change no figure
 clock tree or the scan chains.
 
 A metal-only change uses them as follows. The fix is written in the RTL and synthesised,
-and its new cells are mapped onto spares of the nearest cluster whose kinds fit. In the
-signed-off database the chosen spares lose dont_touch (odb refuses to reconnect a
-dont_touch cell), their inputs leave their tie nets and join the functional nets, and
-their outputs drive the new loads. The cells they replace stay in place with their
-outputs left open, so that no cell is added, moved or removed. A spare flop takes its
-clock from the nearest leaf driver of its register's domain (each drives at most 20
-registers within 20 um), and scan_en and the nearest link of a chain of that domain if
-the bit must be scanned. A spare clock gate takes its clock only from a net below a
-first-row gate, never from a net between a clock port and a gate, which would then be
-trunk under rule 1, and scan_en on its test enable. In the fabric domain a new enable
-is therefore a hold mux. The touched nets lose their wires and are routed again
-incrementally (``global_route -start_incremental`` and ``-end_incremental``, then
-``detailed_route``). The clock trunk's wires are FIXED in the delivered database, so
-that route leaves them as they are. Sign-off then compares the result with the
-signed-off block under a [frozen] table with ``base_layers`` kept, which lists the
-clocked spare flops under ``except`` for the clock_tree comparison, since each adds a
-sink.
+and its new functions are mapped by hand onto spares of the nearest clusters whose kinds
+fit, reading nets that the signed-off netlist already has. The spares' inputs leave
+their tie nets and join those nets, and their outputs drive the new loads. A spare flop
+takes its clock from the nearest fabric or core leaf net of its register's domain, and
+scan_en and the nearest link of a chain of that domain. A spare clock gate takes its
+clock only from a net below a first-row gate, never from a net between a clock port and
+a gate, which would then be trunk under rule 1, so a new enable in the fabric domain is
+a hold mux. Only the touched nets are routed again, on M1 to M5, and every other wire is
+kept as it was. Sign-off compares the result with the signed-off block under a [frozen]
+table that keeps the base layers, pins, pin order, outline and every layer from V5 up.
+
+ECO 1
+-----
+
+ECO 1 is the first such change, made on release 1.2's block. A supported write to a
+read-only register (ID, STATUS, TILES_DONE, GROUPS_DONE, LAST_PASS_CYCLES or
+LAST_TILE_TAG) now sets ERROR bit 1, which is cleared by writing 1 to it and reset by
+fabric_rst_n, and ID reads 0x57474502, revision 0x02 (interface specification,
+"Registers" and "Error flags"). Nothing else changes at the registers: the write keeps
+its OKAY response, ERROR bit 0 behaves as before, and a firmware that never writes a
+read-only register sees only the new ID.
+
+The change uses 15 spares in the two clusters beside the register file, listed with
+every pin in ``eco/1/connections.tsv``:
+
+======== ================================================= ================================
+cluster  spares                                            function
+======== ================================================= ================================
+c69      SDFHx1_0, NAND2x1_0 to _2, NOR2x1_0 and _1,       the flag, its set, clear and
+         OAI21x1_0, AOI21x1_0                              reset
+c19      NAND2x1_0 and _1, NOR2x1_0, AOI22x1_0, INVx2_0    read data bits 0 and 1 (the ID
+         and _1, AOI21x1_0                                 revision and ERROR bit 1)
+======== ================================================= ================================
+
+The flag is clocked from fabric_clk_leaf1 and sits on scan chain 0 between tiles_done[7]
+and read_data[30], so chain 0 has 146 flops and the block 9,081. The other 2,065 spares
+stay free.
+
+Masks
+~~~~~
+
+The ECO 1 block's GDS differs from release 1.2's on M1 to M5 and V1 to V4 only. Each
+layer of the two files was compared by one XOR in KLayout (``make mask-diff``,
+``tests/scripts/mask_diff.py``), which gave the following shapes of difference in run
+eco1-1:
+
+====== ================ ============================
+layer  shapes differing area of difference (um2)
+====== ================ ============================
+M1     54               0.0096
+V1     191              0.0619
+M2     1,674            3.0463
+V2     656              0.2125
+M3     1,357            6.0262
+V3     139              0.0600
+M4     217              2.3786
+V4     8                0.0046
+M5     13               0.1704
+====== ================ ============================
+
+Every base layer (well, fin, gate, active, the implants, LIG, LISD and V0) and every
+layer from V5 up read 0, and the LEF is release 1.2's byte for byte. A chip that has
+ordered release 1.2's base masks therefore orders new M1 to M5 and V1 to V4 masks only.
 
 What was run
 ------------

@@ -146,20 +146,20 @@ block (revision 0x01) ignores a write to a read-only register. ECO 1 (revision 0
 a change in the metal layers only, records such a write in ERROR bit 1. The table
 gives revision 0x02, and the base block differs only where noted.
 
-======= ================== ====== ========= ====================================================
-address name               access reset     fields
-======= ================== ====== ========= ====================================================
+======= ================== ====== ========== ====================================================
+address name               access reset      fields
+======= ================== ====== ========== ====================================================
 0x000   ID                 RO     0x57474502 identification; [7:0] revision (0x01 in the base block)
-0x004   CONTROL            RW     0         [0] enable; [1] clear counters (write 1, reads 0)
-0x008   STATUS             RO               [0] core in reset; [1] busy; [2] idle; [3] enable as
-                                            seen by the core
-0x00C   ERROR              RW1C   0         [0] an access got an ERROR response; [1] a write to
-                                            a read-only register (reads 0 in the base block)
-0x010   TILES_DONE         RO     0         tiles added in since reset or clear
-0x014   GROUPS_DONE        RO     0         group-end tiles added in since reset or clear
-0x018   LAST_PASS_CYCLES   RO     0         pass cycles of the last tile added in
-0x01C   LAST_TILE_TAG      RO     0         tag of the last tile added in
-======= ================== ====== ========= ====================================================
+0x004   CONTROL            RW     0          [0] enable; [1] clear counters (write 1, reads 0)
+0x008   STATUS             RO                [0] core in reset; [1] busy; [2] idle; [3] enable as
+                                             seen by the core
+0x00C   ERROR              RW1C   0          [0] an access got an ERROR response; [1] a write to
+                                             a read-only register (reads 0 in the base block)
+0x010   TILES_DONE         RO     0          tiles added in since reset or clear
+0x014   GROUPS_DONE        RO     0          group-end tiles added in since reset or clear
+0x018   LAST_PASS_CYCLES   RO     0          pass cycles of the last tile added in
+0x01C   LAST_TILE_TAG      RO     0          tag of the last tile added in
+======= ================== ====== ========== ====================================================
 
 A tile is added in once all its sums are in the partial store. TILES_DONE,
 GROUPS_DONE, LAST_PASS_CYCLES and LAST_TILE_TAG are updated within 24 fabric cycles

@@ -425,8 +425,10 @@ The flag is clocked from ``fabric_clk_leaf1``, the leaf net of tiles_done[7], 5 
 which then serves 20 registers. It takes scan_en from ``net9289`` (tiles_done[7]'s) and
 goes into chain 0 between tiles_done[7] and read_data[30]. That link was the
 tiles_done[7] QN net, which already crossed 10 um, and the flag sits beside it. Chain 0
-then has 146 flops. Placement-based estimates gave the flag's D input +35 ps of hold at
-the worst corner, and the scan links +18 and +25 ps, so no hold cell is planned.
+then has 146 flops. Before the route, with the new nets unwired and release 1.2's
+parasitics, the flag's D input had +23.5 ps of hold at FF, its scan input +25.8 ps and the
+link from the flag to read_data[30] +7.5 ps, against the block's +9.7 ps. Wire only adds to
+those delays, so no hold cell is planned.
 
 Nets and route
 ~~~~~~~~~~~~~~
@@ -434,12 +436,17 @@ Nets and route
 The change touches 38 nets: 15 new ones, 17 existing nets that gain or lose a pin (the
 fabric_clk leaf and the scan_en net among them), and six tie nets that lose the pins of
 the used spares. All 38 lie on M1 to M5 in release 1.2, so a route of these nets alone
-changes no mask above M5. No core_clk net is among them. Only these nets are routed, on
-M1 to M5. Every other net's wire is held as it stands by setting its paths FIXED, which
-kept the clock trunk unchanged through release 1.2's timing ECO. The route script checks
-afterwards that every other net, every special net and every instance is as it was. An
-antenna repair, if one is needed, may only add wire, since the rules forbid a new diode.
-The [frozen] figure nets_rerouted is therefore held to 38.
+changes no mask above M5. No core_clk net is among them, and fabric_clk_leaf1 is the one
+clock net. The 17 existing nets are routed again whole, so the endpoints on them are timed
+anew by sign-off. Only the 38 nets are routed, on M2 to M5 (the router's lowest layer is
+M2, and the pins are on M1). The router leaves a net without guides alone and keeps a
+FIXED wire as it stands, so the wires within 10 um of the touched nets' guides are set
+FIXED and the others are taken out for the route and written back afterwards, since a
+route with all 80,000 wires in place needs over 30 GB. The route script then checks that
+every other net, every special net and every instance is as it was, and that each new
+shape lies 5 um inside the held region. The kit has no antenna rules, and a repair could
+only have added wire, since the rules forbid a new diode. The [frozen] figure
+nets_rerouted is therefore held to 38.
 
 Checks afterwards
 ~~~~~~~~~~~~~~~~~

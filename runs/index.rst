@@ -50,6 +50,7 @@ route-2   035086b*   trunk session, route n/a        n/a        n/a       n/a   
 full-14   879b3af    SIGNOFF FAIL, clocks +10.4      0          +5.1      0          0         28,879     full-14.rst
 clock-4   d59b7dc*   tree step trial      -0.1       -0.000     +10.0     n/a        n/a       n/a        clock-4.rst
 full-15   d59b7dc    ECO, SIGNOFF PASS    +10.1      0          +9.7      0          0         28,881     full-15.rst
+eco1-1    a21eb4e*   ECO 1, s/o (record)  +10.1      0          +9.7      n/a        0         28,881     eco1-1.rst
 ========= ========== ==================== ========== ========== ========= ========== ========= ========== ====================
 
 CI (`.ci/run` on a fresh clone with an empty HOME) took 15 min 23 s at e67ff36, with
