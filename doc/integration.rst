@@ -4,14 +4,16 @@ Integration notes
 Croaker-WGE is delivered as one hard block, ``croaker_wge``, that the chip places 48
 times. It is a flat ASAP7 block with 14 SRAM macros inside, its fill and drain ports face
 the tile DMA on the west edge, and everything else enters from the south edge. The
-current release is 1.2, the block of run full-15 after its timing ECO (built from an
-empty folder at commit d59b7dc and signed off there with --record, and with --release in
-a run of its own). It keeps release 1.1's outline and pins, shape for shape, and adds the
-spare cells below. The figures on this page are those of release 1.1, the block of run
-full-11 after its timing ECO (commit 84e6457), unless a line names release 1.2 or another
-run; release 1.2's own figures are in runs/full-15.rst. The sign-off command passed on
-both, and our rule report reads 0 on all three manufacturability rules on both (see the
-last section).
+current release is 1.3, release 1.2's block with ECO 1, a change in the metal layers only
+(see "ECO 1" below). Its closing run full-16 rebuilt release 1.2's block from an empty
+folder at commit 643ea17, made ECO 1 on it and signed off both, with --record and with
+--release in runs of their own. Release 1.3 keeps release 1.2's base layers, outline,
+pins and LEF, and release 1.2 kept release 1.1's outline and pins, shape for shape, and
+added the spare cells below. The figures on this page are those of release 1.1, the
+block of run full-11 after its timing ECO (commit 84e6457), unless a line names a later
+release or another run; release 1.2's own figures are in runs/full-15.rst and release
+1.3's in runs/full-16.rst. The sign-off command passed on each, and our rule report
+reads 0 on all three manufacturability rules on each (see the last section).
 
 Outline and pins
 ----------------
@@ -330,8 +332,8 @@ Masks
 
 The ECO 1 block's GDS differs from release 1.2's on M1 to M5 and V1 to V4 only. Each
 layer of the two files was compared by one XOR in KLayout (``make mask-diff``,
-``tests/scripts/mask_diff.py``), which gave the following shapes of difference in run
-eco1-1:
+``tests/scripts/mask_diff.py``), which gave the following shapes of difference in runs
+eco1-1 and full-16 alike:
 
 ====== ================ ============================
 layer  shapes differing area of difference (um2)
@@ -353,6 +355,14 @@ ordered release 1.2's base masks therefore orders new M1 to M5 and V1 to V4 mask
 
 What was run
 ------------
+
+Run full-16 rebuilt release 1.2's block from an empty folder at 643ea17 and made ECO 1
+on it in one ``make signoff`` invocation, which ended with exit 0. Sign-off passed on
+both blocks with --record and, in runs of their own, with --release. On the ECO 1 block
+the [frozen] comparison found no cell added, removed, moved or resized and 38 nets
+rerouted, setup and hold stayed at +10.1 and +9.7 ps, and every own check passed, the
+mask difference and the spare report with its used spares among them
+(runs/full-16.rst).
 
 Run full-15 built release 1.2 from an empty folder at d59b7dc in one ``make signoff``
 invocation, which ended with exit 0; sign-off passed with --record and, in a run of its

@@ -3,7 +3,9 @@ Runs
 
 One line per run that decided something. Timing is at the slow corner in func mode.
 Area is the standard-cell area plus the SRAMs; from full-12 on it includes the spare
-cells (260.8 um2 in full-12, 272.6 um2 in full-13, 286.9 um2 in full-14 and full-15).
+cells (260.8 um2 in full-12, 272.6 um2 in full-13, 286.9 um2 in full-14 to full-16). The
+rows eco1-1 and full-16 are the ECO 1 block; full-16 also rebuilt release 1.2's block,
+whose figures are full-15's.
 
 ========= ========== ==================== ========== ========== ========= ========== ========= ========== ====================
 run       commit     stage reached        WNS (ps)   TNS (ns)   hold (ps) overflow   DRC       area (um2) record
@@ -51,9 +53,14 @@ full-14   879b3af    SIGNOFF FAIL, clocks +10.4      0          +5.1      0     
 clock-4   d59b7dc*   tree step trial      -0.1       -0.000     +10.0     n/a        n/a       n/a        clock-4.rst
 full-15   d59b7dc    ECO, SIGNOFF PASS    +10.1      0          +9.7      0          0         28,881     full-15.rst
 eco1-1    a21eb4e*   ECO 1, s/o (record)  +10.1      0          +9.7      n/a        0         28,881     eco1-1.rst
+full-16   643ea17    ECO 1, SIGNOFF PASS  +10.1      0          +9.7      0          0         28,881     full-16.rst
 ========= ========== ==================== ========== ========== ========= ========== ========= ========== ====================
 
-CI (`.ci/run` on a fresh clone with an empty HOME) took 15 min 23 s at e67ff36, with
+At 643ea17 only CI's function half ran ahead of the landing, as ``make ci-function
+BENCH_JOBS=4`` on a fresh clone with an empty HOME beside full-16: 646 s, of which 263 s
+for the ECO 1 function checks (lock, design, bench, coverage and mutants on the patched
+copy, and the damaged patch). CI (`.ci/run` on a fresh clone with an empty HOME) took
+15 min 23 s at e67ff36, with
 nothing heavy beside it (unit benches 121 s, bench 180 s, placement 852 s; 2,080 spares
 in 80 clusters, as in full-15), 14 min 53 s at 413f335, with
 nothing heavy beside it (function checks 313 s, placement 826 s; with the pins at release
