@@ -4,8 +4,9 @@ full-16: release 1.3's closing run
 One ``make signoff THREADS=11 SIGNOFF_ARGS=--record`` invocation on a fresh clone of
 643ea17 with an empty build folder, started at 01:15:48. It rebuilt release 1.2's block
 and its timing ECO, made ECO 1 on that block, and signed off and checked both. Until
-01:30 a run of CI's function checks ran beside it on another clone (runs/index.rst), and
-nothing else ran beside it after that, except the release runs below. Both blocks ended
+01:35 a run of CI's function checks (runs/index.rst) and the last own checks of trial
+eco1-1 ran beside it in other folders, and nothing else ran beside it after that, except
+the base block's release run below from 04:18. Both blocks ended
 SIGNOFF PASS with --record, and the invocation ended with exit 0 at 04:25:22, after
 3 h 10 min, with every own check and its bad case, the views of both blocks, the pin
 comparison and both chip trials passing. The ECO 1 block is release 1.3.
@@ -165,7 +166,19 @@ wire length                      484,253 um             484,553 um
 Sign-off with --release
 -----------------------
 
-RELEASE_LINES
+Each configuration then ran with --release in a run of its own, from the main checkout
+with ``build`` linked to this run's build folder and the run's runs/signoff.csv copied
+in, so that the lock was compared. The two runs went side by side, croaker_wge from 04:18
+to 04:43 and croaker_wge_eco1 from 04:29 to about 04:55::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS croaker_wge: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  frozen       14 of 14 items passed, 186 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS croaker_wge_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Not run or weak
 ---------------

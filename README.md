@@ -43,7 +43,7 @@ an estimate. runs/full-16.rst has the record, and runs/full-15.rst release 1.2's
 
 | target | limit | release 1.3 (ECO 1 block, full-16) | release 1.2 block (full-16) |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS with --record (28 checks passed, the [frozen] comparison among them) and with --release (RELEASE_ECO1) | PASS with --record (27) and with --release (RELEASE_BASE) |
+| sign-off | SIGNOFF PASS | PASS with --record (28 checks passed, the [frozen] comparison among them) and with --release (30 passed, the lock, the record and the [frozen] comparison among them) | PASS with --record (27) and with --release (29, the lock and the record among them) |
 | metal-only change ([frozen]) | no cell added, removed, moved or resized; at most 38 nets rerouted; V5 and above, base layers, pins and outline unchanged | 0, 0, 0, 0; 38 nets (none on core_clk); 0 changes on every kept layer | n/a |
 | equivalence with the resynthesised patched RTL, and the RTL check | pass | pass (the spare flop paired with read_only_flag) | pass with its own synthesis |
 | core clock setup, every mode and corner | >= 0 | +10.1 ps at func SS | +10.1 ps |
