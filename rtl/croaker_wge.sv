@@ -47,12 +47,14 @@ module croaker_wge #(
 
   // Core reset
   logic core_rst;
+  logic port_rst;
 
   core_reset_sync u_core_reset_sync (
     .clk       (core_clk),
     .rst_n_in  (core_rst_n),
     .test_mode (test_mode),
-    .rst       (core_rst)
+    .rst       (core_rst),
+    .port_rst  (port_rst)
   );
 
   // First-row clock gates
@@ -164,6 +166,7 @@ module croaker_wge #(
     .clk             (core_clk),
     .gclk            (loader_gclk),
     .rst             (core_rst),
+    .port_rst        (port_rst),
     .engine_enable   (engine_enable),
     .clock_request   (loader_clock_request),
     .fill_valid      (fill_valid),
@@ -416,6 +419,7 @@ module croaker_wge #(
   partial_unit u_partial (
     .clk               (partial_gclk),
     .rst               (core_rst),
+    .port_rst          (port_rst),
     .sum_valid         (sum_valid),
     .sum_data          (sum_data),
     .sum_offset        (sum_offset),

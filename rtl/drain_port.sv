@@ -2,6 +2,7 @@
 module drain_port (
   input  logic         clk,
   input  logic         rst,
+  input  logic         port_rst,
   input  logic         capture,
   input  logic [511:0] capture_row,
   input  logic         capture_last,
@@ -46,16 +47,20 @@ module drain_port (
   // Output register. drain_ready reaches the hold enable through one gate, because a
   // registered ready would decide one cycle too late whether the beat was taken.
   logic advance;
+  logic drain_valid_q;
 
-  assign advance = ~drain_valid | drain_ready;
+  assign advance = ~drain_valid_q | drain_ready;
+
+  // The pin falls with port_rst, the edge before the reset clears the flop
+  assign drain_valid = drain_valid_q & ~port_rst;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      drain_valid <= 1'b0;
+      drain_valid_q <= 1'b0;
       drain_last <= 1'b0;
     end
     else if (advance) begin
-      drain_valid <= row_valid;
+      drain_valid_q <= row_valid;
       drain_last <= next_last;
     end
   end
@@ -88,7 +93,7 @@ module drain_port (
       done <= 1'b0;
     end
     else begin
-      done <= drain_valid & drain_ready & drain_last;
+      done <= drain_valid_q & drain_ready & drain_last;
     end
   end
 

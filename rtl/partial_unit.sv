@@ -6,6 +6,7 @@
 module partial_unit (
   input  logic         clk,
   input  logic         rst,
+  input  logic         port_rst,
   input  logic         sum_valid,
   input  logic [511:0] sum_data,
   input  logic [4:0]   sum_offset,
@@ -455,6 +456,7 @@ module partial_unit (
   drain_port u_drain (
     .clk          (clk),
     .rst          (rst),
+    .port_rst     (port_rst),
     .capture      (read_pending),
     .capture_row  (drain_word),
     .capture_last (read_last),

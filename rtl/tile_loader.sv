@@ -8,6 +8,7 @@ module tile_loader (
   input  logic         clk,
   input  logic         gclk,
   input  logic         rst,
+  input  logic         port_rst,
   input  logic         engine_enable,
   output logic         clock_request,
 
@@ -56,6 +57,7 @@ module tile_loader (
 
   // Fill port registers
   logic         fill_valid_q;
+  logic         fill_ready_q;
   logic         ready_presented;
   logic [127:0] fill_data_q;
   logic         fill_ready_next;
@@ -75,14 +77,17 @@ module tile_loader (
     end
   end
 
+  // The pin falls with port_rst, the edge before the reset clears the flop
+  assign fill_ready = fill_ready_q & ~port_rst;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       ready_presented <= 1'b0;
-      fill_ready      <= 1'b0;
+      fill_ready_q    <= 1'b0;
     end
     else begin
       ready_presented <= fill_ready;
-      fill_ready      <= fill_ready_next;
+      fill_ready_q    <= fill_ready_next;
     end
   end
 
@@ -460,7 +465,7 @@ module tile_loader (
             fill_ready_next = ~mask_any_next & header_ok;
           end
           else begin
-            case ({stream_beat, fill_ready})
+            case ({stream_beat, fill_ready_q})
               2'b00:   fill_ready_next = 1'b1;
               2'b11:   fill_ready_next = stream_count < 9'd308;
               default: fill_ready_next = stream_count < 9'd309;
@@ -477,7 +482,7 @@ module tile_loader (
           if (tile_ends) begin
             fill_ready_next = header_ok;
           end
-          else if (fill_ready) begin
+          else if (fill_ready_q) begin
             // Ready is only held high for the last kernel-map beat, so a beat taken
             // now always ends the tile and none can be in flight here.
             fill_ready_next = ~more_after_one & header_ok;

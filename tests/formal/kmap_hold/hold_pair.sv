@@ -36,7 +36,7 @@ module hold_pair #(
 
   always_comb begin
     if (started) begin
-      // every use of the counter in tile_loader.sv: lines 359, 371, 380, 512, 541
+      // every use of the counter in tile_loader.sv: lines 364, 376, 385, 517, 546
       assert ((real_words != 2'd0) == (mutant_words != 2'd0));
       assert ((real_words == 2'd2) == (mutant_words == 2'd2));
       // state map: real 1 stands for mutant 3, 0 and 2 for themselves

@@ -52,6 +52,7 @@ module partial_tb;
   partial_unit dut (
     .clk               (gclk),
     .rst               (rst),
+    .port_rst          (rst),
     .sum_valid         (sum_valid),
     .sum_data          (sum_data),
     .sum_offset        (sum_offset),
@@ -87,6 +88,7 @@ module partial_tb;
   partial_unit free_copy (
     .clk               (clk),
     .rst               (rst),
+    .port_rst          (rst),
     .sum_valid         (sum_valid),
     .sum_data          (sum_data),
     .sum_offset        (sum_offset),
