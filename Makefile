@@ -17,15 +17,12 @@ include flow/flow.mk
 include tests/checks.mk
 include flow/views.mk
 include flow/eco.mk
-include eco/1/eco1.mk
-include eco/1/layout.mk
-include eco/1/checks.mk
 include flow/report.mk
 
 SYNTH_NETLIST := $(RESULTS)/1_2_yosys.v
 PLACED_DB := $(RESULTS)/3_5_place_dp.odb
 
-.PHONY: ci ci-function ci-layout lock model-test cases unit formal bench early size floorplan-check signoff
+.PHONY: ci ci-function ci-layout lock model-test cases unit formal bench-src bench early size floorplan-check signoff
 
 # The function checks and the placement run side by side: the flow takes THREADS
 # threads and the bench the cores left, each part printing its steps' times.
@@ -34,7 +31,7 @@ ci:
 	$(MAKE) -j2 --output-sync=recurse ci-function ci-layout BENCH_JOBS=6
 
 ci-function:
-	@for step in lock model-test unit formal bench eco1-function; do \
+	@for step in lock model-test unit formal bench; do \
 	  start=$$SECONDS; $(MAKE) -j1 --no-print-directory $$step || exit 1; \
 	  echo "ci: $$step took $$((SECONDS - start)) s"; \
 	done
@@ -63,8 +60,20 @@ unit:
 formal:
 	tests/formal/kmap_hold/run.sh build/formal/kmap_hold
 
+# The top-level bench is locked at the specification's first register revision.
+# Its register changes since are a patch, applied to the copy that design.json
+# names; the build fails if the patch does not apply exactly.
+BENCH_SRC := build/bench
+bench-src:
+	rm -rf $(BENCH_SRC).new
+	mkdir -p $(BENCH_SRC).new/tb
+	cp tb/croaker_wge_tb.sv $(BENCH_SRC).new/tb/
+	patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(BENCH_SRC).new < tests/bench/croaker_wge_tb.patch
+	rm -rf $(BENCH_SRC)
+	mv $(BENCH_SRC).new $(BENCH_SRC)
+
 # Top-level bench and mutants, judged by the sign-off command
-bench:
+bench: bench-src
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(BENCH_JOBS) --out build/signoff/function
 
 # Placed-database checks
@@ -87,22 +96,11 @@ early: place
 # does not keep the others from their figures (full-3 stopped at the clock tree).
 # The rule report, the table of hold-repair cells and the hand-off views are then
 # written from the block that was judged.
-# ECO 1 starts from the timing ECO's block once that is done. It is built and
-# checked beside the base block's sign-off, on the cores that the base leaves
-# (ECO1_THREADS), and signed off once the base's sign-off has written its record,
-# beside its own views, which follow the base's, whose LEF they must equal.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_ARGS ?=
-signoff: final
+signoff: final bench-src
 	status=0; variant=eco; \
 	$(MAKE) eco || { status=1; variant=base; echo "signoff: the ECO failed, judging the routed block before it"; }; \
-	$(MAKE) -k -j2 --output-sync=recurse signoff-base signoff-eco1 SIGNOFF_VARIANT=$$variant || status=1; \
-	$(MAKE) -k -j2 --output-sync=recurse signoff-eco1-judge views-eco1 || status=1; \
-	exit $$status
-
-.PHONY: signoff-base signoff-eco1 signoff-eco1-judge
-signoff-base:
-	status=0; variant=$(SIGNOFF_VARIANT); \
 	results=$(BUILD_DIR)/results/asap7/croaker_wge/$$variant; \
 	signoff run $(CONFIG) -D variant=$$variant -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k checks CHECK_DB=$$results/6_final.odb CHECK_SPEF=$$results/6_final.spef \
@@ -111,10 +109,3 @@ signoff-base:
 	$(MAKE) -k hold-table hold-table-bad || status=1; \
 	$(MAKE) -k views VIEWS_DB=$$results/6_final.odb VIEWS_STAGE= || status=1; \
 	exit $$status
-
-signoff-eco1:
-	$(MAKE) eco1 eco1-synth eco1-src
-	$(MAKE) -k checks-eco1
-
-signoff-eco1-judge:
-	signoff run $(ECO1_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)

@@ -53,7 +53,7 @@
   "bench": {
     "top": "croaker_wge_tb",
     "files": [
-      "tb/croaker_wge_tb.sv"
+      "build/bench/tb/croaker_wge_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -1,5 +1,6 @@
 # ECO 1: the patched sources, their synthesis and the function checks
-# Included by the top Makefile after flow/flow.mk, whose stage keys these targets share.
+# The top Makefile includes it at commit 643ea17, after flow/flow.mk, whose stage
+# keys these targets share. The block of release 1.4 has the change in its RTL.
 ECO1_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 ECO1_SRC = $(abspath $(BUILD_DIR)/../eco1/src)
 ECO1_CONFIG = signoff/croaker_wge_eco1.toml

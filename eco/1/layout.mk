@@ -1,5 +1,5 @@
 # ECO 1 on release 1.2's signed-off block, as the flow variant eco1
-# Included by the top Makefile after flow/eco.mk. The start is the timing ECO's
+# The top Makefile includes it at commit 643ea17, after flow/eco.mk. The start is the timing ECO's
 # block, which release 1.2 signed off; eco1_edit.tcl makes the connections of
 # eco/1/connections.tsv, eco1_route.tcl routes the touched nets alone, and the
 # flow's final report and GDS merge then run on the result.

@@ -4,7 +4,7 @@
 #   tests/scripts/four_state.sh [--build DIR] [--rtl "FILES"] [TEST ...]
 #
 # TEST defaults to registers and each reset alone in mid-traffic, run side by side.
-# --rtl replaces the design's files.
+# --rtl replaces the design's files. The bench is the one that design.json names.
 set -uo pipefail
 
 root="$(cd "$(dirname "$0")/../.." && pwd)"
@@ -43,7 +43,8 @@ with open(sys.argv[1], "w") as handle:
 EOF
   rtl="$rtl $build/kit_cells.v models/fakeram7_256x32.sv models/fakeram7_64x256.sv models/fakeram7_2048x39.sv"
 fi
-for file in $rtl tb/croaker_wge_tb.sv tests/scripts/four_state_monitor.sv; do
+bench=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))") || exit 1
+for file in $rtl $bench tests/scripts/four_state_monitor.sv; do
   if [ ! -f "$file" ]; then
     echo "FAIL: no file $file"
     exit 1
@@ -52,7 +53,7 @@ done
 
 # Assertions are left to the Verilator runs, because Icarus has no $past
 if ! iverilog -g2012 -gno-assertions -o "$build/bench.vvp" -s croaker_wge_tb -s four_state_monitor \
-    $rtl tb/croaker_wge_tb.sv tests/scripts/four_state_monitor.sv > "$build/compile.log" 2>&1; then
+    $rtl $bench tests/scripts/four_state_monitor.sv > "$build/compile.log" 2>&1; then
   cat "$build/compile.log"
   echo "FAIL: Icarus could not build the bench"
   exit 1

@@ -5,14 +5,14 @@
 #
 # --windows replaces the two runs' bench arguments (a line "idle ARGS" and a line
 # "workload ARGS"). Without --spef the parasitics are estimated from placement.
-# --bench names another copy of the top-level bench, such as a patched one.
+# The bench is the one that design.json names, unless --bench names another.
 set -uo pipefail
 
 root="$(cd "$(dirname "$0")/../.." && pwd)"
 build="$root/build/checks/idle_ratio"
 windows=""
 spef=""
-bench="tb/croaker_wge_tb.sv"
+bench=""
 while [ $# -gt 1 ]; do
   case "$1" in
     --build) build="$2"; shift 2 ;;
@@ -29,6 +29,13 @@ fi
 design="$(cd "$(dirname "$1")" && pwd)/$(basename "$1")"
 build="$(mkdir -p "$build" && cd "$build" && pwd)"
 cd "$root" || exit 1
+if [ -z "$bench" ]; then
+  bench=$(python3 -c "import json; print(json.load(open('design.json'))['bench']['files'][0])") || exit 1
+fi
+if [ ! -f "$bench" ]; then
+  echo "FAIL: no bench $bench"
+  exit 1
+fi
 limit=15
 
 # Bench arguments of each run

@@ -170,10 +170,14 @@ module control_tb;
   endtask
 
   // Register model, updated at the edges where the slave acts
-  localparam logic [31:0] ID_VALUE = 32'h5747_4501;
+  localparam logic [31:0] ID_VALUE = 32'h5747_4502;
 
-  logic model_enable = 1'b0;
-  logic model_error = 1'b0;
+  logic       model_enable = 1'b0;
+  logic [1:0] model_error = 2'b00;
+
+  function automatic logic read_only_address(input logic [11:0] addr);
+    return addr[11:5] == 0 && addr[1:0] == 2'd0 && addr[4:2] != 3'd1 && addr[4:2] != 3'd3;
+  endfunction
 
   // Transfer list and bus master
   localparam int MAX_TRANSFERS = 8192;
@@ -199,6 +203,10 @@ module control_tb;
   logic   foreign_phase = 1'b0;
   logic   foreign_ready = 1'b1;
 
+  // While set, every cycle without a listed transfer carries an untracked write to a read-only register
+  logic        reset_writes = 1'b0;
+  logic [11:0] read_only_addr [6] = '{12'h000, 12'h008, 12'h010, 12'h014, 12'h018, 12'h01C};
+
   assign ahb_hready = foreign_phase ? foreign_ready : ahb_hreadyout;
 
   function automatic integer push(input logic select, input logic [1:0] trans, input logic write,
@@ -223,7 +231,7 @@ module control_tb;
       case (addr[4:2])
         3'd0: value = ID_VALUE;
         3'd1: value = {31'd0, model_enable};
-        3'd3: value = {31'd0, model_error};
+        3'd3: value = {30'd0, model_error};
         default: exact = 1'b0;
       endcase
     end
@@ -231,7 +239,7 @@ module control_tb;
 
   task automatic model_fabric_reset();
     model_enable = 1'b0;
-    model_error  = 1'b0;
+    model_error  = 2'b00;
   endtask
 
   always @(posedge fabric_clk) begin : master
@@ -298,8 +306,8 @@ module control_tb;
           if (t_addr[data_id][11:5] == 0 && t_addr[data_id][4:2] == 3'd1) begin
             model_enable = t_wdata[data_id][0];
           end
-          if (t_addr[data_id][11:5] == 0 && t_addr[data_id][4:2] == 3'd3 && t_wdata[data_id][0]) begin
-            model_error = 1'b0;
+          if (t_addr[data_id][11:5] == 0 && t_addr[data_id][4:2] == 3'd3) begin
+            model_error = model_error & ~t_wdata[data_id][1:0];
           end
         end
         else begin
@@ -322,9 +330,13 @@ module control_tb;
           data_id    = address_id;
           data_cycle = 0;
           if (t_select[address_id]) begin
+            // The data phase above has already applied any clear, so a set at this edge wins
             if (t_size[address_id] != 3'd2 || t_addr[address_id][1:0] != 2'd0) begin
               t_error[address_id] = 1'b1;
-              model_error = 1'b1;
+              model_error[0] = 1'b1;
+            end
+            else if (t_write[address_id] && read_only_address(t_addr[address_id])) begin
+              model_error[1] = 1'b1;
             end
             else if (!t_write[address_id]) begin
               model_read(t_addr[address_id], value, exact);
@@ -352,6 +364,13 @@ module control_tb;
       ahb_hwrite <= t_write[address_id];
       ahb_haddr  <= t_addr[address_id];
       ahb_hsize  <= t_size[address_id];
+    end
+    else if (reset_writes) begin
+      ahb_hsel   <= 1'b1;
+      ahb_htrans <= 2'b10;
+      ahb_hwrite <= 1'b1;
+      ahb_haddr  <= read_only_addr[fabric_edge % 6];
+      ahb_hsize  <= 3'd2;
     end
     else begin
       ahb_hsel   <= random_word() % 2;
@@ -774,6 +793,19 @@ module control_tb;
     end
   endtask
 
+  // Sets ERROR bits from zero: bit 0 by a misaligned read, bit 1 by a write to ID
+  task automatic set_error(input logic [1:0] bits);
+    integer id;
+    if (bits[0]) begin
+      id = push(1'b1, 2'b10, 1'b0, 12'h001, 3'd2, 32'd0);
+      wait_done(id);
+    end
+    if (bits[1]) begin
+      write_register(12'h000, 32'd0);
+    end
+    expect_register(12'h00C, {30'd0, bits}, "ERROR before a case");
+  endtask
+
   // Random reads and writes of every kind
   task automatic random_traffic(input integer count);
     integer n;
@@ -819,6 +851,9 @@ module control_tb;
 
   logic [31:0] data;
   integer      step;
+  logic [11:0] unlisted_addr [6] = '{12'h020, 12'h03C, 12'h100, 12'h108, 12'h810, 12'hFFC};
+  logic [1:0]  meet_before [6] = '{2'b10, 2'b11, 2'b01, 2'b01, 2'b11, 2'b10};
+  logic [31:0] meet_after [6] = '{32'h2, 32'h2, 32'h2, 32'h1, 32'h1, 32'h1};
   integer      held_cycles;
   integer      id_a;
   integer      id_b;
@@ -883,6 +918,9 @@ module control_tb;
     expect_register(12'h008, 32'h0000_000C, "STATUS after write");
     expect_register(12'h010, 32'd0, "TILES_DONE after write");
     expect_register(12'h004, 32'd1, "CONTROL after unlisted write");
+    expect_register(12'h00C, 32'h0000_0002, "ERROR after read-only writes");
+    write_register(12'h00C, 32'h0000_0002);
+    expect_register(12'h00C, 32'd0, "ERROR after clearing bit 1");
 
     // Back-to-back write then read of the same register
     id_a = push(1'b1, 2'b10, 1'b1, 12'h004, 3'd2, 32'd0);
@@ -965,6 +1003,114 @@ module control_tb;
       fail("event_queue_full never held back an event");
     end
 
+    // ERROR bit 1 from each read-only register in turn, with nothing else changed
+    for (step = 0; step < 6; step = step + 1) begin
+      read_register(read_only_addr[step], data);
+      id_a = push(1'b1, 2'b10, 1'b1, read_only_addr[step], 3'd2, ~data);
+      wait_done(id_a);
+      if (t_error[id_a]) begin
+        fail("read-only write answered with ERROR");
+      end
+      expect_register(12'h00C, 32'h0000_0002, $sformatf("ERROR after a write to 0x%03h", read_only_addr[step]));
+      expect_register(read_only_addr[step], data, "read-only register after its write");
+      expect_register(12'h000, ID_VALUE, "ID after a read-only write");
+      expect_register(12'h004, 32'd1, "CONTROL after a read-only write");
+      expect_register(12'h008, 32'h0000_000C, "STATUS after a read-only write");
+      check_counters("read-only write");
+      if (engine_enable !== 1'b1) begin
+        fail("engine_enable changed by a read-only write");
+      end
+      write_register(12'h00C, 32'h0000_0002);
+      expect_register(12'h00C, 32'd0, "ERROR after clearing bit 1");
+    end
+
+    // Transfers that leave bit 1 alone
+    write_register(12'h004, 32'd1);
+    write_register(12'h00C, 32'h0000_0000);
+    write_register(12'h00C, 32'hFFFF_FFFD);
+    foreach (unlisted_addr[index]) begin
+      write_register(unlisted_addr[index], 32'hFFFF_FFFF);
+    end
+    for (step = 0; step < 6; step = step + 1) begin
+      read_register(read_only_addr[step], data);
+    end
+    id_a = push(1'b0, 2'b10, 1'b1, 12'h000, 3'd2, 32'd0);
+    id_b = push(1'b1, 2'b00, 1'b1, 12'h008, 3'd2, 32'd0);
+    id_c = push(1'b1, 2'b01, 1'b1, 12'h010, 3'd2, 32'd0);
+    id_d = push(1'b1, 2'b10, 1'b1, 12'h014, 3'd1, 32'd0);
+    wait_done(id_d);
+    expect_register(12'h00C, 32'h0000_0001, "ERROR after writes that leave bit 1 alone");
+    id_a = push(1'b1, 2'b10, 1'b1, 12'h018, 3'd0, 32'd0);
+    id_b = push(1'b1, 2'b10, 1'b1, 12'h01D, 3'd2, 32'd0);
+    id_c = push(1'b1, 2'b11, 1'b1, 12'h002, 3'd2, 32'd0);
+    id_d = push(1'b1, 2'b10, 1'b1, 12'h008, 3'd3, 32'd0);
+    wait_done(id_d);
+    if (!t_error[id_a] || !t_error[id_b] || !t_error[id_c] || !t_error[id_d]) begin
+      fail("unsupported writes to read-only registers were not all answered with ERROR");
+    end
+    expect_register(12'h00C, 32'h0000_0001, "ERROR after unsupported writes to read-only registers");
+    check_counters("unsupported writes");
+    write_register(12'h00C, 32'h0000_0001);
+    expect_register(12'h00C, 32'd0, "ERROR after clearing bit 0");
+
+    // A read of ERROR directly behind a read-only write
+    id_a = push(1'b1, 2'b10, 1'b1, 12'h014, 3'd2, 32'hFFFF_FFFF);
+    id_b = push(1'b1, 2'b11, 1'b0, 12'h00C, 3'd2, 32'd0);
+    wait_done(id_b);
+    if (t_rdata[id_b] !== 32'h0000_0002) begin
+      fail($sformatf("ERROR read directly after a read-only write returned 0x%08h", t_rdata[id_b]));
+    end
+
+    // Writing 0 keeps both bits, then 0x1, 0x2 and 0x3 each with a read directly behind
+    id_a = push(1'b1, 2'b10, 1'b0, 12'h006, 3'd2, 32'd0);
+    id_b = push(1'b1, 2'b10, 1'b1, 12'h00C, 3'd2, 32'd0);
+    id_c = push(1'b1, 2'b10, 1'b1, 12'h00C, 3'd2, 32'hFFFF_FFFC);
+    id_d = push(1'b1, 2'b10, 1'b0, 12'h00C, 3'd2, 32'd0);
+    wait_done(id_d);
+    if (t_rdata[id_d] !== 32'h0000_0003) begin
+      fail($sformatf("ERROR after writing 0 to both bits returned 0x%08h", t_rdata[id_d]));
+    end
+    id_a = push(1'b1, 2'b10, 1'b1, 12'h00C, 3'd2, 32'h0000_0001);
+    id_b = push(1'b1, 2'b10, 1'b0, 12'h00C, 3'd2, 32'd0);
+    wait_done(id_b);
+    if (t_rdata[id_b] !== 32'h0000_0002) begin
+      fail($sformatf("ERROR after writing 0x1 returned 0x%08h", t_rdata[id_b]));
+    end
+    expect_register(12'h00C, 32'h0000_0002, "ERROR bit 1 kept by writing 0x1");
+    id_a = push(1'b1, 2'b10, 1'b0, 12'h00D, 3'd2, 32'd0);
+    id_b = push(1'b1, 2'b10, 1'b1, 12'h00C, 3'd2, 32'h0000_0002);
+    id_c = push(1'b1, 2'b10, 1'b0, 12'h00C, 3'd2, 32'd0);
+    wait_done(id_c);
+    if (t_rdata[id_c] !== 32'h0000_0001) begin
+      fail($sformatf("ERROR after writing 0x2 returned 0x%08h", t_rdata[id_c]));
+    end
+    expect_register(12'h00C, 32'h0000_0001, "ERROR bit 0 kept by writing 0x2");
+    id_a = push(1'b1, 2'b10, 1'b1, 12'h000, 3'd2, 32'd0);
+    id_b = push(1'b1, 2'b10, 1'b1, 12'h00C, 3'd2, 32'h0000_0003);
+    id_c = push(1'b1, 2'b10, 1'b0, 12'h00C, 3'd2, 32'd0);
+    wait_done(id_c);
+    if (t_rdata[id_c] !== 32'd0) begin
+      fail($sformatf("ERROR after writing 0x3 returned 0x%08h", t_rdata[id_c]));
+    end
+    expect_register(12'h00C, 32'd0, "ERROR after writing 0x3");
+
+    // A set meeting a clear in one cycle: the set wins, read-only writes first, then unsupported transfers
+    for (step = 0; step < 6; step = step + 1) begin
+      set_error(meet_before[step]);
+      id_a = push(1'b1, 2'b10, 1'b1, 12'h00C, 3'd2, {30'd0, meet_before[step]});
+      id_b = push(1'b1, 2'b10, 1'b1, read_only_addr[step], (step < 3) ? 3'd2 : 3'd0, 32'hFFFF_FFFF);
+      id_c = push(1'b1, 2'b10, 1'b0, 12'h00C, 3'd2, 32'd0);
+      wait_done(id_c);
+      if (t_edge[id_b] != t_edge[id_a] + 1) begin
+        fail("set did not meet the clear");
+      end
+      if (t_rdata[id_c] !== meet_after[step]) begin
+        fail($sformatf("set against clear %0d: ERROR read 0x%08h directly after", step, t_rdata[id_c]));
+      end
+      expect_register(12'h00C, meet_after[step], $sformatf("set against clear %0d", step));
+      write_register(12'h00C, 32'h0000_0003);
+    end
+
     // Counter clear keeps the last tile registers
     write_register(12'h004, 32'h0000_0003);
     expect_register(12'h004, 32'd1, "CONTROL after clear");
@@ -1015,6 +1161,43 @@ module control_tb;
     expected_tag    = 16'd0;
     expected_pass   = 16'd0;
     check_counters("after fabric reset");
+
+    // Bit 1 set before a fabric reset, then read-only writes in every cycle of the reset
+    write_register(12'h010, 32'hFFFF_FFFF);
+    expect_register(12'h00C, 32'h0000_0002, "ERROR before the fabric reset");
+    reset_writes = 1'b1;
+    fork
+      fabric_reset_pulse(4);
+      begin
+        @(posedge fabric_rst_n);
+        reset_writes = 1'b0;
+      end
+    join
+    fabric_cycles(2);
+    expect_register(12'h00C, 32'd0, "ERROR after read-only writes during fabric reset");
+    expect_register(12'h000, ID_VALUE, "ID after read-only writes during fabric reset");
+    expect_register(12'h004, 32'd0, "CONTROL after read-only writes during fabric reset");
+    check_counters("read-only writes during fabric reset");
+
+    // A read-only write in the first cycle after a fabric reset, with ERROR read directly behind it
+    fork
+      fabric_reset_pulse(4);
+      begin
+        @(negedge fabric_rst_n);
+        id_a = push(1'b1, 2'b10, 1'b1, 12'h000, 3'd2, 32'd0);
+        id_b = push(1'b1, 2'b10, 1'b0, 12'h00C, 3'd2, 32'd0);
+      end
+    join
+    wait_done(id_b);
+    if (t_edge[id_a] != fabric_release_edge + 1) begin
+      fail("read-only write not in the first fabric cycle after the fabric reset");
+    end
+    if (t_rdata[id_b] !== 32'h0000_0002) begin
+      fail($sformatf("ERROR read 0x%08h after a read-only write in the first cycle after fabric reset", t_rdata[id_b]));
+    end
+    expect_register(12'h000, ID_VALUE, "ID after a write in the first cycle");
+    check_counters("write in the first cycle after fabric reset");
+    write_register(12'h00C, 32'h0000_0002);
     write_register(12'h004, 32'd1);
 
     // Core reset alone keeps the registers and shows in STATUS
@@ -1041,6 +1224,26 @@ module control_tb;
     expect_register(12'h004, 32'd1, "CONTROL after core reset");
     core_busy = 1'b0;
     check_counters("after core reset");
+
+    // A read-only write while the core is in reset sets bit 1 as at any other time
+    fork
+      core_reset_pulse(40);
+      begin
+        @(posedge core_rst);
+        id_a = push(1'b1, 2'b10, 1'b1, 12'h018, 3'd2, 32'hFFFF_FFFF);
+        id_b = push(1'b1, 2'b10, 1'b0, 12'h00C, 3'd2, 32'd0);
+        wait_done(id_b);
+        if (core_rst_n !== 1'b0) begin
+          fail("core reset ended before the read-only write was done");
+        end
+        if (t_rdata[id_b] !== 32'h0000_0002) begin
+          fail($sformatf("ERROR read 0x%08h after a read-only write in core reset", t_rdata[id_b]));
+        end
+      end
+    join
+    expect_register(12'h00C, 32'h0000_0002, "ERROR after a read-only write in core reset");
+    check_counters("read-only write in core reset");
+    write_register(12'h00C, 32'h0000_0002);
 
     // An event and a register access in the first cycle after a core reset
     fork
