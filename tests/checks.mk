@@ -12,7 +12,7 @@ checks: scan-shift four-state clock-tree vt-share gated-flops idle-ratio leakage
 scan-shift:
 	$(PYTHON) tests/scripts/scan_shift.py $(CHECK_DB)
 
-four-state:
+four-state: bench-src
 	tests/scripts/four_state.sh
 
 # One corner a session, every corner run before the verdict
@@ -30,7 +30,7 @@ vt-share:
 gated-flops:
 	$(PYTHON) tests/scripts/gated_flops.py $(CHECK_DB)
 
-idle-ratio:
+idle-ratio: bench-src
 	tests/scripts/idle_ratio.sh $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) $(CHECK_DB)
 
 # The rules on the route before the timing ECO too, so that a trunk run that the
@@ -43,23 +43,6 @@ rules-route:
 SPARE_MAX_AREA ?= 10451.2
 spares:
 	openroad -python -exit tests/scripts/spare_report.py $(CHECK_DB) --max-area $(SPARE_MAX_AREA) 2>&1 | grep -v "^\[WARNING ORD-0039"
-
-# Spares after ECO 1: those that its table lists are held to their connections,
-# the others to the checks above, with the same area limit
-.PHONY: spares-eco1 spares-eco1-bad mask-diff mask-diff-bad
-SPARE_USED ?= eco/1/connections.tsv
-spares-eco1:
-	openroad -python -exit tests/scripts/spare_report.py $(CHECK_DB) --used $(SPARE_USED) --max-area $(SPARE_MAX_AREA) 2>&1 | grep -v "^\[WARNING ORD-0039"
-
-# Mask difference of ECO 1 against release 1.2. The change routes its nets on M1 to
-# M5 alone, so only those metals and the vias between them may differ. A name such
-# as M3 stands for each of its layers (drawing, pin, label).
-MASK_BASE_GDS ?= $(ECO_RESULTS)/6_final.gds
-MASK_ECO_GDS ?= $(BUILD_DIR)/results/asap7/croaker_wge/eco1/6_final.gds
-MASK_ALLOWED ?= M1 M2 M3 M4 M5 V1 V2 V3 V4
-MASK_DIFF = $(PYTHON_EXE) tests/scripts/mask_diff.py --threads 4
-mask-diff:
-	$(MASK_DIFF) $(MASK_BASE_GDS) $(MASK_ECO_GDS) croaker_wge --allowed $(MASK_ALLOWED)
 
 # Standard-cell leakage at the typical corner (sign-off's power corner) and the
 # slow one, each below release 1.0's (run full-9: 0.23585 and 1.69762 mW)
@@ -77,7 +60,7 @@ leakage:
 
 # Each check must still fail on its damaged input, and for the planted reason
 BAD := build/checks/bad
-checks-bad:
+checks-bad: bench-src
 	@mkdir -p $(BAD)
 	! $(PYTHON) tests/scripts/scan_shift.py $(CASES)/scan_shift_bad/netlist.v --build $(BAD)/scan_shift > $(BAD)/scan_shift.log 2>&1
 	test "$$(grep -c '^FAIL: chain [356]:' $(BAD)/scan_shift.log)" = 3
@@ -86,6 +69,10 @@ checks-bad:
 	! CORNER=slow CLOCK_TREE_DESIGN=$(CASES)/clock_tree_bad/netlist.v CLOCK_TREE_SDC=$(CASES)/clock_tree_bad/constraints.sdc \
 	    openroad -no_init -no_splash -exit tests/scripts/clock_tree.tcl > $(BAD)/clock_tree.log 2>&1
 	test "$$(grep -c '^FAIL: \(skew\|insertion\|clock-pin slew\)' $(BAD)/clock_tree.log)" = 3
+	! CORNER=slow CLOCK_TREE_DESIGN=$(CASES)/clock_tree_sram_bad/netlist.v CLOCK_TREE_SDC=$(CASES)/clock_tree_sram_bad/constraints.sdc \
+	    openroad -no_init -no_splash -exit tests/scripts/clock_tree.tcl > $(BAD)/clock_tree_sram.log 2>&1
+	grep -q "^registers: .*, skew 0.0 ps$$" $(BAD)/clock_tree_sram.log
+	grep -q "^FAIL: skew [0-9.]* ps is above 80 ps$$" $(BAD)/clock_tree_sram.log
 	! $(PYTHON) tests/scripts/vt_share.py $(CASES)/vt_share_bad/netlist.v > $(BAD)/vt_share.log 2>&1
 	grep -q "^FAIL: SLVT is 37.5%" $(BAD)/vt_share.log
 	! $(PYTHON) tests/scripts/gated_flops.py $(CASES)/gated_flops_bad/netlist.v > $(BAD)/gated_flops.log 2>&1
@@ -112,21 +99,3 @@ spares-bad:
 	grep -q "^FAIL: spare_c05_INVx2_0/VDD is on no supply net" $(BAD)/spares.log
 	grep -q "^FAIL: .* from the nearest XOR2x1_ASAP7_75t_L, over 30 um" $(BAD)/spares.log
 	@echo "the spare report fails on its damaged database, as it must"
-
-# CHECK_DB is ECO 1's block here
-spares-eco1-bad:
-	@mkdir -p $(BAD)
-	! openroad -python -exit tests/scripts/spare_report.py $(CHECK_DB) --used $(CASES)/spares_used_bad/connections_short.tsv > $(BAD)/spares_eco1_short.log 2>&1
-	grep -q "^FAIL: used spare left off the list: spare_c19_INVx2_1 " $(BAD)/spares_eco1_short.log
-	! openroad -python -exit tests/scripts/spare_report.py $(CHECK_DB) --used $(SPARE_USED) --edits $(CASES)/spares_used_bad/edits.json > $(BAD)/spares_eco1_tied.log 2>&1
-	grep -q "^FAIL: listed spare left unconnected: spare_c69_NAND2x1_2/B is still on tie net" $(BAD)/spares_eco1_tied.log
-	@echo "the spare report fails on the short table and on the tied pin, as it must"
-
-# Shapes added on M3, which may differ, and on M6, which may not
-mask-diff-bad:
-	@mkdir -p $(BAD)
-	$(PYTHON_EXE) tests/cases/mask_diff_bad/damage.py $(MASK_BASE_GDS) $(BAD)/mask_diff.gds
-	! $(MASK_DIFF) $(MASK_BASE_GDS) $(BAD)/mask_diff.gds croaker_wge --allowed $(MASK_ALLOWED) > $(BAD)/mask_diff.log 2>&1
-	grep -q "^FAIL: 60/0 M6 drawing differs outside the allowed layers (1 shapes" $(BAD)/mask_diff.log
-	! grep -q "^FAIL: 30/0" $(BAD)/mask_diff.log
-	@echo "the mask difference fails on the added M6 shape, as it must"

@@ -1,4 +1,5 @@
-# Clock arrival, skew and clock-pin slew at the core_clk registers, one corner a session
+# Clock arrival, skew and clock-pin slew at every core_clk sink (register and SRAM
+# clock pins), one corner a session
 #
 #   CORNER=slow|typical|fast CLOCK_TREE_DESIGN=X.odb openroad -no_init -exit tests/scripts/clock_tree.tcl
 #
@@ -59,6 +60,9 @@ if {[file extension $design] eq ".odb"} {
   foreach flavour {L R SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
   }
+  foreach ram {fakeram7_256x32 fakeram7_64x256 fakeram7_2048x39} {
+    read_lef $platform/lef/$ram.lef
+  }
   read_verilog $design
   link_design [setting CLOCK_TREE_TOP croaker_wge]
 }
@@ -114,6 +118,15 @@ while {[llength $nets]} {
     }
   }
 }
+set macros 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    incr macros
+  }
+}
+if {[llength $macro_pins] != $macros} {
+  fail "the clock reaches [llength $macro_pins] clock pins of the $macros SRAMs"
+}
 if {[llength $others]} {
   puts "note: the clock also reaches logic: [lrange $others 0 4]"
 }
@@ -140,38 +153,59 @@ if {$built} {
 }
 sta::worst_slack_cmd max
 
-# Arrivals of the rising edge at every register clock pin of the clock
-set arrivals {}
+# Arrivals of the rising edge at every register and SRAM clock pin of the clock
+proc arrival_of {pin} {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+    fail "no arrival at [get_full_name $pin]"
+  }
+  return $arrival
+}
+
+set register_arrivals {}
 set slews {}
 foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
   set inst [$block findInst [get_full_name [$pin instance]]]
   if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
     continue
   }
-  set arrival [get_property $pin arrival_max_rise]
-  if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
-    fail "no arrival at [get_full_name $pin]"
-  }
-  lappend arrivals [list $arrival [get_full_name $pin]]
+  lappend register_arrivals [list [arrival_of $pin] [get_full_name $pin]]
   lappend slews [list [get_property $pin slew_max] [get_full_name $pin]]
 }
-if {![llength $arrivals]} {
+if {![llength $register_arrivals]} {
   fail "no register is clocked by $clock"
 }
-set arrivals [lsort -real -index 0 $arrivals]
-set earliest [lindex $arrivals 0]
-set latest [lindex $arrivals end]
-set total 0.0
-foreach item $arrivals {
-  set total [expr {$total + [lindex $item 0]}]
+set macro_arrivals {}
+foreach name $macro_pins {
+  set pin [get_pins $name]
+  lappend macro_arrivals [list [arrival_of $pin] $name]
+  lappend slews [list [get_property $pin slew_max] $name]
 }
-set mean [expr {$total / [llength $arrivals]}]
+
+proc spread {items} {
+  set items [lsort -real -index 0 $items]
+  set total 0.0
+  foreach item $items {
+    set total [expr {$total + [lindex $item 0]}]
+  }
+  return [list [lindex $items 0] [lindex $items end] [expr {$total / [llength $items]}]]
+}
+
+lassign [spread $register_arrivals] earliest latest mean
+puts [format "corner %s: %d registers and %d SRAM clock pins on %s" $corner [llength $register_arrivals] \
+        [llength $macro_arrivals] $clock]
+puts [format "registers: insertion min %.1f ps (%s), max %.1f ps (%s), mean %.1f ps, skew %.1f ps" \
+        [lindex $earliest 0] [lindex $earliest 1] [lindex $latest 0] [lindex $latest 1] $mean \
+        [expr {[lindex $latest 0] - [lindex $earliest 0]}]]
+foreach item [lsort -index 1 $macro_arrivals] {
+  puts [format "SRAM clock pin %s: %.1f ps" [lindex $item 1] [lindex $item 0]]
+}
+
+lassign [spread [concat $register_arrivals $macro_arrivals]] earliest latest mean
 set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
 set slews [lsort -real -index 0 $slews]
 set worst_slew [lindex $slews end]
-
-puts [format "corner %s: %d registers on %s" $corner [llength $arrivals] $clock]
-puts [format "insertion min %.1f ps (%s), max %.1f ps (%s), mean %.1f ps" \
+puts [format "all sinks: insertion min %.1f ps (%s), max %.1f ps (%s), mean %.1f ps" \
         [lindex $earliest 0] [lindex $earliest 1] [lindex $latest 0] [lindex $latest 1] $mean]
 puts [format "skew %.1f ps" $skew]
 puts [format "clock-pin slew max %.1f ps (%s)" [lindex $worst_slew 0] [lindex $worst_slew 1]]
