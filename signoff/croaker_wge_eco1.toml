@@ -174,8 +174,16 @@ from = ["u_control.head_tag", "u_control.head_pass_cycles", "u_control.head_grou
 to = ["u_control.last_tile_tag", "u_control.last_pass_cycles", "u_control.groups_done"]
 reason = "event fields are held while the four-phase request is high, and the fabric takes them only on the synchronized request"
 
-# Inputs that no register reads
+# Inputs that no register reads: ahb_hwdata[31:2], bit by bit, so that bits 1 and 0
+# stay held to the check
 [[allow]]
 what = "unread_input"
-names = ["ahb_htrans[0]", "ahb_hwdata"]
-reason = "AHB-Lite treats SEQ like NONSEQ here, and the registers have at most two writable bits, so the rest of the write data is ignored"
+names = [
+  "ahb_htrans[0]",
+  "ahb_hwdata[2]", "ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]",
+  "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]",
+  "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]",
+  "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]",
+  "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"
+]
+reason = "AHB-Lite treats SEQ like NONSEQ here, and the registers' writable bits are ahb_hwdata[1:0], so the rest of the write data is ignored"
