@@ -109,6 +109,15 @@ export CROAKER_LEAF_SLEW_PS = 70
 export CROAKER_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export CROAKER_BALANCE_PS = 0
 export HOLD_SLACK_MARGIN = 10
+# SRAM clock buffers move up the tree for their inputs' hold only to a level whose
+# arrival lies within this window around the mean register arrival of the SRAM's
+# branch, at the slow corner with placement parasitics, before the branch balance
+# (scripts/sram_clocks.tcl). A branch's registers spread about 20 ps either side
+# of its mean, so the window keeps every SRAM within about 55 ps of the latest
+# register and before it, against the specification's 80 ps of skew over every
+# core_clk sink, and leaves the rest to the route.
+export CROAKER_SRAM_EARLY_PS = 35
+export CROAKER_SRAM_LATE_PS = 15
 # Gate cloning in the repair after the tree cloned the side clock buffer and left
 # the copy's input unconnected, so a leaf buffer and its registers lost their
 # clock (full-1). Timing repair therefore clones no gates.
