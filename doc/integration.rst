@@ -201,9 +201,10 @@ core_rst_n          core     5 ns, 0                        shift (test_mode byp
 scan_in*, scan_out* own      a third of the period          func and shift
 =================== ======== ============== =============== ===============================
 
-Every fill and drain port is registered at the west edge with no logic before the flop,
-except drain_ready, which drives the hold enable of the drain output register through one
-mux level. The functional fill, drain and AHB-Lite budgets are the specification's. The
+Every fill and drain port is registered at the west edge with no logic between pin and
+flop, except drain_ready, which drives the hold enable of the drain output register
+through one mux level, and fill_ready and drain_valid, which each pass one AND gate with
+the synchronized core reset. The functional fill, drain and AHB-Lite budgets are the specification's. The
 shift-mode rows and the reset and scan budgets are our own, because the locked limits
 leave them out.
 
@@ -219,10 +220,11 @@ like an AHB input.
 ============== ============== ============================== ===================================
 reset          minimum        testbench                      after release
 ============== ============== ============================== ===================================
-core_rst_n     16 core_clk    exactly 16 core periods,       the fill port takes a beat once
-                              falling at a random phase      enable has crossed, at most three
-                                                             core cycles after the synchronized
-                                                             reset ends
+core_rst_n     16 core_clk    exactly 16 core periods,       with enable high, the first header
+                              falling at a random phase, and can be taken at the sixth core_clk
+                              in run reset_ports at 11       edge after core_rst_n rises, or at
+                              phases with a fill and with a  the seventh when the rise is close
+                              drain beat on offer            to an edge
 fabric_rst_n   4 fabric_clk   low over 4 rising edges,       a transfer in the first fabric_clk
                               released on a falling edge     cycle is served, and CONTROL is 0,
                                                              so the engine stays disabled
@@ -238,9 +240,11 @@ later, and makes its first access 24 core cycles after that. A sequence with eac
 at its minimum length, together and from any state, is allowed by the interface
 specification (Resets), and the testbench run both_resets applies them so.
 
-A core reset alone clears the engine, and fill_ready and drain_valid are low from the
-third core_clk edge after core_rst_n falls until it has been high for three edges, so a
-transfer can still happen at the first two edges. The registers keep their values. A
+A core reset alone clears the engine from the third core_clk edge after core_rst_n
+falls. fill_ready and drain_valid fall just after the second edge, because each passes
+an AND gate with the synchronized reset after its flop, so a transfer can still happen
+at the first two edges but not at the third. They stay low until core_rst_n has been
+high for three edges. The registers keep their values. A
 fabric reset alone returns the registers to their reset values and stops the engine at
 the next tile boundary, and ahb_hreadyout is high and ahb_hresp low while it is low.
 

@@ -48,7 +48,9 @@ scan_out       out                eight scan chain outputs, 0 in the RTL
 A transfer on fill or drain happens at a rising edge of core_clk where valid and
 ready are both high. fill_ready and drain_valid do not depend on fill_valid or
 drain_ready in the same cycle. Once drain_valid is high it stays high, with
-drain_data and drain_last unchanged, until the beat is taken.
+drain_data and drain_last unchanged, until the beat is taken. Once fill_valid is high,
+the host holds it and fill_data unchanged until the beat is taken or core_rst_n
+falls.
 
 Tile format
 -----------
@@ -80,9 +82,11 @@ list positions P and above in word W - 1 are ignored as well. A tile with P = 0 
 kernel-map beat.
 
 With fill_valid always high, the loader takes the header, data and mask beats on
-consecutive cycles and one kernel-map beat every third cycle. Between the mask
-section and the next beat it may hold fill_ready low for up to two cycles. A tile
-therefore takes F = 311 + W cycles, plus at most two. The header of the next tile is
+consecutive cycles and one kernel-map beat every third cycle. If enable, as seen by
+the core, falls in the cycle in which a header is taken, fill_ready is low in the next
+cycle, and that tile takes one cycle more. Between the mask section and the next beat
+the loader may hold fill_ready low for up to two cycles. A tile therefore takes
+F = 311 + W cycles, plus at most two. The header of the next tile is
 taken only once a buffer half is free (see Ordering) and only while the engine is
 enabled.
 
@@ -141,20 +145,22 @@ ahb_haddr[1:0] not 0) gets the two-cycle ERROR response and has no effect. Reads
 unlisted addresses return 0 and writes to them are ignored, both with OKAY. The
 slave never inserts wait states for an OKAY response.
 
-The register file comes in two revisions, told apart by the low byte of ID. The base
-block (revision 0x01) ignores a write to a read-only register. ECO 1 (revision 0x02),
-a change in the metal layers only, records such a write in ERROR bit 1. The table
-gives revision 0x02, and the base block differs only where noted.
+Bits outside the listed fields read 0, and writes to them are ignored.
 
 ======= ================== ====== ========== ====================================================
 address name               access reset      fields
 ======= ================== ====== ========== ====================================================
-0x000   ID                 RO     0x57474502 identification; [7:0] revision (0x01 in the base block)
+0x000   ID                 RO     0x57474502 identification; [7:0] revision
 0x004   CONTROL            RW     0          [0] enable; [1] clear counters (write 1, reads 0)
-0x008   STATUS             RO                [0] core in reset; [1] busy; [2] idle; [3] enable as
-                                             seen by the core
+0x008   STATUS             RO                [0] core in reset; [1] busy: the core is storing a
+                                             fill beat, computing, adding in or draining, also
+                                             while a drain beat waits for drain_ready. It is low
+                                             while a tile's fill waits for the host, so idle
+                                             does not mean that no tile is held; [2] idle;
+                                             [3] enable as seen by the core, 0 while the core is
+                                             in reset
 0x00C   ERROR              RW1C   0          [0] an access got an ERROR response; [1] a write to
-                                             a read-only register (reads 0 in the base block)
+                                             a read-only register
 0x010   TILES_DONE         RO     0          tiles added in since reset or clear
 0x014   GROUPS_DONE        RO     0          group-end tiles added in since reset or clear
 0x018   LAST_PASS_CYCLES   RO     0          pass cycles of the last tile added in
@@ -170,11 +176,14 @@ for the event of the tile before it. That event follows the earlier token by 10 
 core cycles, so such a tile counts at most 17. A full event queue, which only a slow or
 stopped fabric_clk allows, holds the token for as long as it stays full, up to the
 saturation. STATUS bits 0, 1 and 3 cross
-from the core through synchronizers and lag it by up to three fabric cycles. idle is
-high when busy and core in reset are both low. Writing CONTROL with bit 1 set clears
-TILES_DONE and GROUPS_DONE; a tile added in within the same fabric cycle is lost. A
-read of either counter directly after that write still returns the count from before
-the clear.
+from the core through synchronizers. A read whose address phase ends at or after the
+third fabric_clk edge that follows the third core_clk edge after a change of
+core_rst_n, or after the data phase of a write that changes CONTROL.enable, shows the
+change. idle is high when busy and core in reset are both low. Writing CONTROL with
+bit 1 set clears TILES_DONE and GROUPS_DONE. A tile whose event reaches the fabric in
+the data phase of that write is not counted, though LAST_PASS_CYCLES and LAST_TILE_TAG
+take it. A read of either counter directly after that write still returns the count
+from before the clear.
 
 A read returns the register's value at the end of its address phase, except that a
 read of CONTROL or ERROR directly after a write to it returns the value that the write
@@ -186,7 +195,7 @@ Error flags
 -----------
 
 ERROR bit 0 is set at the end of the address phase of a transfer that gets the ERROR
-response. Bit 1 (revision 0x02) is set at the end of the address phase of a supported
+response. Bit 1 is set at the end of the address phase of a supported
 write (32 bits, word aligned, so answered with OKAY) to ID, STATUS, TILES_DONE,
 GROUPS_DONE, LAST_PASS_CYCLES or LAST_TILE_TAG. That write has no other effect. Writes
 to CONTROL, to ERROR and to unlisted addresses leave bit 1 alone, as do reads and
@@ -250,10 +259,15 @@ Resets
 reset          minimum length  effect
 ============== =============== ================================================================
 core_rst_n     16 core_clk     clears the engine: both buffer halves, the pipeline, both
-                               partial sets and any drain. fill_ready and drain_valid are low
-                               from the third core_clk edge after core_rst_n falls until the
-                               reset has been high for three edges. Registers keep their
-                               values and STATUS shows the core in reset.
+                               partial sets and any drain. fill_ready and drain_valid fall
+                               just after the second core_clk edge after core_rst_n falls,
+                               so a transfer can happen at the first two edges and none at
+                               the third, at which the engine enters reset. They stay low
+                               until the reset has been high for three edges. Tile events
+                               that have not yet reached the fabric are dropped, at most
+                               two, so a tile added in less than 16 fabric_clk cycles
+                               before core_rst_n falls may not be counted. Registers keep
+                               their values and STATUS shows the core in reset.
 fabric_rst_n   4 fabric_clk    returns the registers to their reset values. ahb_hreadyout is
                                high and ahb_hresp low while it is low. The engine sees enable
                                fall and stops at the next tile boundary. Tiles added in while
@@ -263,19 +277,21 @@ fabric_rst_n   4 fabric_clk    returns the registers to their reset values. ahb_
 ============== =============== ================================================================
 
 Both may be applied together, from any state. After fabric_rst_n rises, a transfer in
-the first fabric_clk cycle is served. After core_rst_n rises, the engine takes a
-header once enable has crossed (at most three core cycles after the synchronized
-reset ends); the fill port does not accept a beat before that.
+the first fabric_clk cycle is served. After core_rst_n rises, with enable high, the
+first header can be taken at the sixth core_clk edge after core_rst_n rises, or at the
+seventh when the rise is close to an edge, and not before.
 
 In test_mode the core reset synchronizer is bypassed.
 
 Throughput
 ----------
 
-The array takes one pair per cycle. With the fill always valid and the drain always
-ready, a tile pass lasts max(P, F) plus at most 64 cycles, where F is the fill time of
-the next tile. The overhead is one idle slot per non-empty offset and a tile switch
-of a few cycles.
+The array takes one pair per cycle. A tile pass runs from the front end taking the
+tile to its taking the next. So with the fill always valid and the drain always ready,
+the header of tile t+2 is taken at most max(P, F) + 64 cycles after that of tile t+1,
+where P is tile t's pair count and F is tile t+1's fill time. The overhead is one idle
+slot per non-empty offset and a tile switch of a few cycles. With the front end free,
+it takes a tile within eight core cycles of the tile's last fill beat.
 
 Idle
 ----

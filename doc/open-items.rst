@@ -5,26 +5,28 @@ This page lists what is thin, not run or known to be weak in the current release
 that the README can stay short. Items are grouped by where they arise. Figures name the
 run that made them.
 
-ECO 1
------
+Release 1.4
+-----------
 
-- Spares: ECO 1 uses all three NAND2 spares of cluster c69, so the farthest standard cell
-  from a free NAND2 rises from 23.9 to 29.3 um (scan_out_buffer_2), against the 30 um
-  target. A second change near the south ports would reach into the next clusters.
-- Route: the route of the touched nets holds the wires within 10 um of their guides FIXED
-  and takes the other 79,016 wires out for the route, since a route with every wire FIXED
-  went past 30 GB in its first pass. Every taken-out wire is written back and compared, and
-  every new shape lies at least 5 um inside the held region, but the router's 0 violations
-  were counted without the taken-out wires. Sign-off's DRC reads 116 of 580 windows.
-- Antennas: the kit has no antenna rules, so the antenna checks of the route and of
-  sign-off find nothing by construction. The longest new branch is 24.5 um.
-- The ECO route rewires 17 existing nets whole, among them the fabric_clk leaf of 19
-  registers and the scan enable net9289. Their endpoints are timed by sign-off's slack
-  check in both modes. No net above M5 is touched.
-- Bench: the top-level bench checks ERROR bit 1 only in its registers run; the
-  fabric-reset runs still read ERROR under a mask of bit 0. The unit bench's random
-  traffic mostly sees bit 1 already set, so its clears are covered mainly by the
-  directed cases.
+- The top-level bench is locked at the first register revision, so its register
+  changes for ID revision 0x02 and ERROR bit 1 are a patch (tests/bench), applied to
+  the copy that sign-off runs. The core reset rule of the fill and drain ports is
+  checked by a unit bench (tests/unit/top/reset_ports_tb.sv, in ``make unit``), since the
+  locked bench already has the twelve runs that sign-off allows. Sign-off's bench,
+  mutants and coverage therefore do not see that test. It checks the port levels from
+  the third edge after the fall until three edges after the rise, but not when the first
+  header is taken after the rise (the sixth or seventh edge, Interface specification,
+  "Resets"); only the top-level bench's reset runs reach that.
+- Under Verilator with random initial state, the assertions in rtl/partial_unit.sv fail
+  at the first core_clk edge for some seeds, before the reset synchronizer has asserted
+  the reset, because they are disabled by the reset only. reset_ports_tb turns
+  assertions off for its first 20 cycles. tests/unit/top/gates_tb.sv does not, and its
+  two seeds pass because their start states happen not to trip them.
+- The reset mend changes no register, so ID still reads revision 0x02, as in release
+  1.3. Software cannot tell release 1.3 from 1.4 by the ID.
+- ECO 1's bench check of ERROR bit 1 is still in the registers run alone; the
+  fabric-reset runs read ERROR under a mask of bit 0. The unit bench's random traffic
+  mostly sees bit 1 already set, so its clears are covered mainly by the directed cases.
 
 Release 1.2 and earlier
 -----------------------

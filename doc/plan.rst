@@ -147,7 +147,9 @@ AHB-Lite outputs             1,100 ps     1,325 ps
 
 Every fill and drain port is registered at the west edge with no logic between pin and
 flop, except drain_ready, which must decide at the edge whether the current beat was
-taken.
+taken, and fill_ready and drain_valid, which the synchronized core reset gates after
+their flops. The gate makes them fall at the edge at which the logic behind them enters
+reset, so that no transfer is taken at the edge that clears it.
 
 Floorplan
 ---------
@@ -159,10 +161,14 @@ The macros cover 18,218 um2: six 256x32 (351 um2 each), six 64x256 (1,556 um2) a
 from the synthesised area.
 
 The RTL was frozen at commit 85c1781. Later RTL changes need a reason from a report, a
-review or a failing test, and there has been one since. The top-level bench run
+review or a failing test, and there have been three since. The top-level bench run
 close_tokens showed that two tokens a few cycles apart overran the partial unit's single
 pending token and lost a tile event, so the scanner now spaces its tokens by a credit
-(commit 7a407bc, see the microarchitecture's scanner section). Synthesis changed
+(commit 7a407bc, see the microarchitecture's scanner section). ERROR bit 1 and ID
+revision 0x02, first made as ECO 1 (below), are in the RTL since release 1.4. In the
+same release fill_ready and drain_valid are gated by the synchronized core reset, since
+they were still high at the edge that resets the logic behind them, and the bench run
+reset_ports fails on the old RTL with a transfer at that edge. Synthesis changed
 once as well (commit c8eeba0): register arrays are mapped to flops entry by entry, so
 that each flop keeps the RTL's name. With both, synthesis gives 27,475.9 um2 of cells and
 macros (27,270.1 at the freeze), and ``flow/scripts/floorplan.py`` turns that at 53% into
@@ -357,11 +363,16 @@ ECO's guard mends still fails the build.
 ECO 1
 -----
 
-ECO 1 is the first metal-only change on release 1.2's signed-off block. A write to a
-read-only register used to vanish without a trace. It now sets ERROR bit 1, and the ID's
-revision byte reads 0x02 (Interface specification, "Error flags"). The RTL change is
-``eco/1/rtl.patch`` on ``rtl/control.sv``. The build applies it to a copy, so that the
-committed RTL still gives release 1.2 exactly.
+ECO 1 was the first metal-only change, made on release 1.2's signed-off block for
+release 1.3. A write to a read-only register used to vanish without a trace. It now sets
+ERROR bit 1, and the ID's revision byte reads 0x02 (Interface specification, "Error
+flags"). Release 1.4 has this change in ``rtl/control.sv`` and is laid out anew, so its
+spares are all free. The ECO's patches, scripts and sign-off configuration stay under
+``eco/1``, with ``flow/scripts/eco1_route.tcl`` and ``signoff/croaker_wge_eco1.toml``,
+and run at commit 643ea17, where the Makefile includes them. The rest of this section
+describes the change as it was made on release 1.2's block. The RTL change was
+``eco/1/rtl.patch`` on ``rtl/control.sv``, applied to a copy, so that the committed RTL
+still gave release 1.2 exactly.
 
 Gate-level change
 ~~~~~~~~~~~~~~~~~
