@@ -152,22 +152,27 @@ both, shift  10 ns            scan shift
 
 The core_clk tree starts at the south pin and runs on M6 and M7 to four clock gates at
 the die centre, and every net of the tree above the leaf clock drivers is routed on M6 and
-M7 as well. Insertion delay and skew at the core_clk registers (8,935 of them), from our
-clock-tree script, are:
+M7 as well. Insertion delay and skew at the core_clk registers (8,935 of them) of
+release 1.3, from our clock-tree script on sign-off's SPEF in runs full-15 and full-16
+(the same figures in both), are:
 
 ======== ============================= =========
 corner   core_clk arrival min, mean,   skew
          max (ps)                      (ps)
 ======== ============================= =========
-slow     283.1, 304.2, 332.2           49.1
-typical  216.3, 231.3, 254.5           38.2
-fast     176.7, 191.9, 215.6           38.9
+slow     289.2, 309.9, 335.0           45.8
+typical  218.7, 237.2, 258.9           40.2
+fast     179.5, 197.6, 220.8           41.3
 ======== ============================= =========
 
 The limits are 350 ps of insertion delay and 80 ps of skew, so the latest register has
-17.8 ps in hand at the slow corner. Every port budget counts
-from the mean arrival, so a neighbouring engine should be balanced against the mean
-arrival rather than the earliest or latest register.
+15.0 ps in hand at the slow corner. The table covers the registers only. Release 1.3's
+SRAM clock pins were not measured on a routed block; its tree step moved 13 of the 14
+SRAM clock buffers one to three tree levels up for their inputs' hold, which in a trial
+of the same rule on release 1.4's placement put them up to 39 ps before the earliest
+register (runs/clock-5.rst, trial t1). Every port budget counts from the mean arrival,
+so a neighbouring engine should be balanced against the mean arrival rather than the
+earliest or latest register.
 
 Timing views and port budgets
 -----------------------------
@@ -201,10 +206,9 @@ core_rst_n          core     5 ns, 0                        shift (test_mode byp
 scan_in*, scan_out* own      a third of the period          func and shift
 =================== ======== ============== =============== ===============================
 
-Every fill and drain port is registered at the west edge with no logic between pin and
-flop, except drain_ready, which drives the hold enable of the drain output register
-through one mux level, and fill_ready and drain_valid, which each pass one AND gate with
-the synchronized core reset. The functional fill, drain and AHB-Lite budgets are the specification's. The
+Every fill and drain port is registered at the west edge with no logic before the flop,
+except drain_ready, which drives the hold enable of the drain output register through one
+mux level. The functional fill, drain and AHB-Lite budgets are the specification's. The
 shift-mode rows and the reset and scan budgets are our own, because the locked limits
 leave them out.
 
@@ -220,11 +224,10 @@ like an AHB input.
 ============== ============== ============================== ===================================
 reset          minimum        testbench                      after release
 ============== ============== ============================== ===================================
-core_rst_n     16 core_clk    exactly 16 core periods,       with enable high, the first header
-                              falling at a random phase, and can be taken at the sixth core_clk
-                              in run reset_ports at 11       edge after core_rst_n rises, or at
-                              phases with a fill and with a  the seventh when the rise is close
-                              drain beat on offer            to an edge
+core_rst_n     16 core_clk    exactly 16 core periods,       the fill port takes a beat once
+                              falling at a random phase      enable has crossed, at most three
+                                                             core cycles after the synchronized
+                                                             reset ends
 fabric_rst_n   4 fabric_clk   low over 4 rising edges,       a transfer in the first fabric_clk
                               released on a falling edge     cycle is served, and CONTROL is 0,
                                                              so the engine stays disabled
@@ -240,11 +243,9 @@ later, and makes its first access 24 core cycles after that. A sequence with eac
 at its minimum length, together and from any state, is allowed by the interface
 specification (Resets), and the testbench run both_resets applies them so.
 
-A core reset alone clears the engine from the third core_clk edge after core_rst_n
-falls. fill_ready and drain_valid fall just after the second edge, because each passes
-an AND gate with the synchronized reset after its flop, so a transfer can still happen
-at the first two edges but not at the third. They stay low until core_rst_n has been
-high for three edges. The registers keep their values. A
+A core reset alone clears the engine, and fill_ready and drain_valid are low from the
+third core_clk edge after core_rst_n falls until it has been high for three edges, so a
+transfer can still happen at the first two edges. The registers keep their values. A
 fabric reset alone returns the registers to their reset values and stops the engine at
 the next tile boundary, and ahb_hreadyout is high and ahb_hresp low while it is low.
 
@@ -356,6 +357,27 @@ M5     13               0.1704
 Every base layer (well, fin, gate, active, the implants, LIG, LISD and V0) and every
 layer from V5 up read 0, and the LEF is release 1.2's byte for byte. A chip that has
 ordered release 1.2's base masks therefore orders new M1 to M5 and V1 to V4 masks only.
+
+Release 1.4, in progress
+------------------------
+
+Main's RTL and flow are those of release 1.4, which is to be laid out anew rather than
+changed in the metal layers, and which has no signed-off layout yet. The interface
+specification describes release 1.4. It differs from release 1.3 as follows:
+
+- ERROR bit 1 and ID revision 0x02 are in the RTL (``rtl/control.sv``), so the block
+  behaves at its registers exactly as release 1.3 does, and none of its spares is used.
+- fill_ready and drain_valid each pass an AND gate with the synchronized core reset
+  after their flops. They fall just after the second core_clk edge after core_rst_n
+  falls, so no transfer happens at the third edge, at which the engine enters reset. In
+  release 1.3 they fall only after the third edge, so a transfer at that edge can be
+  taken and dropped by the reset.
+- The SRAM clock buffers are held within the core clock's skew and insertion limits,
+  which now cover the 14 SRAM clock pins too (plan, "Clocking"). In the tree step of
+  the unfinished run full-17 the SRAM clock pins arrived at 301.4 to 335.4 ps at SS,
+  within the registers' 296.5 to 339.1 ps (placement parasitics, runs/full-17.rst).
+- Every mask differs from release 1.3's, base layers included, since the block is laid
+  out anew.
 
 What was run
 ------------

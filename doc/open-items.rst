@@ -1,9 +1,9 @@
 Open items and known weaknesses
 ===============================
 
-This page lists what is thin, not run or known to be weak in the current release, so
-that the README can stay short. Items are grouped by where they arise. Figures name the
-run that made them.
+This page lists what is thin, not run or known to be weak in the current release (1.3)
+and in release 1.4, which is in progress, so that the README can stay short. Items are
+grouped by where they arise. Figures name the run that made them.
 
 Release 1.4
 -----------
@@ -24,9 +24,30 @@ Release 1.4
   two seeds pass because their start states happen not to trip them.
 - The reset mend changes no register, so ID still reads revision 0x02, as in release
   1.3. Software cannot tell release 1.3 from 1.4 by the ID.
-- ECO 1's bench check of ERROR bit 1 is still in the registers run alone; the
-  fabric-reset runs read ERROR under a mask of bit 0. The unit bench's random traffic
-  mostly sees bit 1 already set, so its clears are covered mainly by the directed cases.
+- The closing run full-17 did not finish: the timing ECO's incremental route met a pin
+  without access point and fell back to routing the signal nets, and then every net,
+  again (runs/full-17.rst). Release 1.4 has no sign-off, own checks or views yet.
+
+Release 1.3 (ECO 1)
+-------------------
+
+- Spares: ECO 1 uses all three NAND2 spares of cluster c69, so the farthest standard cell
+  from a free NAND2 rises from 23.9 to 29.3 um (scan_out_buffer_2), against the 30 um
+  target. A second change near the south ports would reach into the next clusters.
+- Route: the route of the touched nets holds the wires within 10 um of their guides FIXED
+  and takes the other 79,016 wires out for the route, since a route with every wire FIXED
+  went past 30 GB in its first pass. Every taken-out wire is written back and compared, and
+  every new shape lies at least 5 um inside the held region, but the router's 0 violations
+  were counted without the taken-out wires. Sign-off's DRC reads 116 of 580 windows.
+- Antennas: the kit has no antenna rules, so the antenna checks of the route and of
+  sign-off find nothing by construction. The longest new branch is 24.5 um.
+- The ECO route rewires 17 existing nets whole, among them the fabric_clk leaf of 19
+  registers and the scan enable net9289. Their endpoints are timed by sign-off's slack
+  check in both modes. No net above M5 is touched.
+- Bench: the top-level bench checks ERROR bit 1 only in its registers run; the
+  fabric-reset runs still read ERROR under a mask of bit 0. The unit bench's random
+  traffic mostly sees bit 1 already set, so its clears are covered mainly by the
+  directed cases.
 
 Release 1.2 and earlier
 -----------------------

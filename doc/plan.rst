@@ -98,11 +98,22 @@ loader body, the front end, the MAC array and the partial unit. Yosys infers lea
 on register enables below them. Each unit raises its own clock request in every cycle
 that ends in a state change (the gate latches it while the clock is low), so with no tile queued only the fill-port registers, the
 header logic and the synchronizers are clocked. The clock tree targets are an insertion
-delay of at most 350 ps and a skew of at most 80 ps at the core registers. A trunk on
-M6 and M7 runs from the south clock pin to the first-row gates, which are fixed side
-by side at the die centre. Each SRAM clock pin has a buffer of its own beside it, which
-the tree builder balances with the leaf drivers, so the SRAMs are clocked with the
-registers.
+delay of at most 350 ps and a skew of at most 80 ps over every core_clk sink: the 8,935
+register clock pins and the 14 SRAM clock pins. A trunk on M6 and M7 runs from the south
+clock pin to the first-row gates, which are fixed side by side at the die centre.
+
+Each SRAM clock pin has a buffer of its own beside it, which the tree builder takes as
+one more sink, level with the leaf drivers. The kit's SRAM views ask 50 ps of hold at
+every input, while those inputs have over 400 ps of setup to spare at SS, so after the
+tree is built ``flow/scripts/sram_clocks.tcl`` moves each SRAM's buffer up its tree, by
+at most three levels and as far as the inputs need for hold. It takes only a level whose
+arrival lies from 35 ps before to 15 ps after the mean register arrival of the SRAM's
+branch, and never the branch's top net, because the branch balance that follows delays
+whole branches below their top (runs/clock-5.rst). Hold repair takes up what is left at
+the SRAM inputs. In the tree step of run full-17, on release 1.4's placement, the SRAM
+clock pins arrived at 301.4 to 335.4 ps at SS and the registers at 296.5 to 339.1 ps
+(placement parasitics). No routed figure exists yet for release 1.4, nor any for the
+SRAM clock pins of release 1.3, whose tree step moved its SRAM buffers for hold alone.
 
 Every register is clocked by a leaf driver next to it, and the tree builder works only
 on the nets above the leaf drivers. Synthesis gives one leaf gate to each register
@@ -366,8 +377,8 @@ ECO 1
 ECO 1 was the first metal-only change, made on release 1.2's signed-off block for
 release 1.3. A write to a read-only register used to vanish without a trace. It now sets
 ERROR bit 1, and the ID's revision byte reads 0x02 (Interface specification, "Error
-flags"). Release 1.4 has this change in ``rtl/control.sv`` and is laid out anew, so its
-spares are all free. The ECO's patches, scripts and sign-off configuration stay under
+flags"). Release 1.4 has this change in ``rtl/control.sv`` and is laid out anew by
+``make signoff``, so its spares are all free. The ECO's patches, scripts and sign-off configuration stay under
 ``eco/1``, with ``flow/scripts/eco1_route.tcl`` and ``signoff/croaker_wge_eco1.toml``,
 and run at commit 643ea17, where the Makefile includes them. The rest of this section
 describes the change as it was made on release 1.2's block. The RTL change was

@@ -24,6 +24,17 @@ The routed block of release 1.3, drawn by `flow/scripts/layout_picture.py`: the 
 clusters that ECO 1 uses are magenta, its 15 spares and new wires cyan, beside the control
 unit (orange) at the south edge.
 
+**Release 1.4 is in progress and not signed off.** Main's RTL holds ECO 1's register
+change itself and gates fill_ready and drain_valid with the synchronized core reset, so
+that neither port takes a transfer at the core_clk edge that resets the logic behind it
+(doc/interface.rst, "Resets"). The flow now holds the SRAM clock pins within the core
+clock's skew and insertion limits, which our clock-tree check measures over every
+core_clk sink. The block is laid out anew, not changed in the metal layers. Its closing
+run full-17 (fe08719) reached the timing ECO and was stopped in the ECO's route
+(runs/full-17.rst). At its tree step the SRAM clock pins arrived at 301.4 to 335.4 ps at
+SS against the registers' 296.5 to 339.1 ps. No sign-off, own check or view of release
+1.4 exists yet, so release 1.3 stays the delivered block.
+
 Earlier releases:
 - Release 1.2: full-15 at d59b7dc, release 1.1's block with 80 spare clusters and the
   trunk routed in its own session; SIGNOFF PASS, setup +10.1 ps, hold +9.7 ps, 70.323 mW
@@ -35,7 +46,7 @@ Earlier releases:
 
 ## Targets and measured results
 
-Release 1.3's figures are those of the ECO 1 block in its closing run, full-16 (built
+The table is release 1.3's. Its figures are those of the ECO 1 block in its closing run, full-16 (built
 from an empty folder at 643ea17, sign-off figures from its run with `--record`). Release
 1.2's block, rebuilt in the same run, gave full-15's figures again; its column shows where
 ECO 1 moved one. The SRAM views are typical only, so every figure that rests on them is
@@ -49,7 +60,7 @@ an estimate. runs/full-16.rst has the record, and runs/full-15.rst release 1.2's
 | core clock setup, every mode and corner | >= 0 | +10.1 ps at func SS | +10.1 ps |
 | hold, every mode and corner | >= +2 ps at FF | +9.7 ps at FF in both modes | +9.7 ps |
 | register clock edge at the typical corner | <= 60 ps | 51.9 ps | 51.9 ps |
-| core clock skew, insertion | <= 80 ps, <= 350 ps; ECO 1 within 2 ps of release 1.2 | 45.8 / 40.2 / 41.3 ps skew at SS / TT / FF, insertion 289.2 to 335.0 ps at SS | the same |
+| core clock skew, insertion | <= 80 ps, <= 350 ps over every core_clk sink; ECO 1 within 2 ps of release 1.2 | registers only: 45.8 / 40.2 / 41.3 ps skew at SS / TT / FF, insertion 289.2 to 335.0 ps at SS; the 14 SRAM clock pins were not measured | the same |
 | power | 1% above release 1.2 (71.03 mW) | 70.324 mW | 70.323 mW |
 | static IR drop | <= 3% | 0.59% | 0.59% |
 | SLVT share | <= 28% | 21.4% | 21.4% |
@@ -67,9 +78,16 @@ an estimate. runs/full-16.rst has the record, and runs/full-15.rst release 1.2's
 
 ## Open items
 
-Nothing that the requirements or release 1.3's targets set is open, and signoff/pending
-is empty. Known weaknesses, each with its figures in doc/open-items.rst:
+Release 1.4 is open: its closing run stopped in the timing ECO's route, and it has no
+sign-off. signoff/pending is empty, because no sign-off run of release 1.4 exists for a
+row to describe. Known weaknesses, each with its figures in doc/open-items.rst:
 
+- Release 1.4's core reset test is a unit bench (tests/unit/top/reset_ports_tb.sv), since
+  the locked top-level bench has the twelve runs that sign-off allows, so sign-off's
+  bench and mutants do not see it. The locked bench's register changes are a patch
+  applied to a copy (tests/bench).
+- Release 1.3's SRAM clock pins were never measured on a routed block; its register
+  figures are in the table above.
 - Margins stay thin: setup +10.1 ps and hold +9.7 ps, on typical-only SRAM views.
 - ECO 1 took all three NAND2 spares of cluster c69, so the farthest cell from a free NAND2
   is 29.3 um, against the 30 um target.
@@ -91,22 +109,25 @@ sign-off command is the project's sign-off: only its SIGNOFF PASS counts as sign
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, model tests, unit benches, the mutant proof, the top-level bench with mutants for the base block and for ECO 1's patched copy, side by side with synthesis, placement and the early checks |
-| `make signoff` | release 1.2's block from an empty folder with its timing ECO, then ECO 1 on it; sign-off, our own checks and the views of both blocks |
-| `make eco1` | ECO 1 on the timing ECO's block alone, as the flow variant `eco1` (`make eco1-src eco1-synth` give the patched copy and its synthesis) |
-| `make checks-eco1`, `make views-eco1` | our own checks and the hand-off views of the ECO 1 block |
-| `make views` | hand-off views of release 1.2's block: GDS, LEF, Liberty per corner, netlist, SPEF, SDC, the pin comparison and the chip trial |
+| `make ci` | the test command: lock, model tests, unit benches, the mutant proof, the top-level bench with mutants, side by side with synthesis, placement and the early checks |
+| `make signoff` | the block from an empty folder with its timing ECO, then sign-off, our own checks and the views |
+| `make bench-src` | the copy of the locked top-level bench with its register patch (tests/bench), which design.json names |
+| `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC, the pin comparison and the chip trial |
 | `make rule-report`, `make hold-table` | doc/rules-report.rst, and the hold-repair cells by class |
+
+ECO 1's patches, scripts and sign-off configuration (eco/1, flow/scripts/eco1_route.tcl,
+signoff/croaker_wge_eco1.toml) are outside the build and CI. They run at commit 643ea17,
+where `make signoff` builds release 1.3.
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the committed files,
 and each flow stage is redone when the content of its inputs changes, not their dates.
 
 ## Documents
 
-- `doc/interface.rst`: ports, registers (both revisions), formats and arithmetic
-- `doc/plan.rst`: floorplan, clocking, budgets, spare cells and the plan of ECO 1
+- `doc/interface.rst`: ports, registers, formats and arithmetic
+- `doc/plan.rst`: floorplan, clocking, budgets, spare cells and ECO 1
 - `doc/microarchitecture.rst`: contracts between the units
-- `doc/integration.rst`: integration notes for the chip team, with ECO 1's masks
+- `doc/integration.rst`: integration notes for the chip team
 - `doc/design_review.rst`: the review tables
 - `doc/open-items.rst`: open items and known weaknesses
 - `runs/`: run table and records
