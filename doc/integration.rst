@@ -374,7 +374,7 @@ specification describes release 1.4. It differs from release 1.3 as follows:
   taken and dropped by the reset.
 - The SRAM clock buffers are held within the core clock's skew and insertion limits,
   which now cover the 14 SRAM clock pins too (plan, "Clocking"). In the tree step of
-  the unfinished run full-17 the SRAM clock pins arrived at 301.4 to 335.4 ps at SS,
+  run full-17, whose timing ECO failed, the SRAM clock pins arrived at 301.4 to 335.4 ps at SS,
   within the registers' 296.5 to 339.1 ps (placement parasitics, runs/full-17.rst).
 - Every mask differs from release 1.3's, base layers included, since the block is laid
   out anew.

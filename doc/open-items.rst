@@ -24,9 +24,10 @@ Release 1.4
   two seeds pass because their start states happen not to trip them.
 - The reset mend changes no register, so ID still reads revision 0x02, as in release
   1.3. Software cannot tell release 1.3 from 1.4 by the ID.
-- The closing run full-17 did not finish: the timing ECO's incremental route met a pin
-  without access point and fell back to routing the signal nets, and then every net,
-  again (runs/full-17.rst). Release 1.4 has no sign-off, own checks or views yet.
+- The closing run full-17 failed in the timing ECO: its incremental route met a pin
+  without access point, and the routes of the signal nets and then of every net each
+  left the same 44 violations, mostly clock nets against supply rails
+  (runs/full-17.rst). Release 1.4 has no signed-off block, own checks or views yet.
 
 Release 1.3 (ECO 1)
 -------------------

@@ -1,12 +1,14 @@
-full-17: release 1.4's closing run, stopped in the timing ECO's route
-=====================================================================
+full-17: release 1.4's closing run, failed in the timing ECO's route
+====================================================================
 
 One ``make signoff THREADS=11 SIGNOFF_ARGS=--record`` invocation on a fresh clone of
 fe08719 with an empty build folder, started at 18:13:17: the RTL with ECO 1's register
 change and the core reset mend, and the SRAM clock rule of runs/clock-5.rst. A scratch
 trial of the tree step (t5, 4 threads) and a run of CI's function checks ran beside it
-until 19:00. The run reached the timing ECO and was still routing when the work had to
-land, so it was stopped there. Release 1.4 has no sign-off yet.
+until 19:00. The timing ECO failed in its route with 44 violations, so ``make signoff``
+judged the routed block before the ECO, which fails sign-off on slack as expected. The
+run was stopped during that sign-off, when the work had to land. Release 1.4 has no
+signed-off block.
 
 Stages
 ------
@@ -46,22 +48,49 @@ port 9), and resized 4. One flow-mode hold miss stayed, at a scan input::
 The ECO's shift-mode pass ended at +15.6 ps, so that miss is of the flow's combined mode,
 which sign-off does not time; sign-off's own shift mode was not reached to confirm it.
 
-The route of the 515 changed nets then failed three ways::
+The route of the 515 changed nets then failed three times::
 
     [WARNING FLW-0944] incremental route stopped at 1 pins without access point: {u_array/g_input\[1\].g_output\[1\].u_cell/u_add/total_q\[15\]$_DFF_P_/SE}
     [INFO FLW-0986] 79195 signal wires destroyed and routed again from their guides, clock wires kept
     [WARNING FLW-0985] route with the clock wires kept failed (44 violations), routing every net again
     [INFO FLW-0986] 80779 wires destroyed, whole block routed again from its guides
+    [INFO FLW-0945] ECO route: full
+    [ERROR FLW-0997] ECO route left 44 violations, see eco_route_drc.rpt
 
-This is the fallback that runs/full-15.rst and doc/open-items.rst describe: the
-incremental route met a pin without access point, which full-2 and full-3 met before, and
-the route of the signal nets with the clock wires kept ended with 44 violations. The
-whole-block route was at its first passes when the run was stopped. Why a hold cell's
-placement left total_q[15]'s scan enable without an access point was not looked into.
+The incremental route met a pin without access point (DRT-1231), which full-2 and full-3
+met before. The route of the signal nets with the clock wires kept, and then the route
+of every net, each ended with the same 44 violations (eco_route_drc.rpt: 34 metal
+spacing, 6 end-of-line keep-out, 3 shorts, 1 end-of-line spacing). Most lie between the
+clock tree's upper nets and the supply rails, such as ``clknet_0_front_gclk`` against
+VDD on M1 and M2 at (146.4, 57.5), beside the first-row gates, and
+``clknet_1_1_0_partial_gclk`` and ``clknet_0_partial_gclk`` against VSS. That the
+violations do not move between a route that keeps the clock wires and one that does
+not points at the placement that the ECO legalized, not at the router; the cells
+around those spots were not read before the work had to land. The sign-off help's
+advice for DRT-1231, to destroy only the wires of the nets on the blocked pin and route
+incrementally again, is not what the ECO's fallback does.
+
+Sign-off on the routed block before the ECO
+-------------------------------------------
+
+With the ECO failed, ``make signoff`` judged ``base/6_final.odb`` (the tool's lines,
+notes left out)::
+
+    PASS  size, placement, structure, design, equiv, bench, coverage, grid, crossings,
+          lvs, electrical, parasitics, corners, constrained, exceptions, clocks, sdc
+    FAIL  slack        29 of 36 items passed
+        fail setup/func/SS: -0.008725 ns, u_partial/g_lane[3].u_lane/u_add/total_q[23]$_DFF_P_/QN to u_partial/g_lane[3].u_lane/u_add/sum[1]$_SDFF_PP0_/D
+        fail hold/func/FF: -0.017909 ns, scan_in[3] to u_control/head_group_end$_DFFE_PP_/SI; 9 of 20388 endpoints miss
+        fail hold/shift/SS: -0.086101 ns, fabric_rst_n to u_control/head_valid$_SDFF_PP0_/D; 5 of 20388 endpoints miss
+
+The slack misses are what the timing ECO exists to mend. The clocks check passed on this
+block, with the reset synchronizer's output flop now on the fill_ready and drain_valid
+port paths, and so did crossings, equivalence, LVS and the bench.
 
 Not run
 -------
 
-Sign-off, our own checks, the rule report, the hold table and the views did not run on
-this block. The next session resumes from this stage, or gives the ECO's legalization
-a fix for the pin access and runs ``make signoff`` again.
+The rest of sign-off (power, gate-level simulation, routing, IR, mutants, DRC, the rtl
+check, goals), our own checks, the rule report, the hold table and the views did not
+run. The ECO's violations need their cause found at the cells around them before the
+next closing run.

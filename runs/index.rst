@@ -56,7 +56,7 @@ full-15   d59b7dc    ECO, SIGNOFF PASS    +10.1      0          +9.7      0     
 eco1-1    a21eb4e*   ECO 1, s/o (record)  +10.1      0          +9.7      n/a        0         28,881     eco1-1.rst
 full-16   643ea17    ECO 1, SIGNOFF PASS  +10.1      0          +9.7      0          0         28,881     full-16.rst
 clock-5   9aa57c0*   tree step trials     -0.2       -0.000     +9.9      n/a        n/a       n/a        clock-5.rst
-full-17   fe08719    ECO route, stopped   -8.7       -0.009     -15.7     0          0         n/a        full-17.rst
+full-17   fe08719    ECO failed, route    -8.7       -0.009     -15.7     0          0         n/a        full-17.rst
 ========= ========== ==================== ========== ========== ========= ========== ========= ========== ====================
 
 At 643ea17 only CI's function half ran ahead of the landing, as ``make ci-function

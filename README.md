@@ -30,7 +30,8 @@ that neither port takes a transfer at the core_clk edge that resets the logic be
 (doc/interface.rst, "Resets"). The flow now holds the SRAM clock pins within the core
 clock's skew and insertion limits, which our clock-tree check measures over every
 core_clk sink. The block is laid out anew, not changed in the metal layers. Its closing
-run full-17 (fe08719) reached the timing ECO and was stopped in the ECO's route
+run full-17 (fe08719) failed in the timing ECO's route with 44 violations, and the
+routed block before the ECO fails sign-off on slack alone among the checks that ran
 (runs/full-17.rst). At its tree step the SRAM clock pins arrived at 301.4 to 335.4 ps at
 SS against the registers' 296.5 to 339.1 ps. No sign-off, own check or view of release
 1.4 exists yet, so release 1.3 stays the delivered block.
@@ -78,8 +79,8 @@ an estimate. runs/full-16.rst has the record, and runs/full-15.rst release 1.2's
 
 ## Open items
 
-Release 1.4 is open: its closing run stopped in the timing ECO's route, and it has no
-sign-off. signoff/pending is empty, because no sign-off run of release 1.4 exists for a
+Release 1.4 is open: its closing run failed in the timing ECO's route, and it has no
+signed-off block. signoff/pending is empty, because no sign-off run of release 1.4 exists for a
 row to describe. Known weaknesses, each with its figures in doc/open-items.rst:
 
 - Release 1.4's core reset test is a unit bench (tests/unit/top/reset_ports_tb.sv), since
