@@ -45,12 +45,16 @@ ECO_POWER_SETUP_MARGIN_PS ?= 10
 # Rounds of rule 1 (eco.tcl): each round after the first takes a route of its
 # own, about 15 minutes at 11 threads
 ECO_TRUNK_ROUNDS ?= 3
+# Route attempts (eco_route.tcl), each a session of its own of 10 to 45 minutes
+# at 11 threads: the incremental route, then again with the nets of the pins
+# without access point, and a route of every signal net if violations remain
+ECO_ROUTE_ATTEMPTS ?= 4
 
 ECO_ORFS = $(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS)
 
 .PHONY: eco
 
-$(eval $(call stage_key,eco,$(SCRIPTS)/eco.tcl $(SCRIPTS)/wires.tcl $(FLOW_DIR)/eco.mk,final))
+$(eval $(call stage_key,eco,$(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/eco_route_attempt.tcl $(SCRIPTS)/wires.tcl $(SCRIPTS)/rules.tcl $(FLOW_DIR)/eco.mk,final))
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.key $(if $(ECO_DB),,$(STAMPS)/final.done)
 	rm -f $@
@@ -61,6 +65,8 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.key $(if $(ECO_DB),,$(STAMPS)/final.done)
 	  ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ECO_PORT_HOLD_MARGIN_PS=$(ECO_PORT_HOLD_MARGIN_PS) \
 	  ECO_POWER_SETUP_MARGIN_PS=$(ECO_POWER_SETUP_MARGIN_PS) ECO_POWER_RECOVERY=$(ECO_POWER_RECOVERY) \
 	  ECO_TRUNK_ROUNDS=$(ECO_TRUNK_ROUNDS)
+	$(ECO_ORFS) run RUN_SCRIPT=$(SCRIPTS)/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route \
+	  ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) ECO_TRUNK_ROUNDS=$(ECO_TRUNK_ROUNDS)
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_ORFS) do-6_report do-gds
 	touch $@
