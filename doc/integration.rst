@@ -224,10 +224,9 @@ like an AHB input.
 ============== ============== ============================== ===================================
 reset          minimum        testbench                      after release
 ============== ============== ============================== ===================================
-core_rst_n     16 core_clk    exactly 16 core periods,       the fill port takes a beat once
-                              falling at a random phase      enable has crossed, at most three
-                                                             core cycles after the synchronized
-                                                             reset ends
+core_rst_n     16 core_clk    exactly 16 core periods,       the first header is taken as the
+                              falling at a random phase      interface specification (Resets)
+                                                             states
 fabric_rst_n   4 fabric_clk   low over 4 rising edges,       a transfer in the first fabric_clk
                               released on a falling edge     cycle is served, and CONTROL is 0,
                                                              so the engine stays disabled

@@ -177,7 +177,7 @@ core cycles, so such a tile counts at most 17. A full event queue, which only a 
 stopped fabric_clk allows, holds the token for as long as it stays full, up to the
 saturation. STATUS bits 0, 1 and 3 cross
 from the core through synchronizers. A read whose address phase ends at or after the
-third fabric_clk edge that follows the third core_clk edge after a change of
+third fabric_clk edge that follows the fourth core_clk edge after a change of
 core_rst_n, or after the data phase of a write that changes CONTROL.enable, shows the
 change. idle is high when busy and core in reset are both low. Writing CONTROL with
 bit 1 set clears TILES_DONE and GROUPS_DONE. A tile whose event reaches the fabric in
