@@ -129,7 +129,7 @@ set hold_passes [open $::env(REPORTS_DIR)/eco_hold_passes.tsv w]
 proc hold_repair_cells {} {
   set names [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {(^|/)(port_)?hold[0-9]+$} [$inst getName]]} {
+    if {[regexp {(^|/)(port_|end_)?hold[0-9]+$} [$inst getName]]} {
       dict set names [$inst getName] 1
     }
   }
@@ -223,6 +223,52 @@ puts "ECO flow mode, after the shift pass"
 report_timing_by_corner
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -skip_buffering -verbose
 eco_repair_hold "func 2"
+
+# Endpoints that the hold passes leave
+# The resizer can go on trying buffers on an endpoint that it never improves and
+# end with it unrepaired (RSZ-0064). In full-17 and full-18 the functional passes
+# left the scan step from u_partial/g_lane[0].u_lane/sum_now[9] to
+# u_loader/fill_data_q[63]/SI, which joins the partial unit's clock branch to the
+# loader's, at -20.2 ps at the fast corner, and sign-off read it at -3.8 ps in
+# the func and shift modes after the route. The session is back in the flow's
+# mode, with scan_en free, so scan steps and functional paths are both timed.
+# Every endpoint still under ECO_HOLD_MARGIN_PS at the fast corner gets a buffer
+# in front of it, as the input ports do, for a few rounds at most, where its
+# setup slack at the slow corner leaves room.
+proc eco_endpoint_hold {} {
+  set margin $::env(ECO_HOLD_MARGIN_PS)
+  set inserted {}
+  for {set round 0} {$round < 8} {incr round} {
+    # The paths are read out first: each insertion frees them
+    set found {}
+    foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 100 -endpoint_path_count 1 -slack_max $margin] {
+      lappend found [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+    }
+    set added 0
+    foreach entry $found {
+      lassign $entry endpoint_name slack
+      set endpoint [get_pins $endpoint_name]
+      set setup_paths [find_timing_paths -to $endpoint -path_delay max -corner slow -group_path_count 1]
+      if {[llength $setup_paths] && [get_property [lindex $setup_paths 0] slack] < 50} {
+        if {$round == 0} {
+          utl::warn FLW 1064 "hold slack $slack ps at [get_full_name $endpoint], whose setup slack leaves no room for a buffer"
+        }
+        continue
+      }
+      insert_buffer -load_pins $endpoint -buffer_cell BUFx2_ASAP7_75t_L -buffer_name end_hold -net_name end_hold_net
+      lappend inserted "[get_full_name $endpoint] ([format %.1f $slack] ps)"
+      incr added
+    }
+    if {!$added} {
+      break
+    }
+  }
+  utl::info FLW 1065 "[llength $inserted] buffers on hold endpoints under $margin ps after the repair passes: $inserted"
+}
+set before [hold_repair_cells]
+eco_endpoint_hold
+record_hold_pass endpoint $before
+report_timing_by_corner
 
 # Leakage
 # Cells on paths with slack go to the next threshold voltage of the same size,

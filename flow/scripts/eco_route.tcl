@@ -5,8 +5,8 @@
 # leaves partial wiring, and its session keeps the router's design in memory,
 # so the next attempt is a new session from the placed database, with the nets
 # of every pin named so far routed again, as the sign-off help advises. An
-# attempt that ends with violations is followed by one that routes every signal
-# net again from its guides, the clock wires kept. The stage fails if no
+# attempt that ends with violations, or stops on no new pin, is followed by one
+# that routes every signal net again from its guides, the clock wires kept. The stage fails if no
 # attempt is clean within ECO_ROUTE_ATTEMPTS.
 
 set placed $::env(RESULTS_DIR)/6_0_eco_placed.odb
@@ -54,7 +54,16 @@ for {set attempt 1} {$attempt <= $::env(ECO_ROUTE_ATTEMPTS)} {incr attempt} {
       break
     }
     pins {
-      set pins [lsort -unique [concat $pins [lrange $status 1 end]]]
+      set named [lsort -unique [concat $pins [lrange $status 1 end]]]
+      if {[llength $named] == [llength $pins] || $kind eq "signal"} {
+        # Routing the same nets again would meet the same pins
+        if {$kind eq "signal"} {
+          break
+        }
+        set kind signal
+        continue
+      }
+      set pins $named
       set out [open $pins_file w]
       puts $out [join $pins \n]
       close $out

@@ -16,6 +16,7 @@ import odb
 DESIGN = os.path.join("asap7", "croaker_wge")
 HOLD_NAME = re.compile(r"(?:^|/)hold(\d+)$")
 PORT_HOLD_NAME = re.compile(r"(?:^|/)port_hold(\d+)$")
+END_HOLD_NAME = re.compile(r"(?:^|/)end_hold(\d+)$")
 BUFFER_MASTER = re.compile(r"^(BUFx|HB\d)")
 CLASSES = ["scan input", "SRAM input", "register data", "clock gate enable", "output port", "other"]
 TOP_GROUPS = 10
@@ -182,14 +183,17 @@ def new_hold_cells(block, before):
             continue
         hold = HOLD_NAME.search(name)
         port = PORT_HOLD_NAME.search(name)
-        if not hold and not port:
+        end = END_HOLD_NAME.search(name)
+        if not hold and not port and not end:
             continue
         if on_clock_net(inst):
             clocked.append(name)
         elif hold:
             cells.append((inst, "hold", int(hold.group(1))))
-        else:
+        elif port:
             cells.append((inst, "port", int(port.group(1))))
+        else:
+            cells.append((inst, "endpoint", int(end.group(1))))
     return cells, clocked
 
 
@@ -400,6 +404,9 @@ def eco_rows(args, routed, passes):
     db = load(os.path.join(args.results, "eco", "6_final.odb"))
     block = db.getChip().getBlock()
     cells, clocked = new_hold_cells(block, routed)
+    # The log counts no endpoint cells (eco.tcl's last hold pass); only the ECO's
+    # pass list, which make hold-table reads by default, names them
+    cells = [cell for cell in cells if cell[1] != "endpoint"]
     pools = {kind: sorted((cell for cell in cells if cell[1] == kind), key=lambda cell: cell[2])
              for kind in ("hold", "port")}
     for kind, pool in pools.items():
