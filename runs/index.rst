@@ -6,7 +6,9 @@ Area is the standard-cell area plus the SRAMs; from full-12 on it includes the s
 cells (260.8 um2 in full-12, 272.6 um2 in full-13, 286.9 um2 in full-14 to full-16). The
 rows eco1-1 and full-16 are the ECO 1 block; full-16 also rebuilt release 1.2's block,
 whose figures are full-15's. clock-5 gives trial t5's tree step, and full-17 its route
-before the timing ECO, which did not finish.
+before the timing ECO, which did not finish. full-18 took full-17's stages up to the final
+report, whose keys were unchanged, and ran the ECO and sign-off; its hold column is
+sign-off's, func and shift at FF.
 
 ========= ========== ==================== ========== ========== ========= ========== ========= ========== ====================
 run       commit     stage reached        WNS (ps)   TNS (ns)   hold (ps) overflow   DRC       area (um2) record
@@ -57,6 +59,7 @@ eco1-1    a21eb4e*   ECO 1, s/o (record)  +10.1      0          +9.7      n/a   
 full-16   643ea17    ECO 1, SIGNOFF PASS  +10.1      0          +9.7      0          0         28,881     full-16.rst
 clock-5   9aa57c0*   tree step trials     -0.2       -0.000     +9.9      n/a        n/a       n/a        clock-5.rst
 full-17   fe08719    ECO failed, route    -8.7       -0.009     -15.7     0          0         n/a        full-17.rst
+full-18   eddd453    ECO, SIGNOFF FAIL    +9.3       0          -3.8      0          0         28,913     full-18.rst
 ========= ========== ==================== ========== ========== ========= ========== ========= ========== ====================
 
 At 643ea17 only CI's function half ran ahead of the landing, as ``make ci-function
