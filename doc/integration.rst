@@ -4,16 +4,16 @@ Integration notes
 Croaker-WGE is delivered as one hard block, ``croaker_wge``, that the chip places 48
 times. It is a flat ASAP7 block with 14 SRAM macros inside, its fill and drain ports face
 the tile DMA on the west edge, and everything else enters from the south edge. The
-current release is 1.3, release 1.2's block with ECO 1, a change in the metal layers only
-(see "ECO 1" below). Its closing run full-16 rebuilt release 1.2's block from an empty
-folder at commit 643ea17, made ECO 1 on it and signed off both, with --record and with
---release in runs of their own. Release 1.3 keeps release 1.2's base layers, outline,
-pins and LEF, and release 1.2 kept release 1.1's outline and pins, shape for shape, and
-added the spare cells below. The figures on this page are those of release 1.1, the
-block of run full-11 after its timing ECO (commit 84e6457), unless a line names a later
-release or another run; release 1.2's own figures are in runs/full-15.rst and release
-1.3's in runs/full-16.rst. The sign-off command passed on each, and our rule report
-reads 0 on all three manufacturability rules on each (see the last section).
+current release is 1.4, laid out anew from RTL that holds ECO 1's register change and the
+core reset rule of the fill and drain ports (see "Release 1.4" below). Its closing run
+full-19, at commit d6a8234, signed it off with --record and, in a run of its own, with
+--release. Release 1.4 keeps the outline and pins of releases 1.1 to 1.3; every mask
+differs from release 1.3's. The figures on this page are those of release 1.1, the block
+of run full-11 after its timing ECO (commit 84e6457), unless a line names a later release
+or another run; the clock table below is release 1.4's, and the later releases' own
+figures are in runs/full-15.rst (1.2), runs/full-16.rst (1.3) and runs/full-19.rst (1.4).
+The sign-off command passed on each, and our rule report reads 0 on all three
+manufacturability rules on each (see the last section).
 
 Outline and pins
 ----------------
@@ -152,26 +152,24 @@ both, shift  10 ns            scan shift
 
 The core_clk tree starts at the south pin and runs on M6 and M7 to four clock gates at
 the die centre, and every net of the tree above the leaf clock drivers is routed on M6 and
-M7 as well. Insertion delay and skew at the core_clk registers (8,935 of them) of
-release 1.3, from our clock-tree script on sign-off's SPEF in runs full-15 and full-16
-(the same figures in both), are:
+M7 as well. Insertion delay and skew over every core_clk sink of the delivered block
+(release 1.4), the 8,935 register clock pins and the 14 SRAM clock pins, from our
+clock-tree script on sign-off's SPEF in run full-19, are:
 
-======== ============================= =========
-corner   core_clk arrival min, mean,   skew
-         max (ps)                      (ps)
-======== ============================= =========
-slow     289.2, 309.9, 335.0           45.8
-typical  218.7, 237.2, 258.9           40.2
-fast     179.5, 197.6, 220.8           41.3
-======== ============================= =========
+======== ============================= ======================== =========
+corner   all sinks: arrival min,       SRAM clock pins only:    skew over
+         mean, max (ps)                min, max (ps)            all (ps)
+======== ============================= ======================== =========
+slow     281.3, 303.0, 332.3           281.3, 312.3             51.0
+typical  216.7, 231.7, 258.6           217.3, 243.1             41.9
+fast     178.0, 193.0, 217.5           182.1, 206.5             39.5
+======== ============================= ======================== =========
 
-The limits are 350 ps of insertion delay and 80 ps of skew, so the latest register has
-15.0 ps in hand at the slow corner. The table covers the registers only. Release 1.3's
-SRAM clock pins were not measured on a routed block; its tree step moved 13 of the 14
-SRAM clock buffers one to three tree levels up for their inputs' hold, which in a trial
-of the same rule on release 1.4's placement put them up to 39 ps before the earliest
-register (runs/clock-5.rst, trial t1). Every port budget counts from the mean arrival,
-so a neighbouring engine should be balanced against the mean arrival rather than the
+The limits are 350 ps of insertion delay and 80 ps of skew, so the latest sink has
+17.7 ps in hand at the slow corner. The earliest sink at SS is an SRAM clock pin
+(u_gradient_1); the registers alone span 285.1 to 332.3 ps. The mean counts every sink,
+and the SRAM pins move it by less than 0.1 ps. Every port budget counts from the mean
+arrival, so a neighbouring engine should be balanced against the mean arrival rather than the
 earliest or latest register.
 
 Timing views and port budgets
@@ -357,29 +355,40 @@ Every base layer (well, fin, gate, active, the implants, LIG, LISD and V0) and e
 layer from V5 up read 0, and the LEF is release 1.2's byte for byte. A chip that has
 ordered release 1.2's base masks therefore orders new M1 to M5 and V1 to V4 masks only.
 
-Release 1.4, in progress
-------------------------
+Release 1.4
+-----------
 
-Main's RTL and flow are those of release 1.4, which is to be laid out anew rather than
-changed in the metal layers, and which has no signed-off layout yet. The interface
-specification describes release 1.4. It differs from release 1.3 as follows:
+Release 1.4 is laid out anew rather than changed in the metal layers. It differs from
+release 1.3 as follows:
 
 - ERROR bit 1 and ID revision 0x02 are in the RTL (``rtl/control.sv``), so the block
   behaves at its registers exactly as release 1.3 does, and none of its spares is used.
+  ID does not tell release 1.4 from 1.3.
 - fill_ready and drain_valid each pass an AND gate with the synchronized core reset
   after their flops. They fall just after the second core_clk edge after core_rst_n
   falls, so no transfer happens at the third edge, at which the engine enters reset. In
   release 1.3 they fall only after the third edge, so a transfer at that edge can be
   taken and dropped by the reset.
-- The SRAM clock buffers are held within the core clock's skew and insertion limits,
-  which now cover the 14 SRAM clock pins too (plan, "Clocking"). In the tree step of
-  run full-17, whose timing ECO failed, the SRAM clock pins arrived at 301.4 to 335.4 ps at SS,
-  within the registers' 296.5 to 339.1 ps (placement parasitics, runs/full-17.rst).
-- Every mask differs from release 1.3's, base layers included, since the block is laid
-  out anew.
+- The SRAM clock pins are held within the core clock's skew and insertion limits, which
+  cover them with the registers (plan, "Clocking"; the table under "Clocks" above).
+- Every mask differs from release 1.3's, base layers included. The block has 1,950
+  spare cells in 75 clusters, placed anew.
+- Setup is +9.5 ps and hold +6.9 ps at sign-off, against +10.1 and +9.7 ps, and the
+  standard-cell leakage is 3.6% higher at TT (0.23727 mW), above our own bound of
+  release 1.0's leakage (doc/open-items.rst).
 
 What was run
 ------------
+
+Run full-19 took full-17's stages from synthesis to the final report, whose keys (thread
+count and input checksums) were unchanged at d6a8234, and ran the timing ECO, sign-off,
+our own checks and the views at d6a8234. Sign-off passed with --record (setup +9.5 ps,
+hold +6.9 ps at FF in both modes, 70.211 mW) and, in a run of its own, with --release.
+Every own check passed except the leakage check; the clock tree over every core_clk
+sink, the scan shift through all eight chains (9,081 flops), the four-state simulation,
+the SLVT share (22.2%), the gated flops (99.8%), the idle ratio (7.0%), the rule report
+(0, 0, 0), the spare report and the hold-repair cell count (1,650) among them
+(runs/full-19.rst).
 
 Run full-16 rebuilt release 1.2's block from an empty folder at 643ea17 and made ECO 1
 on it in one ``make signoff`` invocation, which ended with exit 0. Sign-off passed on

@@ -1,8 +1,8 @@
 Open items and known weaknesses
 ===============================
 
-This page lists what is thin, not run or known to be weak in the current release (1.3)
-and in release 1.4, which is in progress, so that the README can stay short. Items are
+This page lists what is thin, not run or known to be weak in the current release (1.4)
+and in the earlier ones, so that the README can stay short. Items are
 grouped by where they arise. Figures name the run that made them.
 
 Release 1.4
@@ -24,10 +24,32 @@ Release 1.4
   two seeds pass because their start states happen not to trip them.
 - The reset mend changes no register, so ID still reads revision 0x02, as in release
   1.3. Software cannot tell release 1.3 from 1.4 by the ID.
-- The closing run full-17 failed in the timing ECO: its incremental route met a pin
-  without access point, and the routes of the signal nets and then of every net each
-  left the same 44 violations, mostly clock nets against supply rails
-  (runs/full-17.rst). Release 1.4 has no signed-off block, own checks or views yet.
+- Leakage, a miss against our own target: the standard-cell leakage is 0.23727 mW at TT
+  and 1.69768 mW at SS (full-19, spares left out), above release 1.0's 0.23585 and
+  1.69762 mW, which the leakage check takes as its bound, and 3.6% and 3.0% above
+  release 1.2's and 1.3's block (0.22907 and 1.64788 mW). The block has 17,460 SLVT
+  cells (22.2%) against release 1.3's 21.4%, and 1,650 hold-repair cells against 1,208.
+  The tree step added 1,394 of them, against 1,028 with the earlier SRAM clock rule on
+  the same placement (runs/clock-5.rst, trials t5 and t1): the SRAM clock pins are now
+  held within the core skew limit, and buffers take up their inputs' hold. The ECO's
+  threshold-voltage recovery, which took leakage at TT from 0.231 to 0.213 mW in
+  full-10, stays off, because sign-off then read setup 11.9 ps short; it was not tried
+  on this block. The check
+  fails and stays in ``make checks``.
+- Margins are thinner than release 1.3's: setup +9.5 ps and hold +6.9 ps at FF
+  (sign-off, full-19), against +10.1 and +9.7 ps.
+- The timing ECO's route stops on a pin without access point (DRT-1231) at its first
+  attempt, on the scan-enable pin of u_array/g_input[1].g_output[1].u_cell/u_add/
+  total_q[15], an untouched flop with no new cell within 1 um of it in full-18's placed
+  database, and it is clean only at
+  its second attempt, which routes that pin's net again in a new session (full-18 and
+  full-19: about 40 minutes in all). Why the pin loses its access in a routed database
+  was not found. The route driver's later fallback, a route of every signal net, did
+  not run in either.
+- The ECO's last hold pass buffered u_loader/fill_data_q[63]/SI three times: a scan
+  step from the partial unit's clock branch to the loader's, about 40 ps later at FF,
+  which the resizer left unrepaired (full-18). Such steps are mended by buffers, not by
+  the chain order.
 
 Release 1.3 (ECO 1)
 -------------------

@@ -110,10 +110,11 @@ at most three levels and as far as the inputs need for hold. It takes only a lev
 arrival lies from 35 ps before to 15 ps after the mean register arrival of the SRAM's
 branch, and never the branch's top net, because the branch balance that follows delays
 whole branches below their top (runs/clock-5.rst). Hold repair takes up what is left at
-the SRAM inputs. In the tree step of run full-17, on release 1.4's placement, the SRAM
-clock pins arrived at 301.4 to 335.4 ps at SS and the registers at 296.5 to 339.1 ps
-(placement parasitics). No routed figure exists yet for release 1.4, nor any for the
-SRAM clock pins of release 1.3, whose tree step moved its SRAM buffers for hold alone.
+the SRAM inputs. On the delivered block (release 1.4, run full-19), our clock-tree check on
+sign-off's SPEF measured the 14 SRAM clock pins at 281.3 to 312.3 ps at SS and the 8,935
+registers at 285.1 to 332.3 ps, so 51.0 ps of skew over every core_clk sink; at TT and
+FF the skew over every sink is 41.9 and 39.5 ps. The integration notes ("Clocks") give
+the table.
 
 Every register is clocked by a leaf driver next to it, and the tree builder works only
 on the nets above the leaf drivers. Synthesis gives one leaf gate to each register
@@ -274,6 +275,14 @@ constant, and sign-off read 687 ns of slew on its pins. test_mode stays at 0 in 
 because the functional period does not apply to the reset-bypass paths that it opens.
 The timing ECO on the routed block therefore reads the constraints once more in shift
 mode and repairs that mode's hold in a pass of its own.
+
+After its repair passes, the ECO puts a buffer in front of each endpoint that is still
+under its 10 ps hold margin at the fast corner, where setup leaves room, since the
+resizer can leave an endpoint that it does not improve. It then writes the placed
+database, and each route of the changed nets runs as a new session from it
+(``flow/scripts/eco_route.tcl``): a route that stops on a pin without access point
+(DRT-1231) is followed by one that also routes that pin's net again, and a route that
+leaves violations by one of every signal net, the clock wires kept.
 
 Vt mix and idle power
 ---------------------

@@ -8,7 +8,9 @@ rows eco1-1 and full-16 are the ECO 1 block; full-16 also rebuilt release 1.2's 
 whose figures are full-15's. clock-5 gives trial t5's tree step, and full-17 its route
 before the timing ECO, which did not finish. full-18 took full-17's stages up to the final
 report, whose keys were unchanged, and ran the ECO and sign-off; its hold column is
-sign-off's, func and shift at FF.
+sign-off's, func and shift at FF. full-19 did the same at d6a8234 and is release 1.4's
+closing run: SIGNOFF PASS with --record and with --release, every own check passing but
+the leakage check (runs/full-19.rst).
 
 ========= ========== ==================== ========== ========== ========= ========== ========= ========== ====================
 run       commit     stage reached        WNS (ps)   TNS (ns)   hold (ps) overflow   DRC       area (um2) record
@@ -60,6 +62,7 @@ full-16   643ea17    ECO 1, SIGNOFF PASS  +10.1      0          +9.7      0     
 clock-5   9aa57c0*   tree step trials     -0.2       -0.000     +9.9      n/a        n/a       n/a        clock-5.rst
 full-17   fe08719    ECO failed, route    -8.7       -0.009     -15.7     0          0         n/a        full-17.rst
 full-18   eddd453    ECO, SIGNOFF FAIL    +9.3       0          -3.8      0          0         28,913     full-18.rst
+full-19   d6a8234    ECO, SIGNOFF PASS    +9.5       0          +6.9      0          0         28,914     full-19.rst
 ========= ========== ==================== ========== ========== ========= ========== ========= ========== ====================
 
 At 643ea17 only CI's function half ran ahead of the landing, as ``make ci-function
