@@ -9,7 +9,9 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
 CONFIG := signoff/croaker_wge.toml
-THREADS ?= 8
+# Runs repeat exactly only at one thread count. The closing runs are made at 11,
+# so that a plain `make signoff` rebuilds the recorded block.
+THREADS ?= 11
 NUM_CORES ?= $(THREADS)
 PYTHON ?= python3
 

@@ -35,13 +35,12 @@ ECO_HOLD_SETUP_MARGIN_PS ?= 15
 # on full-12's routed block (ECO trial eco-3) the sizing left the worst add loop
 # at +3.3 ps in the session, and sign-off read it at -0.03 ps after the route.
 ECO_SETUP_MARGIN_PS ?= 10
-# Threshold voltage recovery on paths with slack, keeping this much setup slack at
-# the slow corner in the session. It is left out unless asked for: in full-10 it
-# took leakage at TT from 0.231 to 0.213 mW, but it changes cells on paths shared
-# with worse ones, and sign-off read setup 11.9 ps short behind it, against 3.0 ps
-# left in the session.
-ECO_POWER_RECOVERY ?= 0
-ECO_POWER_SETUP_MARGIN_PS ?= 10
+# Threshold-voltage recovery (eco.tcl, leakage): a combinational SLVT cell goes to
+# LVT where its worst setup slack in the session stays at least this much, and
+# its output nets' slews stay under the kit's Liberty limit of 320 ps less the
+# tenth that the design repair keeps to spare.
+ECO_VT_SETUP_MARGIN_PS ?= 30
+ECO_VT_MAX_SLEW_PS ?= 288
 # Rounds of rule 1 (eco.tcl): each round after the first takes a route of its
 # own, about 15 minutes at 11 threads
 ECO_TRUNK_ROUNDS ?= 3
@@ -63,7 +62,7 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.key $(if $(ECO_DB),,$(STAMPS)/final.done)
 	  ECO_DB=$(ECO_INPUT) ECO_SPEF=$(abspath $(ECO_SPEF)) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) \
 	  ECO_MAX_BUFFER_PERCENT=$(ECO_MAX_BUFFER_PERCENT) ECO_HOLD_SETUP_MARGIN_PS=$(ECO_HOLD_SETUP_MARGIN_PS) \
 	  ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ECO_PORT_HOLD_MARGIN_PS=$(ECO_PORT_HOLD_MARGIN_PS) \
-	  ECO_POWER_SETUP_MARGIN_PS=$(ECO_POWER_SETUP_MARGIN_PS) ECO_POWER_RECOVERY=$(ECO_POWER_RECOVERY) \
+	  ECO_VT_SETUP_MARGIN_PS=$(ECO_VT_SETUP_MARGIN_PS) ECO_VT_MAX_SLEW_PS=$(ECO_VT_MAX_SLEW_PS) \
 	  ECO_TRUNK_ROUNDS=$(ECO_TRUNK_ROUNDS)
 	$(ECO_ORFS) run RUN_SCRIPT=$(SCRIPTS)/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route \
 	  ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) ECO_TRUNK_ROUNDS=$(ECO_TRUNK_ROUNDS)

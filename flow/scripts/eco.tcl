@@ -157,6 +157,137 @@ proc eco_repair_hold {pass} {
   set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
   record_hold_pass $pass $before
 }
+# Leakage
+# SLVT leaks about ten times as much as LVT of the same size (the kit's typical
+# Liberty gives BUFx2 13.6 nW in SLVT and 1.36 nW in LVT). A combinational cell
+# outside the clock network goes to its LVT twin where its worst setup slack in
+# the session is at least ECO_VT_SETUP_MARGIN_PS. Each round then puts back to
+# SLVT every swapped cell whose slack fell under that margin, or whose output
+# net has a slew over ECO_VT_MAX_SLEW_PS, until no cell goes back. The margin is
+# twice the setup that a hold buffer must leave for the ECO's own route
+# (ECO_HOLD_SETUP_MARGIN_PS). The hold passes come after it, so that they time
+# the cells as they stay. Every threshold voltage of a cell has the same outline and pins, so its wires
+# stay (same_outline below). Sequential cells, clock gates, hold cells, spares
+# and cells that are not to be touched keep their masters.
+proc vt_counts {} {
+  set counts [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> vt]} {
+      dict incr counts $vt
+    }
+  }
+  return $counts
+}
+# Worst setup slack over a cell's outputs, in ps; empty for a cell on the clock
+# network or without a constrained output
+proc vt_cell_slack {cell} {
+  set worst {}
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    if {[sta::is_clock $pin]} {
+      return {}
+    }
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack] || $slack > 1e6} {
+      return {}
+    }
+    if {$worst eq {} || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+# Worst slew on a cell's output nets, in ps
+proc vt_cell_slew {cell} {
+  set worst 0
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    foreach load [get_pins -of_objects [get_nets -of_objects $pin]] {
+      set slew [get_property $load slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+proc eco_vt_recovery {} {
+  set margin $::env(ECO_VT_SETUP_MARGIN_PS)
+  set max_slew $::env(ECO_VT_MAX_SLEW_PS)
+  set swapped {}
+  foreach cell [get_cells *] {
+    set master [get_property $cell ref_name]
+    if {![regexp {^(.*)_ASAP7_75t_SL$} $master -> base]
+        || [regexp {^(SDF|DFF|DHL|DLL|ICG|HB|TIE)} $master]
+        || [regexp {(^|/)spare_} [get_full_name $cell]]} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    if {[$inst isDoNotTouch]} {
+      continue
+    }
+    set clock_net 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        set clock_net 1
+      }
+    }
+    if {$clock_net} {
+      continue
+    }
+    # Each corner's library holds the twin: the first serves
+    set twin [lindex [get_lib_cells -quiet */${base}_ASAP7_75t_L] 0]
+    if {$twin eq {}} {
+      continue
+    }
+    set slack [vt_cell_slack $cell]
+    if {$slack eq {} || $slack < $margin} {
+      continue
+    }
+    lappend swapped [list $cell $master $twin]
+  }
+  foreach entry $swapped {
+    lassign $entry cell master twin
+    if {![replace_cell $cell $twin]} {
+      utl::error FLW 1066 "[get_full_name $cell] could not change from $master to [get_name $twin]"
+    }
+  }
+  set tried [llength $swapped]
+  set back_total 0
+  for {set round 1} {$round <= 20} {incr round} {
+    set kept {}
+    set back {}
+    foreach entry $swapped {
+      lassign $entry cell master twin
+      set slack [vt_cell_slack $cell]
+      if {$slack eq {} || $slack < $margin || [vt_cell_slew $cell] > $max_slew} {
+        lappend back $entry
+      } else {
+        lappend kept $entry
+      }
+    }
+    if {![llength $back]} {
+      break
+    }
+    foreach entry $back {
+      lassign $entry cell master twin
+      replace_cell $cell [lindex [get_lib_cells */$master] 0]
+    }
+    incr back_total [llength $back]
+    set swapped $kept
+    utl::info FLW 1067 "threshold-voltage round $round: [llength $back] cells back to SLVT"
+  }
+  if {$round > 20} {
+    utl::error FLW 1068 "threshold-voltage recovery still put cells back after 20 rounds"
+  }
+  utl::info FLW 946 "threshold-voltage recovery: [llength $swapped] cells to LVT of $tried tried, $back_total put back; cells by threshold voltage [vt_counts]"
+}
+utl::info FLW 946 "before the threshold-voltage recovery: cells by threshold voltage [vt_counts]; [eco_design_violations]"
+report_power -corner slow
+eco_vt_recovery
+utl::info FLW 946 "after the threshold-voltage recovery: [eco_design_violations]"
+report_power -corner slow
+report_timing_by_corner
+
 eco_repair_hold "func 1"
 
 # Shift mode
@@ -270,51 +401,6 @@ eco_endpoint_hold
 record_hold_pass endpoint $before
 report_timing_by_corner
 
-# Leakage
-# Cells on paths with slack go to the next threshold voltage of the same size,
-# as long as the slow corner keeps ECO_POWER_SETUP_MARGIN_PS of setup. Every
-# threshold voltage of a cell has the same outline and pins, so its wires stay.
-proc vt_counts {} {
-  set counts [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> vt]} {
-      dict incr counts $vt
-    }
-  }
-  return $counts
-}
-# The hold cells stay barred and the placed ones are held, because the recovery
-# otherwise puts hold cells in place of small buffers, with slew and setup
-# failures behind them.
-if {$::env(ECO_POWER_RECOVERY)} {
-  set held_cells {}
-  foreach inst [$block getInsts] {
-    if {[string match HB* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
-      $inst setDoNotTouch 1
-      lappend held_cells $inst
-    }
-  }
-  utl::info FLW 946 "before the power recovery: cells by threshold voltage [vt_counts]"
-  repair_timing -recover_power 100 -setup_margin $::env(ECO_POWER_SETUP_MARGIN_PS) -verbose
-  utl::info FLW 946 "after the power recovery: cells by threshold voltage [vt_counts]"
-  foreach inst $held_cells {
-    $inst setDoNotTouch 0
-  }
-  report_timing_by_corner
-
-  # The recovery keeps setup but not the slew and load limits, since it shrinks
-  # drivers of many loads. The design repair mends them, sizing then takes back
-  # any setup lost, and a last hold pass follows the sizing.
-  utl::info FLW 978 "after the power recovery: [eco_design_violations]"
-  repair_design -slew_margin 10 -cap_margin 10
-  utl::info FLW 978 "after the second design repair: [eco_design_violations]"
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -skip_buffering -verbose
-  eco_repair_hold "func 3"
-  utl::info FLW 946 "after the second design repair: cells by threshold voltage [vt_counts]"
-  report_timing_by_corner
-} else {
-  utl::info FLW 946 "threshold-voltage recovery left out (ECO_POWER_RECOVERY 0): cells by threshold voltage [vt_counts]"
-}
 close $hold_passes
 
 # Legalize the new and resized cells alone
