@@ -4,14 +4,16 @@ Integration notes
 Croaker-WGE is delivered as one hard block, ``croaker_wge``, that the chip places 48
 times. It is a flat ASAP7 block with 14 SRAM macros inside, its fill and drain ports face
 the tile DMA on the west edge, and everything else enters from the south edge. The
-current release is 1.4, laid out anew from RTL that holds ECO 1's register change and the
-core reset rule of the fill and drain ports (see "Release 1.4" below). Its closing run
-full-19, at commit d6a8234, signed it off with --record and, in a run of its own, with
---release. Release 1.4 keeps the outline and pins of releases 1.1 to 1.3; every mask
-differs from release 1.3's. The figures on this page are those of release 1.1, the block
-of run full-11 after its timing ECO (commit 84e6457), unless a line names a later release
-or another run; the clock table below is release 1.4's, and the later releases' own
-figures are in runs/full-15.rst (1.2), runs/full-16.rst (1.3) and runs/full-19.rst (1.4).
+current release is 1.5: release 1.4's block, laid out anew from RTL that holds ECO 1's
+register change and the core reset rule of the fill and drain ports, with a timing ECO
+that moves SLVT data cells with setup slack to LVT (see "Release 1.5" and "Release 1.4"
+below). Its closing run full-20, at commit cd8b866, signed it off with --record and, in
+a run of its own, with --release. Release 1.5 keeps the outline and pins of releases 1.1
+to 1.4. The figures on this page are those of release 1.1, the block of run full-11
+after its timing ECO (commit 84e6457), unless a line names a later release or another
+run; the clock table below is release 1.5's, and the later releases' own figures are in
+runs/full-15.rst (1.2), runs/full-16.rst (1.3), runs/full-19.rst (1.4) and
+runs/full-20.rst (1.5).
 The sign-off command passed on each, and our rule report reads 0 on all three
 manufacturability rules on each (see the last section).
 
@@ -153,21 +155,21 @@ both, shift  10 ns            scan shift
 The core_clk tree starts at the south pin and runs on M6 and M7 to four clock gates at
 the die centre, and every net of the tree above the leaf clock drivers is routed on M6 and
 M7 as well. Insertion delay and skew over every core_clk sink of the delivered block
-(release 1.4), the 8,935 register clock pins and the 14 SRAM clock pins, from our
-clock-tree script on sign-off's SPEF in run full-19, are:
+(release 1.5), the 8,935 register clock pins and the 14 SRAM clock pins, from our
+clock-tree script on sign-off's SPEF in run full-20, are:
 
 ======== ============================= ======================== =========
 corner   all sinks: arrival min,       SRAM clock pins only:    skew over
          mean, max (ps)                min, max (ps)            all (ps)
 ======== ============================= ======================== =========
-slow     281.3, 303.0, 332.3           281.3, 312.3             51.0
-typical  216.7, 231.7, 258.6           217.3, 243.1             41.9
-fast     178.0, 193.0, 217.5           182.1, 206.5             39.5
+slow     281.4, 302.8, 332.3           281.4, 312.0             50.9
+typical  216.6, 231.5, 258.7           217.3, 243.2             42.1
+fast     177.9, 192.8, 217.6           182.2, 206.6             39.7
 ======== ============================= ======================== =========
 
 The limits are 350 ps of insertion delay and 80 ps of skew, so the latest sink has
 17.7 ps in hand at the slow corner. The earliest sink at SS is an SRAM clock pin
-(u_gradient_1); the registers alone span 285.1 to 332.3 ps. The mean counts every sink,
+(u_gradient_1); the registers alone span 284.4 to 332.3 ps. The mean counts every sink,
 and the SRAM pins move it by less than 0.1 ps. Every port budget counts from the mean
 arrival, so a neighbouring engine should be balanced against the mean arrival rather than the
 earliest or latest register.
@@ -355,6 +357,24 @@ Every base layer (well, fin, gate, active, the implants, LIG, LISD and V0) and e
 layer from V5 up read 0, and the LEF is release 1.2's byte for byte. A chip that has
 ordered release 1.2's base masks therefore orders new M1 to M5 and V1 to V4 masks only.
 
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4's block up to the timing ECO (netlist, placement, clock tree
+and route), rebuilt from an empty folder at 11 threads, with a new timing ECO. Before its hold passes, the ECO moved 7,197
+combinational SLVT cells outside the clock network, each with at least 30 ps of setup
+slack left in its session, to the LVT cell of the same size, which has the same outline
+and pins. It differs from release 1.4 as follows:
+
+- Standard-cell leakage is 0.17985 mW at TT and 1.36835 mW at SS, against 0.23727 and
+  1.69768 mW, and total power at sign-off 70.002 mW against 70.211 mW.
+- 10,263 cells are SLVT, against 17,460 (13.1% of the cells that our SLVT check counts,
+  against 22.2%).
+- The ECO's own cells and routes differ: 251 hold-repair cells against 256, and 513
+  nets routed again. The implant layers differ at each moved cell.
+- Setup is +9.7 ps and hold +7.5 ps at sign-off, against +9.5 and +6.9 ps.
+- Registers, ports, RTL and function are release 1.4's; ID does not tell the two apart.
+
 Release 1.4
 -----------
 
@@ -379,6 +399,18 @@ release 1.3 as follows:
 
 What was run
 ------------
+
+Run full-20 built release 1.4's block from an empty folder through the final report at
+4ec24ea, ran the timing ECO with cd8b866's scripts, and then one ``make signoff
+SIGNOFF_ARGS=--record`` at cd8b866 ran sign-off, our own checks and the views on the
+ECO's block and ended with no failed target (exit 0). Sign-off passed with --record (setup +9.7 ps,
+hold +7.5 ps at FF in both modes, 70.002 mW) and, in a run of its own, with --release.
+Every own check passed: the clock tree over every core_clk sink, the scan shift through
+all eight chains (9,081 flops), the four-state simulation, the SLVT share (13.1%), the
+gated flops (99.8%), the idle ratio (6.4%), the standard-cell leakage against release
+1.0's (0.17985 mW at TT, 1.36835 mW at SS), the rule report (0, 0, 0), the spare report
+and the hold-repair cell count (1,645) among them, and the views were built, with 108 arcs within 2.2 ps, the pins equal to release
+1.1's table and the chip trial at 0 violations (runs/full-20.rst).
 
 Run full-19 took full-17's stages from synthesis to the final report, whose keys (thread
 count and input checksums) were unchanged at d6a8234, and ran the timing ECO, sign-off,

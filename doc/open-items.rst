@@ -1,9 +1,30 @@
 Open items and known weaknesses
 ===============================
 
-This page lists what is thin, not run or known to be weak in the current release (1.4)
+This page lists what is thin, not run or known to be weak in the current release (1.5)
 and in the earlier ones, so that the README can stay short. Items are
 grouped by where they arise. Figures name the run that made them.
+
+Release 1.5
+-----------
+
+- The threshold-voltage recovery keeps 30 ps of setup in the ECO's session at every
+  cell that it moves to LVT, twice the margin that covers the 11.3 ps that the ECO's own
+  route once took from a path (full-12); it was not tried at other values. How close the
+  moved cells' paths came to the margin after the route was not read; sign-off's worst
+  setup in full-20 is +9.7 ps, against +9.5 ps in full-19 without the recovery.
+- The recovery puts back every moved cell whose slack falls under the margin, round by
+  round, and never tries a smaller set on the same path: in full-20 it tried 16,379
+  cells and put 9,182 back in one round. Leakage could go lower with a recovery that
+  moves cells one path at a time.
+- Both of the ECO route's attempts started from about 18,400 violations, where
+  full-19's second attempt started from 607 (full-20). The 7,197 cells with new masters
+  are the likeliest cause, but why the router reads their untouched wires as violations
+  was not found. The first attempt stopped on two pins without access point, the
+  scan-enable pins of total_q[15] (as in full-18 and full-19) and of
+  u_loader/u_order/count[14][5]; the second was clean, after 66 minutes in all.
+- ``make signoff`` now runs at 11 threads unless THREADS is given. A build at another
+  thread count gives another block, which no record describes; none was run here.
 
 Release 1.4
 -----------
@@ -24,18 +45,11 @@ Release 1.4
   two seeds pass because their start states happen not to trip them.
 - The reset mend changes no register, so ID still reads revision 0x02, as in release
   1.3. Software cannot tell release 1.3 from 1.4 by the ID.
-- Leakage, a miss against our own target: the standard-cell leakage is 0.23727 mW at TT
-  and 1.69768 mW at SS (full-19, spares left out), above release 1.0's 0.23585 and
-  1.69762 mW, which the leakage check takes as its bound, and 3.6% and 3.0% above
-  release 1.2's and 1.3's block (0.22907 and 1.64788 mW). The block has 17,460 SLVT
-  cells (22.2%) against release 1.3's 21.4%, and 1,650 hold-repair cells against 1,208.
-  The tree step added 1,394 of them, against 1,028 with the earlier SRAM clock rule on
-  the same placement (runs/clock-5.rst, trials t5 and t1): the SRAM clock pins are now
-  held within the core skew limit, and buffers take up their inputs' hold. The ECO's
-  threshold-voltage recovery, which took leakage at TT from 0.231 to 0.213 mW in
-  full-10, stays off, because sign-off then read setup 11.9 ps short; it was not tried
-  on this block. The check
-  fails and stays in ``make checks``.
+- Leakage, a miss against our own target in release 1.4: the standard-cell leakage was
+  0.23727 mW at TT and 1.69768 mW at SS (full-19, spares left out), above release 1.0's
+  0.23585 and 1.69762 mW, which the leakage check takes as its bound, so ``make signoff``
+  exited with 2. The block had 17,460 SLVT cells (22.2%) and 1,650 hold-repair cells,
+  and the ECO moved no cell to LVT. Release 1.5 meets the bound (above).
 - Margins are thinner than release 1.3's: setup +9.5 ps and hold +6.9 ps at FF
   (sign-off, full-19), against +10.1 and +9.7 ps.
 - The timing ECO's route stops on a pin without access point (DRT-1231) at its first
@@ -99,12 +113,12 @@ Release 1.2 and earlier
   against a block timed alone. Power is 0.065 mW above release 1.1's, within its 1%. The
   static drop, 0.59%, peaks at ``sram_clock_buffer_7`` (sign-off's ir check; release 1.1's
   peak is traced in runs/ir-1.rst); no remedy was tried, since the limit is 3%.
-- Leakage recovery: the ECO's threshold-voltage recovery (``ECO_POWER_RECOVERY=1``) took
-  leakage at TT 9.6% under release 1.0's in full-10, but it asked for 10 ps of setup in
-  its session and left 3.0 ps there, sign-off read setup 11.9 ps short, and its
-  downsizing cost 435 buffers of design repair. It is off by default. A recovery that
-  times every path through a cell before it changes the cell again was not written.
-  Leakage is our own script's figure; sign-off does not report it.
+- Leakage recovery by the resizer (``repair_timing -recover_power``, full-10) took
+  leakage at TT 9.6% under release 1.0's, but it asked for 10 ps of setup in its session
+  and left 3.0 ps there, sign-off read setup 11.9 ps short, and its downsizing cost 435
+  buffers of design repair. The ECO no longer uses it; release 1.5's recovery changes
+  threshold voltage alone, by slack. Leakage is our own script's figure; sign-off does
+  not report it.
 - Hold cells left at their causes: the tree step still spends 764 cells on register
   data past logic gates and 297 on scan links (full-15; 926 scan links cross leaf
   drivers). The largest register groups are ``u_partial/in_data`` (366) and

@@ -110,10 +110,10 @@ at most three levels and as far as the inputs need for hold. It takes only a lev
 arrival lies from 35 ps before to 15 ps after the mean register arrival of the SRAM's
 branch, and never the branch's top net, because the branch balance that follows delays
 whole branches below their top (runs/clock-5.rst). Hold repair takes up what is left at
-the SRAM inputs. On the delivered block (release 1.4, run full-19), our clock-tree check on
-sign-off's SPEF measured the 14 SRAM clock pins at 281.3 to 312.3 ps at SS and the 8,935
-registers at 285.1 to 332.3 ps, so 51.0 ps of skew over every core_clk sink; at TT and
-FF the skew over every sink is 41.9 and 39.5 ps. The integration notes ("Clocks") give
+the SRAM inputs. On the delivered block (release 1.5, run full-20), our clock-tree check on
+sign-off's SPEF measured the 14 SRAM clock pins at 281.4 to 312.0 ps at SS and the 8,935
+registers at 284.4 to 332.3 ps, so 50.9 ps of skew over every core_clk sink; at TT and
+FF the skew over every sink is 42.1 and 39.7 ps. The integration notes ("Clocks") give
 the table.
 
 Every register is clocked by a leaf driver next to it, and the tree builder works only
@@ -276,6 +276,14 @@ because the functional period does not apply to the reset-bypass paths that it o
 The timing ECO on the routed block therefore reads the constraints once more in shift
 mode and repairs that mode's hold in a pass of its own.
 
+After its first setup sizing, and before its hold passes, the ECO moves each
+combinational SLVT cell outside the clock network to the LVT cell of the same size where
+the cell's worst setup slack in the session is at least 30 ps, and then puts back, round
+by round, every moved cell whose slack falls under 30 ps or whose output slew rises over
+288 ps, nine tenths of the kit's Liberty limit (``flow/scripts/eco.tcl``, "Leakage").
+Both threshold voltages of a cell have the same outline and pins, so no wire changes for
+it, and a slower data cell only adds to hold slack, which the hold passes after it time.
+
 After its repair passes, the ECO puts a buffer in front of each endpoint that is still
 under its 10 ps hold margin at the fast corner, where setup leaves room, since the
 resizer can leave an endpoint that it does not improve. It then writes the placed
@@ -288,9 +296,11 @@ Vt mix and idle power
 ---------------------
 
 Flops are LVT, clock buffers and first-row gates SLVT, leaf drivers SLVT unless the
-leaf balance slowed them to LVT, other cells LVT, and SLVT is allowed where
-timing needs it up to 28% of cells. Idle standard-cell power must stay under 15% of the
-sustained workload's, and at least 90% of core flops must sit behind a clock gate.
+leaf balance slowed them to LVT, other cells LVT, and SLVT is allowed where timing needs
+it up to 28% of cells. The timing ECO takes back to LVT the SLVT data cells whose paths
+keep 30 ps of setup ("Scan and test" above). Idle standard-cell power must stay under
+15% of the sustained workload's, and at least 90% of core flops must sit behind a clock
+gate.
 
 Spare cells
 -----------

@@ -10,7 +10,9 @@ before the timing ECO, which did not finish. full-18 took full-17's stages up to
 report, whose keys were unchanged, and ran the ECO and sign-off; its hold column is
 sign-off's, func and shift at FF. full-19 did the same at d6a8234 and is release 1.4's
 closing run: SIGNOFF PASS with --record and with --release, every own check passing but
-the leakage check (runs/full-19.rst).
+the leakage check (runs/full-19.rst). full-20 rebuilt that block from an empty folder up
+to the final report and ran the ECO with its threshold-voltage recovery at cd8b866; it
+is release 1.5's closing run (runs/full-20.rst).
 
 ========= ========== ==================== ========== ========== ========= ========== ========= ========== ====================
 run       commit     stage reached        WNS (ps)   TNS (ns)   hold (ps) overflow   DRC       area (um2) record
@@ -63,6 +65,7 @@ clock-5   9aa57c0*   tree step trials     -0.2       -0.000     +9.9      n/a   
 full-17   fe08719    ECO failed, route    -8.7       -0.009     -15.7     0          0         n/a        full-17.rst
 full-18   eddd453    ECO, SIGNOFF FAIL    +9.3       0          -3.8      0          0         28,913     full-18.rst
 full-19   d6a8234    ECO, SIGNOFF PASS    +9.5       0          +6.9      0          0         28,914     full-19.rst
+full-20   cd8b866    ECO, SIGNOFF PASS    +9.7       0          +7.5      0          0         28,914     full-20.rst
 ========= ========== ==================== ========== ========== ========= ========== ========= ========== ====================
 
 At 643ea17 only CI's function half ran ahead of the landing, as ``make ci-function
